@@ -1,0 +1,454 @@
+Swale-DMC interface
+===================
+
+Swale-DMC schedules DRAM commands for four x16 LPDDR5X channels and switches
+them between eight frequency set points. This document gives everything that
+can be seen at its ports and registers. You can verify the block from it alone,
+together with the timing values that your testbench writes into the timing
+table.
+
+All ports except the ring, the resets and the frequency-switch request are
+synchronous to the rising edge of ``core_clk``. Multi-channel ports are packed
+vectors with channel 0 in the low bits, so channel ``n`` of ``dfi_address``
+is ``dfi_address[14*n +: 14]``. Request port ``n`` feeds channel ``n`` and
+returns its tags on tag port ``n``.
+
+Ports
+-----
+
+================== ====== ===== =========================================================
+Port               Dir    Width Function
+================== ====== ===== =========================================================
+core_clk           in     1     scheduler clock, 800 MHz at the fastest set point
+core_rst_n         in     1     core reset, active low, asynchronous to ``core_clk``
+req_valid          in     4     request offered, one bit per channel
+req_ready          out    4     request taken at an edge where valid and ready are high
+req_desc           in     256   64-bit descriptor per channel
+tag_valid          out    4     one-cycle pulse, one per accepted request
+tag_id             out    48    12-bit issue tag per channel
+tag_error          out    4     the returned request was refused or hit a parity error
+dfi_address        out    56    14-bit command bus per channel
+dfi_cs             out    8     chip select per rank, 2 per channel
+dfi_reset_n        out    4     DRAM reset, active low
+dfi_wck_en         out    4     WCK enable
+dfi_wck_toggle     out    8     WCK toggle mode, 2 bits per channel
+dfi_init_start     out    4     frequency-change request to the PHY
+dfi_init_complete  in     4     PHY ready at the requested frequency
+dfi_frequency      out    20    target frequency code, 5 bits per channel
+dfi_freq_fsp       out    4     target frequency set point (FSP0 or FSP1)
+phy_dly_load       out    4     one-cycle pulse that loads a PHY delay register
+phy_dly_select     out    16    delay register, 4 bits per channel
+phy_dly_code       out    28    delay code, 7 bits per channel
+phy_probe_req      out    4     one-cycle pulse that starts a PHY probe
+phy_probe_done     in     4     one-cycle pulse that ends the probe
+phy_probe_pass     in     8     probe result per byte lane, 2 per channel
+ring_clk           in     1     register ring clock, 200 MHz
+ring_rst_n         in     1     ring reset, active low, asynchronous to ``ring_clk``
+ring_in_valid      in     1     flit on ``ring_in_data``
+ring_in_data       in     48    flit from the previous node
+ring_out_valid     out    1     flit on ``ring_out_data``
+ring_out_data      out    48    flit to the next node
+fsw_req            in     1     frequency-switch request, asynchronous
+fsw_point          in     3     target set point, stable while ``fsw_req`` is high
+fsw_ack            out    1     switch finished
+fsw_error          out    1     the switch failed, valid while ``fsw_ack`` is high
+scan_en            in     1     scan shift enable
+test_mode          in     1     test mode, also the clock gates' test enable
+scan_in            in     32    scan chain inputs
+scan_out           out    32    scan chain outputs
+================== ====== ===== =========================================================
+
+In functional operation ``scan_en`` and ``test_mode`` must be 0.
+
+Request descriptor
+------------------
+
+Each request carries one 64-bit descriptor. Every bit is read.
+
+======= ================ =================================================
+Bits    Field            Meaning
+======= ================ =================================================
+11:0    tag              returned on ``tag_id``
+12      write            1 write, 0 read
+13      rank             chip select 0 or 1
+15:14   bank group       0 to 3
+17:16   bank             bank within the group, 0 to 3
+35:18   row              row address
+41:36   column           in 32-byte units
+42      burst            0 BL16 (32 bytes), 1 BL32 (64 bytes)
+43      auto-precharge   close the bank with the column command
+45:44   priority         shortens the age limit, see Scheduling
+55:46   reserved         must be 0
+62:56   byte parity      bit 56+i gives byte i (bits 8i+7 to 8i) even parity
+63      parity parity    gives bits 62:56 even parity
+======= ================ =================================================
+
+For BL32 the access covers the aligned 64-byte pair of columns, and column
+bit 0 is ignored.
+
+A descriptor with a parity error or a non-zero reserved field is accepted but
+not queued. Its tag returns as received, with ``tag_error`` high. Such a
+return takes the tag port in the first cycle at least two cycles after
+acceptance in which no column-command tag is returned. While it waits,
+``req_ready`` of that channel is low.
+
+Request and tag timing
+----------------------
+
+``req_ready`` is registered. A transfer happens at a rising edge of
+``core_clk`` at which ``req_valid`` and ``req_ready`` are both high, and the
+descriptor is sampled at that edge. The block never takes a request while it
+is in reset, and keeps ``req_ready`` low after a core reset until the start
+sequence has finished (see Resets).
+
+Every accepted request returns exactly one tag, as a one-cycle pulse on
+``tag_valid``. A queued request returns its tag two cycles after its column
+command (RD or WR) leaves on ``dfi_address``, so the tag of a column command
+issued in cycle N appears in cycle N+2. ``tag_error`` is then high only if the
+descriptor's stored copy failed its parity check. Tags of one channel return
+in the order of their column commands. Requests accepted before a core reset
+return no tag.
+
+Latency
+-------
+
+Counted from the edge at which a request is accepted, its first DFI command
+(ACT, or RD/WR on an open row) leaves at the latest in the eighth cycle, when
+the channel holds no other request, no refresh is due and no bank or channel
+timer blocks it. The pipeline gives cycle 4.
+
+Scheduling
+----------
+
+Each channel holds up to ``QUEUE_DEPTH`` requests (32 as built). Every cycle
+the channel issues at most one command. Among the requests whose next command
+is legal in that cycle, the oldest one whose next command is a column command
+on an open row wins; if there is none, the oldest one wins. The next command of
+a request is ACT if its bank is closed, PRE if its bank is open on another row,
+and RD or WR if its row is open. A refresh that is due takes the command slot
+ahead of requests, as described under Refresh.
+
+Order is kept only where it matters:
+
+- Two requests of one channel that overlap leave in acceptance order where at
+  least one of them is a write. They overlap when rank, bank group, bank, row
+  and column bits 5 to 1 are equal, and, if both are BL16, column bit 0 too.
+- All other requests may leave in any order, including two reads to the same
+  address.
+
+Row hits first can starve a request. When the oldest request of a channel has
+waited longer than its age limit, the channel issues no column command in the
+other direction and, if that request is a row miss, no column command to its
+bank, until it has issued. The age limit is the ``AGE_LIMIT`` register shifted
+right by the request's priority field, so priority 3 waits an eighth as long.
+
+DFI commands
+------------
+
+A command occupies one ``core_clk`` cycle and raises ``dfi_cs`` of its rank.
+``dfi_address[6:0]`` is the CA word of the rising CK edge and
+``dfi_address[13:7]`` that of the falling edge. ACT and MRW take two
+consecutive cycles to the same rank. With ``dfi_cs`` low, ``dfi_address`` is
+undefined and must be ignored.
+
+========= ===================== ===================================================
+Command   Code                  Fields
+========= ===================== ===================================================
+RD, WR    a[0] = 1              a[1] write, a[2] BL32, a[3] auto-precharge,
+                                a[5:4] bank, a[7:6] bank group, a[13:8] column
+ACT-1     a[2:0] = 010          a[4:3] bank, a[6:5] bank group, a[13:7] row[17:11]
+ACT-2     a[2:0] = 110          a[13:3] row[10:0]
+PREpb     a[4:0] = 00100        a[6:5] bank, a[8:7] bank group
+PREab     a[4:0] = 01000        all banks of the rank
+REFpb     a[4:0] = 01100        a[6:5] bank, a[8:7] bank group
+MRW-1     a[4:0] = 10000        a[11:5] mode-register address
+MRW-2     a[4:0] = 10100        a[12:5] operand
+========= ===================== ===================================================
+
+Fields and bits not named are 0.
+
+``dfi_wck_en`` rises with the first column command after WCK has stopped and
+falls after 16 cycles without a column command on that channel.
+``dfi_wck_toggle`` is 2'b11 (fast toggle) in the first two cycles of
+``dfi_wck_en``, 2'b10 (toggle) for the rest of it, and 2'b00 (static low)
+while ``dfi_wck_en`` is low.
+
+DRAM timing
+-----------
+
+The block keeps every constraint in the table below, in cycles of the current
+set point, as written in the timing table. A checker can hold the command
+stream to the same values in nanoseconds, because each set point's values are
+the nanosecond figures divided by its period and rounded up.
+
+============ ==================================================================
+Field        Minimum time between
+============ ==================================================================
+tRCD         ACT and RD or WR to that bank
+tRPpb        PREpb and the next ACT or REFpb to that bank
+tRPab        PREab and the next ACT or REFpb to any bank of the rank
+tRAS         ACT and PREpb or PREab to that bank
+tRC          ACT and the next ACT to that bank
+tWR          WR and PRE to that bank (write recovery, counted from the command)
+tRTP         RD and PRE to that bank
+tRRD         two ACTs to different banks of a rank (REFpb counts as an ACT)
+tFAW         the first and the fifth ACT to a rank (REFpb counts as an ACT)
+tCCD_S       two column commands to different bank groups
+tCCD_L       two column commands to the same bank group
+tWTR_S       WR and RD to a different bank group of the rank
+tWTR_L       WR and RD to the same bank group of the rank
+tRTW         RD and WR on the channel
+tRRD_RANK    RD to one rank and RD to the other
+tWWD_RANK    WR to one rank and WR to the other
+tMRW         two MRW commands to a rank
+tMRD         MRW and any other command to the rank
+tRFCpb       REFpb and the next ACT or REFpb to that bank
+tPBR2PBR     two REFpb commands to a rank
+============ ==================================================================
+
+Column-to-column gaps apply to any two column commands on the channel,
+whichever rank, and are given for BL16. After a BL32 command each gap grows
+by ``tCCD_S``, the length of a BL16 burst on the data bus. An auto-precharge
+counts as a PRE to the bank at the time when an explicit PRE would first be
+legal (``tRTP`` after RD, ``tWR`` after WR, and not before ``tRAS``).
+Every bank is closed by PREab before any REFpb to it, and is closed when a
+REFpb is sent.
+
+Refresh
+-------
+
+Refresh is per bank. Every ``tREFIpb`` cycles one REFpb falls due on each
+rank, and each of the 16 banks of a rank is refreshed once in every 16 such
+intervals. The channel may postpone up to 8 due refreshes of a rank while
+requests are waiting, and must send the oldest postponed one before a ninth
+falls due. A frequency
+switch first sends every postponed refresh and then pulls in
+``REF_PULL_IN`` more, so that no refresh falls overdue before the switch
+ends. The interval counters keep running through the switch, and the new
+``tREFIpb`` is loaded when ``dfi_init_complete`` rises. The interval cut short
+by the switch counts as one refresh owed. Refresh runs only while the
+``CONTROL`` register's refresh bit is set. Note that refresh is not required
+to keep ranks apart: a REFpb to rank 0 and one to rank 1 may follow each other.
+
+The longest switch, from the drain to the reopening of intake, is 40 us when
+no retraining is needed and the PHY answers within 2 us. A testbench should
+set ``REF_PULL_IN`` to cover that span at the old set point.
+
+Timing table
+------------
+
+The shared timing table holds eight 28-bit words for each set point, at
+address ``8*point + word``. Bit 27 is parity and bits 26:0 hold the fields
+below, in cycles of that set point. Bits not named are 0.
+
+==== ================================================================================
+Word Fields (bits)
+==== ================================================================================
+0    tRCD (6:0), tRPpb (13:7), tRPab (20:14), tRAS (26:21)
+1    tRC (6:0), tWR (12:7), tRTP (17:13), tRRD (21:18), tFAW (26:22)
+2    tCCD_S (3:0), tCCD_L (7:4), tWTR_S (12:8), tWTR_L (18:13), tRTW (24:19)
+3    tRRD_RANK (3:0), tWWD_RANK (7:4), tMRW (12:8), tMRD (18:13)
+4    tRFCpb (8:0), tREFIpb (21:9), REF_PULL_IN (25:22)
+5    tPBR2PBR (6:0), DFI frequency code (11:7), PHY wait limit (26:12)
+6    initialization time tINIT (15:0)
+7    reserved
+==== ================================================================================
+
+The PHY wait limit bounds, in cycles, the wait for ``dfi_init_complete`` and
+for each ``phy_probe_done``. When it runs out the switch fails.
+
+Frequency switch
+----------------
+
+The SoC clock controller raises ``fsw_req`` with ``fsw_point`` stable. The
+block synchronizes both, then:
+
+1. closes intake on all four channels (``req_ready`` falls) and waits until
+   every queue is empty and every command has left;
+2. sends every postponed refresh and ``REF_PULL_IN`` more, waits until every
+   bank and channel timer has expired, and sends PREab to each rank;
+3. writes mode registers from the MR-image SRAM into the inactive FSP and
+   switches FSP-OP (see below);
+4. raises ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
+   ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall and
+   rise again on all four, and drops ``dfi_init_start``; ``core_clk`` may change
+   period only while ``dfi_init_start`` is high and ``dfi_init_complete`` is low;
+   the target's timing words are read while the handshake runs, and the new
+   timings take effect in the cycle after ``dfi_init_complete`` has risen on
+   all four channels;
+5. for each channel and rank, loads the stored delay codes into the PHY, or
+   retrains where the trained-delay SRAM holds no valid result (see Training);
+6. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.
+
+The controller lowers ``fsw_req`` after ``fsw_ack``, and the block then lowers
+``fsw_ack``. ``fsw_point`` may then change. A request to the set point in use
+runs the whole sequence.
+
+Mode-register writes go to each rank in turn. For each rank the block sends an
+MRW to MR16 with operand ``{4'b0, current FSP, 1'b0, target FSP}`` (bits 3:2
+FSP-OP, bits 1:0 FSP-WR, each a 2-bit FSP number), then every MR-image word of
+the target and rank whose valid bit is set, in address order, then an MRW to
+MR16 with operand ``{4'b0, target FSP, 1'b0, target FSP}``. The target FSP is
+the one not in use. After a core reset FSP0 is in use.
+
+Outcomes of a switch, which the block reports with ``fsw_ack``:
+
+============================== ====================== ============================================
+Failure                        Found                  Result
+============================== ====================== ============================================
+MR-image parity error          before the clock change no FSP-OP write and no handshake; the old
+                                                      set point stays; intake reopens on all four
+timing-table parity error      during the handshake   intake stays closed on all four channels
+trained-delay parity error     after the clock change intake stays closed on that channel
+sweep-log parity error         after the clock change intake stays closed on that channel
+no passing window in a sweep   after the clock change intake stays closed on that channel
+PHY wait limit run out         during the handshake   intake stays closed on all four channels
+                               or training            (handshake) or on that channel (training)
+switch before the first start  at once                no action
+============================== ====================== ============================================
+
+Every failure raises ``fsw_error`` with ``fsw_ack`` and sets its bit in the
+``ERROR`` register. A channel whose intake stays closed is listed in
+``STATUS``. A further ``fsw_req`` is the recovery: it runs the whole sequence
+on all four channels and reopens every channel that it completes without
+error. The timings are swapped in only from a timing-table read whose parity
+was good.
+
+Training
+--------
+
+The PHY has eight delay registers for each rank. ``phy_dly_select`` is
+``{rank, register}``. Registers 0 and 1 are WCK-to-CK leveling of byte lanes
+0 and 1, registers 2 and 3 duty-cycle adjust of lanes 0 and 1, and registers
+4 to 7 hold codes that are only programmed, never trained.
+
+The trained-delay SRAM has 16 words for each set point and rank, at address
+``32*point + 16*rank + word``. Word ``2k`` holds the code of register ``k``
+(bits 6:0) and its valid bit (bit 7). Word ``2k+1`` holds the passing window
+of the last sweep of register ``k``, first passing code in bits 6:0 and last
+in bits 13:7. Bit 31 is parity.
+
+For each rank, if words 0, 2, 4 and 6 are all valid, the block loads every
+register whose word is valid, one ``phy_dly_load`` pulse each. Otherwise it
+sweeps WCK leveling and then duty-cycle adjust. A sweep has 64 steps with
+code ``2*step``. Each step loads the code into both lanes' registers, pulses
+``phy_probe_req`` and waits for ``phy_probe_done``, and writes the step's
+result into the sweep log (address ``step``: code in bits 6:0, lane 0 and 1
+pass in bits 7 and 8, bit 20 parity). After the last step the block reads the
+log back and takes, for each lane, the first and last passing codes. The
+centre, ``(first + last) / 2`` rounded down, is loaded into the lane's register
+and written back with its valid bit and window. Registers 4 to 7 are then
+loaded from their stored words where valid.
+
+Resets
+------
+
+Each reset input is synchronized in its own domain, and acts on a clock edge
+for both assertion and release. The clocks must run during reset. A reset
+takes effect at most four cycles after the input falls, and ends at most four
+cycles after it rises.
+
+A core reset alone:
+
+- drops ``req_ready``, ``tag_valid``, ``dfi_cs`` and ``dfi_wck_en`` before any
+  other output changes, so that no port shows a half-reset value;
+- holds ``dfi_reset_n`` low on every channel, forgets the DRAM state and every
+  queued request, and returns no tag for requests accepted before it;
+- lowers ``fsw_ack`` and ``fsw_error``, and clears every register;
+- makes the ring node answer every register access with an error response.
+
+After release intake stays closed until the start sequence, written to
+``CONTROL`` over the ring, has finished: the block reads the chosen set
+point's timing words, holds ``dfi_reset_n`` low for ``tINIT`` cycles, raises
+it, waits ``tINIT`` cycles, runs steps 3 to 6 of a switch to that set point
+(with FSP0 in use), and sets ``STATUS.started``. The clock must already run at
+that set point's period. Failures are reported as for a switch, in ``ERROR``
+and ``STATUS``, and not on ``fsw_ack``.
+
+A ring reset alone clears the ring node. A register access in flight to the
+core completes there, and its response is dropped. The node takes a flit in
+the first ``ring_clk`` cycle after the reset ends. The ring master and every
+node share ``ring_rst_n``, so no flit is in flight across a ring reset.
+
+Register ring
+-------------
+
+A flit is 48 bits, with ``ring_in_valid`` high for one ``ring_clk`` cycle.
+
+======= ============ =========================================================
+Bits    Field        Meaning
+======= ============ =========================================================
+47:46   kind         0 read request, 1 write request, 2 read response,
+                     3 write response
+45:42   hop          requests: nodes still to pass before the target
+41      error        responses: the access failed
+40      spare        carried unchanged
+39:32   address      register address
+31:0    data         write data, or read data in a read response
+======= ============ =========================================================
+
+A node takes a request whose hop count is 0 and forwards every other request
+with the hop count less one. It forwards responses unchanged. A forwarded flit
+leaves one ``ring_clk`` cycle after it arrives. A response leaves in the first
+cycle with no flit to forward. A write response carries the written data.
+
+Only one access to this node may be outstanding. A request that arrives while
+one is outstanding, an unknown address, or any access during a core reset is
+answered with the error bit set and data 0. A response has hop count 0 and
+the request's address and spare bit.
+
+Registers
+---------
+
+Addresses are word addresses. Reserved bits read 0 and ignore writes.
+
+======= ============== ==== ==========================================================
+Address Name           Type Fields
+======= ============== ==== ==========================================================
+0x00    ID             RO   queue depth (7:0), channel count 4 (11:8)
+0x01    CONTROL        RW   start (0, write 1 to begin the start sequence, reads 0),
+                            start set point (3:1), refresh enable (4)
+0x02    STATUS         RO   started (0), sequencer busy (1), set point in use (4:2),
+                            FSP in use (5), intake open per channel (9:6),
+                            channel failed per channel (13:10)
+0x03    AGE_LIMIT      RW   age limit in cycles (11:0), 256 after reset
+0x04    PARITY_INJECT  RW   invert the parity of the next write to: descriptor SRAM
+                            (3:0, per channel), trained-delay SRAM (7:4), MR-image
+                            SRAM (11:8), sweep log (15:12), timing table (16); each
+                            bit clears when that write happens
+0x05    ERROR          W1C  parity error seen in: descriptor SRAM (3:0), trained-delay
+                            SRAM (7:4), MR-image SRAM (11:8), sweep log (15:12),
+                            timing table (16); training failed (20:17); PHY wait limit
+                            (21); request refused for parity or reserved bits (25:22)
+0x06    SRAM_ADDR      RW   word address (7:0), memory (10:8), channel (12:11)
+0x07    SRAM_WDATA     RW   writing it writes the word at SRAM_ADDR, with its parity
+                            bit computed, and increments the word address
+0x08    SRAM_RDATA     RO   reading it reads the word at SRAM_ADDR: data (30:0), parity
+                            error on this read (31), and increments the word address
+======= ============== ==== ==========================================================
+
+The memory field of ``SRAM_ADDR`` selects 0 the trained-delay SRAM, 1 the
+MR-image SRAM, 2 the sweep log, 3 the timing table (channel ignored) and 4 the
+descriptor SRAM. Data narrower than 31 bits is taken from the low bits of
+``SRAM_WDATA``. A ring access to an SRAM that the channel is using waits until
+the channel releases it, which may take until the end of a switch.
+
+The MR-image SRAM has 16 words for each set point and rank, at address
+``32*point + 16*rank + word``: operand (7:0), mode-register address (14:8),
+valid (15), parity (33).
+
+Parity outcomes
+---------------
+
+Every SRAM word carries even parity over its data bits, checked on every read.
+
+================ ================================ ===================================
+SRAM             Read by                          Outcome of a parity error
+================ ================================ ===================================
+descriptor       the column command                the tag returns with ``tag_error``
+MR image         a switch, before the clock change see Frequency switch
+timing table     a switch, during the handshake     see Frequency switch
+trained delays   a switch, after the clock change   see Frequency switch
+sweep log        centring after a sweep            see Frequency switch
+any, over ring   ``SRAM_RDATA``                    bit 31 of the read data
+================ ================================ ===================================
