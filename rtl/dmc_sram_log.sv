@@ -1,0 +1,21 @@
+// Sweep-log SRAM, 64 x 21, single port
+
+module dmc_sram_log (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [20:0] write_data,
+  output logic [20:0] read_data
+);
+
+  fakeram7_64x21 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,26 @@
+// Simulation model of fakeram7_64x21, pins as in its LEF
+
+module fakeram7_64x21 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [5:0]  addr_in,
+  input  wire [20:0] wd_in,
+  output reg  [20:0] rd_out
+);
+
+  reg [20:0] mem [0:63];
+
+  // write replaces the word, read returns the old one
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 21'bx;
+    end
+  end
+
+endmodule
