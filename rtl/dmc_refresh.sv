@@ -1,0 +1,201 @@
+// Per-bank refresh
+
+module dmc_refresh (
+  input  logic        clk,
+  input  logic        rst,
+
+  // settings
+  input  logic        refresh_enable,
+  input  logic [12:0] refresh_interval,
+  input  logic [3:0]  refresh_pull_in,
+  input  logic        swapped,
+
+  // channel state
+  input  logic        allowed,
+  input  logic        quiesce,
+  input  logic        queue_empty,
+  input  logic [15:0] bank_queued,
+  input  logic [15:0] bank_open,
+  input  logic [15:0] bank_rank,
+  input  logic [15:0] bank_busy,
+  input  logic [15:0] bank_act_ok,
+  input  logic [15:0] bank_pre_ok,
+  input  logic [1:0]  chan_ref_ok,
+  input  logic [1:0]  chan_pre_ok,
+
+  // command to the picker, registered
+  output logic        request,
+  output logic        request_pre,
+  output logic        request_ref,
+  output logic        request_rank,
+  output logic [3:0]  request_bank,
+  input  logic        grant,
+
+  output logic [15:0] refresh_block,
+  output logic        flush_done,
+  output logic        busy
+);
+
+  logic [12:0]       interval_count;
+  logic              tick;
+  logic signed [5:0] due [2];
+  logic [15:0]       round [2];
+  logic [1:0]        sent;
+  logic              committed;
+  logic              target_rank;
+  logic [3:0]        target_bank;
+  logic              flushing;
+  logic [1:0]        want;
+  logic [1:0]        urgent;
+
+  // interval counter, restarted with the new interval after a timing swap
+  assign tick = refresh_enable && !swapped && (interval_count <= 13'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      interval_count <= '0;
+    end else if (!refresh_enable || swapped || tick) begin
+      interval_count <= refresh_interval;
+    end else begin
+      interval_count <= interval_count - 13'd1;
+    end
+  end
+
+  // due refreshes per rank; the interval cut short by a swap counts as owed
+  assign sent[0] = grant && request_ref && !request_rank;
+  assign sent[1] = grant && request_ref && request_rank;
+
+  for (genvar r = 0; r < 2; r++) begin : g_due
+    logic signed [6:0] due_sum;
+
+    assign due_sum = 7'(due[r]) + 7'(tick) + 7'(refresh_enable && swapped) - 7'(sent[r]);
+
+    always_ff @(posedge clk) begin
+      if (rst || !refresh_enable) begin
+        due[r] <= '0;
+      end else if (due_sum > 7'sd31) begin
+        due[r] <= 6'sd31;
+      end else begin
+        due[r] <= 6'(due_sum);
+      end
+    end
+  end
+
+  // one pass over the sixteen banks of a rank
+  for (genvar r = 0; r < 2; r++) begin : g_round
+    logic [15:0] marked;
+
+    assign marked = round[r] | ((16'(sent[r])) << target_bank);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        round[r] <= '0;
+      end else if (&marked) begin
+        round[r] <= '0;
+      end else begin
+        round[r] <= marked;
+      end
+    end
+  end
+
+  // Flush for a frequency switch: send every postponed refresh and pull in
+  // more, once the queue has drained. A refresh that falls due afterwards is
+  // still sent.
+  logic signed [5:0] floor;
+
+  assign floor = flushing ? -6'(refresh_pull_in) : 6'sd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || !quiesce) begin
+      flushing   <= 1'b0;
+      flush_done <= 1'b0;
+    end else if (!flushing && !flush_done && queue_empty) begin
+      flushing <= 1'b1;
+    end else if (flushing && !committed && !(|want)) begin
+      flushing   <= 1'b0;
+      flush_done <= 1'b1;
+    end
+  end
+
+  // choose a rank and a bank not yet refreshed in this pass, idle banks first
+  logic        rank_choice;
+  logic [15:0] candidates;
+  logic [15:0] idle_candidates;
+  logic [15:0] pool;
+  logic [3:0]  bank_choice;
+  logic        start;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      want[r]   = refresh_enable && (due[r] > floor);
+      urgent[r] = want[r] && (due[r] >= 6'sd8);
+    end
+  end
+
+  assign rank_choice     = want[1] && (!want[0] || (urgent[1] && !urgent[0]) || (due[1] > due[0]));
+  assign candidates      = ~round[rank_choice];
+  assign idle_candidates = candidates & ~bank_queued;
+  assign pool            = (|idle_candidates) ? idle_candidates : candidates;
+
+  always_comb begin
+    bank_choice = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (pool[b]) begin
+        bank_choice = 4'(b);
+      end
+    end
+  end
+
+  // postpone while requests wait, unless an idle bank can take it or the limit is near
+  assign start = !committed && allowed && want[rank_choice]
+              && (queue_empty || flushing || urgent[rank_choice] || (|idle_candidates));
+
+  always_ff @(posedge clk) begin
+    if (rst || !refresh_enable) begin
+      committed   <= 1'b0;
+      target_rank <= 1'b0;
+      target_bank <= '0;
+    end else if (start) begin
+      committed   <= 1'b1;
+      target_rank <= rank_choice;
+      target_bank <= bank_choice;
+    end else if (grant && request_ref) begin
+      committed <= 1'b0;
+    end
+  end
+
+  // close the target bank first if it is open in either rank
+  logic target_open;
+  logic target_rank_open;
+  logic pre_ready;
+  logic ref_ready;
+
+  assign target_open      = bank_open[target_bank];
+  assign target_rank_open = bank_rank[target_bank];
+  assign pre_ready        = target_open && !bank_busy[target_bank] && bank_pre_ok[target_bank] && chan_pre_ok[target_rank_open];
+  assign ref_ready        = !target_open && bank_act_ok[target_bank] && chan_ref_ok[target_rank];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request      <= 1'b0;
+      request_pre  <= 1'b0;
+      request_ref  <= 1'b0;
+      request_rank <= 1'b0;
+      request_bank <= '0;
+    end else begin
+      request      <= committed && allowed && !grant && (pre_ready || ref_ready);
+      request_pre  <= target_open;
+      request_ref  <= !target_open;
+      request_rank <= target_open ? target_rank_open : target_rank;
+      request_bank <= target_bank;
+    end
+  end
+
+  always_comb begin
+    refresh_block = '0;
+    refresh_block[target_bank] = committed;
+  end
+
+  assign busy = committed;
+
+endmodule
