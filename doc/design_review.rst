@@ -1,0 +1,178 @@
+Swale-DMC design review
+=======================
+
+Before design work began, the plan was reviewed by reading it against the
+requirements. Each finding was worked through as a concrete case, and the plan
+was changed as the table says. The last two rows record changes made later,
+with their reasons. A high severity means data loss, a protocol violation or a
+missed target without the fix, and a medium one a violation or a failed check
+in narrower cases. Notes record points that did not fail but needed a
+decision or a measurement.
+
+Testbench runs are named as in the specification, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write behind a stream of reads never becomes ready, because every
+       read restarts the read-to-write turnaround. A row miss behind hits to
+       the open row never gets its PRE.
+     - high
+     - An age limit in ``AGE_LIMIT``, shortened by priority. Past it the
+       picker grants no column command in the other direction, and none to
+       the oldest entry's bank if that entry is a miss, until it issues.
+     - run ``mixed``, with a bound on every request's latency
+   * - R2
+     - A BL32 write to column 2 and a BL16 read to column 3 compare unequal,
+       so the read passes the write and returns old data.
+     - high
+     - Overlap compared at 64 bytes (column bits 5 to 1, and bit 0 only when
+       both are BL16). A dependency is recorded where one of the two is a
+       write.
+     - run ``order``
+   * - R3
+     - Burst length and auto-precharge held only in the descriptor SRAM
+       arrive in cycle 4, too late for the bank update in cycle 3 and the
+       command in cycle 4.
+     - high
+     - Both are kept in the entry flops. The SRAM holds only the tag-return
+       fields.
+     - run ``latency`` with row-hit BL32 and auto-precharge requests, and the
+       protocol checker in every run
+   * - R4
+     - Refresh postponed to its limit before a switch falls overdue during the
+       switch, and restarting the interval counters loses the elapsed part of
+       each interval.
+     - medium
+     - Postponed refreshes and REF_PULL_IN more are sent before the
+       precharge-all. The counters keep running, the interval cut short counts
+       as owed, and the new interval loads at ``dfi_init_complete``.
+     - run ``fsw``, with refresh postponed to the limit and back-to-back
+       switches, checked in nanoseconds
+   * - R5
+     - Reads to rank 0 and rank 1 two cycles apart meet tCCD_S but leave no
+       time to hand the data bus over.
+     - medium
+     - Rank-to-rank read and write gaps (tRRD_RANK, tWWD_RANK) in
+       ``dmc_chan_timing`` and the timing table.
+     - run ``mixed`` (two-rank traffic) under the protocol checker
+   * - Note
+     - Ready flags that see a timer only after it has run out let a read leave
+       every third cycle, 66.7% bus use against the required 85%.
+     - note
+     - One cycle of look-ahead in every timer, 94% estimated.
+     - run ``workload`` (``bus_util_pct``)
+   * - R6
+     - An ACT to bank 2 just before ``core_rst_n`` falls, then a request taken
+       in the first cycle after release, gives an ACT to an active bank and
+       breaks tRAS.
+     - high
+     - ``dfi_reset_n`` held low on every channel during a core reset. Intake
+       stays closed after release until a start sequence begun over the ring
+       has finished, and earlier requests return no tag.
+     - run ``reset``, with a request refused in the first cycle after release
+       and served after the start sequence
+   * - R7
+     - ``fsw_ack`` followed the reopening of intake, so a failure after the
+       clock change could only reopen a broken channel or hang the handshake.
+     - high
+     - ``fsw_ack`` marks the end of the switch, with ``fsw_error``. An
+       MR-image parity error abandons the switch at the old set point. A later
+       failure keeps intake closed on that channel, or on all four for the
+       timing table, until a further ``fsw_req``.
+     - run ``fsw_fail``, each failure followed by a recovery switch
+   * - R8
+     - At ``QUEUE_DEPTH`` 40, entries 32 to 39 alias words 0 to 7 of the
+       32x46 macro with no error.
+     - high
+     - Usable depth 24 to 32 with one macro per channel. The depth is chosen
+       after the first synthesis and the outline is sized from it.
+     - run record of the first synthesis, with its cell count and the chosen
+       depth
+   * - R9
+     - An asynchronously asserted reset reaches the flops over a few hundred
+       picoseconds, so ``tag_valid`` can rise with a half-reset ``tag_id``, or
+       ``req_ready`` can finish a transfer that is then dropped.
+     - medium
+     - Assertion and release on a clock edge through a plain synchronizer, a
+       timed distribution tree, and ``req_ready``, ``tag_valid``, ``dfi_cs``
+       and ``dfi_wck_en`` gated one cycle ahead.
+     - run ``reset``, each reset at random phases, with port checkers
+   * - Note
+     - With two FSPs a two-bit ``dfi_freq_fsp`` would carry a constant bit.
+     - note
+     - One bit per channel.
+     - run ``fsw``, and the sign-off structure check
+   * - Note
+     - A flit in the first ring cycle after ``ring_rst_n`` rises must be
+       taken.
+     - note
+     - Specified, and the node is ready in that cycle.
+     - run ``reset``
+   * - Note
+     - A request with a parity error in its tag bytes has no trusted tag to
+       return.
+     - note
+     - The tag returns as received, with ``tag_error``.
+     - run ``parity``
+   * - R10
+     - The plan's other-cell area (6,000 to 8,000 um²) contradicted its own
+       220 x 110 um core at 52%, and the drawn widths (4 x 52 + 16 = 224 um)
+       exceeded the core.
+     - high
+     - Utilization counted as sign-off counts it, other cells about
+       2,500 um², a core of about 24,100 um², slices of 49 um and a 24 um
+       column.
+     - floorplan check script, utilization of the placed design at RTL
+       freeze
+   * - R11
+     - ``fakeram7_64x28`` is 14.63 um wide with every pin on its west edge.
+       With keep-outs it needs 18.63 um, which a 16 um column cannot hold, and
+       leaves no room for the sequencer's drivers.
+     - medium
+     - A 24 um column, with the macro unflipped against its east side and its
+       pins facing the sequencer.
+     - floorplan check script (orientation, keep-outs), and placed timing
+       into the macro
+   * - R12
+     - M6 and M8 both run horizontally, so without M7 straps the M8 and M9
+       mesh reaches the lower grid only through via stacks that cross the
+       reserved M7 bands.
+     - medium
+     - M7 straps in the unreserved two thirds of M7, with the bands aligned
+       clear of every strap and stack.
+     - sign-off ``grid`` and ``ir``, and the M7 reservation check
+   * - Note
+     - The picker loop is estimated at about 1,150 of 1,250 ps at the aged
+       corner (about 25 gate levels), tight but not shown to fail.
+     - note
+     - None yet. SLVT on the loop is the first remedy if placed timing fails.
+     - placed timing of the grant loop at SS_aged with scan flops, clock
+       gates and OCV
+   * - Tag
+     - A tag one cycle after the column command is driven to the north pins
+       straight from the descriptor SRAM, read with the registered grant. Its
+       218 ps clock-to-output plus the 10% derate (240 ps) leave about 380 ps
+       of the 620 ps that the 600 ps output budget allows after uncertainty,
+       too little for the parity check, the error select and the route.
+     - medium
+     - The SRAM word is registered and the tag returns two cycles after the
+       column command. The latency to the first command is unchanged.
+     - run ``latency`` and the tag scoreboard in every run, and the sign-off
+       port budgets on ``tag_*``
+   * - Banks
+     - A channel has two ranks of 16 banks but 16 bank machines. A machine
+       that kept an open row without its rank would take a RD to rank 1 as a
+       hit on rank 0's open row.
+     - high
+     - One machine per bank address, shared by both ranks, holding the open
+       row and its rank. An ACT to the other rank first closes the bank. Each
+       timer counts from the later of the two ranks' commands.
+     - run ``mixed`` (two-rank traffic) under the protocol checker

@@ -1,0 +1,647 @@
+Swale-DMC specification
+=======================
+
+Swale-DMC schedules DRAM commands for four x16 LPDDR5X channels and switches
+them between frequency set points. Requests arrive from the controller front
+end on the north edge. Every cycle the block can issue one DFI 5.1 command per
+channel to the PHY on the south edge, and it returns a 12-bit issue tag for
+every request to the data-path block. Configuration arrives on a register ring
+at the west edge, and the SoC clock controller asks for frequency switches at
+the east edge. The SoC serves its eight channels with two instances, so the
+block must be placeable twice without change.
+
+The block is built flat, as one level named ``swale_dmc``, on ASAP7 at 800 MHz
+at an aged slow corner (SS, 0.63 V, 100 C). It holds about 48,000 standard-cell
+instances and 17 SRAM macros. At that size one database is enough, and a flat
+database lets the placer and the timer see the picker loop and the timing-swap
+fanout whole. Placement regions, not hardened partitions, keep the four
+channels apart.
+
+Everything that can be seen at the ports and registers is specified in the
+Swale-DMC interface document, which this one does not repeat. Figures here
+that rest on the typical-only SRAM models are marked as estimates. Measured
+figures are kept with the run records.
+
+Clocks, resets and modes
+------------------------
+
+========== ================= ================== ==============================
+Clock      Period            Enters at          Clocks
+========== ================= ================== ==============================
+core_clk   1.25 ns (800 MHz) south edge, centre everything but the ring node
+ring_clk   5.0 ns (200 MHz)  west edge          the ring node (``u_ring``)
+========== ================= ================== ==============================
+
+The two clocks are asynchronous. Every path between them belongs to one of the
+listed crossings and is bounded by a ``set_max_delay`` of 1.25 ns. The ring
+node hands a register access to ``dmc_regs`` as held request fields and a
+toggle that a two-flop synchronizer carries into ``core_clk``, and the
+response comes back the same way. The core reset state is synchronized into
+``ring_clk`` so that the node can answer with an error during a core reset.
+``fsw_req`` passes a two-flop synchronizer, and ``fsw_point`` is sampled once
+``fsw_req`` is seen high, because the controller holds it stable until then.
+``core_clk`` may change its period only inside the DFI frequency-change
+handshake.
+
+Each domain has its own active-low reset input (``core_rst_n``,
+``ring_rst_n``). It passes through a plain two-flop synchronizer in its own
+domain, so that both assertion and release happen on a clock edge, and then
+through a pipelined distribution tree of at least two register stages. The
+tree is replicated per channel and timed like any other path. Every flop uses
+a synchronous reset, because no ASAP7 scan flop has an asynchronous one, and
+you must therefore keep the clocks running during reset. A signal
+``port_block`` leaves the tree one stage ahead of the reset and gates
+``req_ready``, ``tag_valid``, ``dfi_cs`` and ``dfi_wck_en``. The ring tree
+gates ``ring_out_valid`` the same way. No port can then show a half-reset
+value. What a reset of one domain alone does at the ports is given in the
+interface document, section Resets.
+
+The block has two timing modes. In ``func`` both ``scan_en`` and ``test_mode``
+are 0. In ``shift`` both are 1 and both clock ports run at 10 ns (100 MHz).
+
+Three corners are timed. The SRAM models are typical only, so every SRAM arc
+carries a 10% derate at every corner, and figures that depend on one are
+estimates.
+
+========= ========================================================== ===================================
+Corner    Libraries                                                  Used for
+========= ========================================================== ===================================
+SS_aged   the kit's SS libraries (0.63 V, 100 C) with every delay    setup, maximum transition,
+          and output-transition table scaled by 1.08 for ten-year    the picker loop
+          aging, written by a build script
+TT        the kit's TT libraries (0.7 V, 25 C)                       power, IR drop
+FF        the kit's FF libraries, fresh                              hold
+========= ========================================================== ===================================
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Port budgets count from the mean clock arrival at the port registers, so the
+insertion delay of the clock tree is not charged to them. Every DFI and PHY
+output is registered inside its channel next to the south pins, and every
+input is registered on entry, so each port path is one register and its route
+to the pin. The inside budget below is the period less the outside budget and
+the setup uncertainty. Cells and nets carry a 5% OCV derate, early and late.
+
+============================== ========= ============ ============ ===================
+Path                           Clock     Uncertainty  Outside      Inside
+============================== ========= ============ ============ ===================
+register to register           core_clk  30 ps        none         1,220 ps
+``dfi_*``, ``phy_*``           core_clk  30 ps        500 ps       720 ps
+``req_*``, ``tag_*`` (10 fF)   core_clk  30 ps        600 ps       620 ps
+``ring_*``                     ring_clk  150 ps       2,250 ps     2,600 ps
+crossings, ``fsw_*``, resets   none                                at most 1,250 ps
+``scan_*`` in ``shift``        10 ns     150 ps       4,000 ps     5,850 ps
+hold, every path at FF         all       10 ps
+============================== ========= ============ ============ ===================
+
+Setup is met at SS_aged with maximum RC and hold at FF with minimum RC, in
+both modes. Other ports are driven by a ``BUFx4_ASAP7_75t_R`` and see a 5 fF
+load.
+Maximum transition is 90 ps on data nets and 60 ps on clock nets at every
+corner, to limit hot-carrier stress.
+
+Units and pipeline
+------------------
+
+==================== ========= ========================================================
+Unit                 Instances Contents
+==================== ========= ========================================================
+``dmc_channel``      4         one channel (``u_ch0`` to ``u_ch3``), the units below
+``dmc_intake``       4         request register, descriptor parity check, entry
+                               allocation, same-address dependency
+``dmc_queue``        4         per-entry scheduling tags in flops, 32 x 32 age matrix,
+                               descriptor SRAM for the tag-return fields
+``dmc_bank``         64        open row and rank, per-bank timers (tRCD, tRPpb, tRAS,
+                               tRC, tWR, tRTP, tRFCpb), 16 per channel
+``dmc_chan_timing``  4         tFAW window, tRRD, tCCD, turnarounds, rank-to-rank gaps,
+                               tMRW, tMRD, tPBR2PBR, active and shadow timings
+``dmc_refresh``      4         per-bank refresh, postponement credit, pull-in
+``dmc_picker``       4         ready and row-hit flags, oldest-ready grant, age limit
+``dmc_command``      4         DFI encoding, MR writes from the MR-image SRAM, WCK
+                               enable, tag return
+``dmc_train``        4         delay sweep, sweep log, window centring, trained-delay
+                               SRAM
+``dmc_fsw``          1         frequency-switch and start sequencer (``u_fsw``),
+                               timing-table SRAM, shadow-timing broadcast
+``dmc_regs``         1         configuration, status and SRAM access registers
+``dmc_ring_node``    1         ring node in ``ring_clk`` and its crossing to
+                               ``dmc_regs``
+==================== ========= ========================================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrapper
+modules (``dmc_sram_*``, ``dmc_icg``, ``dmc_sync``, ``dmc_reset_sync``). A
+clock gate with a test enable stands in front of every register group that
+shares a load enable of 16 bits or more, such as the entry tags, the bank row
+registers and the shadow timing words.
+
+The queue depth is the top-level parameter ``QUEUE_DEPTH``. One
+``fakeregfile_32x46`` holds 32 descriptors, so with one macro per channel the
+usable range is 24 to 32. A deeper queue would need a second macro per channel
+and is not planned. The depth is chosen after the first synthesis to bring the
+instance count nearest 48,000, and the outline is sized from that synthesis.
+
+Latency
+~~~~~~~
+
+A request that meets no contention moves through the channel as below,
+counted from the ``core_clk`` edge at which ``req_valid`` and ``req_ready``
+are both high.
+
+===== ==========================================================================
+Cycle Stage
+===== ==========================================================================
+0     the request register captures the descriptor
+1     an entry is allocated, its tags and SRAM word are written, and its
+      dependency on older overlapping entries is recorded
+2     the entry's ready and row-hit flags are registered
+3     the picker grants the entry and updates its bank machine
+4     the command register drives the first DFI command (ACT, or RD or WR on an
+      open row)
+5     the descriptor SRAM is read with the registered grant (column commands)
+6     the tag register drives ``tag_valid``, ``tag_id`` and ``tag_error``
+===== ==========================================================================
+
+The first command leaves in cycle 4 against the specification's limit of 8,
+which leaves four cycles of margin. The command register takes everything it
+needs from flops, burst length and auto-precharge included. For a row miss
+the ACT leaves in cycle 4, its second half in cycle 5, and the column command
+follows after tRCD.
+
+The tag returns two cycles after the column command, not one, because the
+SRAM cannot reach the tag port in one cycle. The grant uses nearly all of cycle 3 (see Picker loop), so the SRAM
+address is taken from the registered grant and the read is launched at the
+edge that starts cycle 5. The word then appears 218 ps after that edge, or
+240 ps with the 10% derate. A tag in cycle 5 would have to be driven to the
+north pins straight from the SRAM. The 600 ps output budget allows 650 ps
+from the clock edge to the pin (620 ps after uncertainty), which leaves about
+380 ps for the parity check over 46 bits, the choice of ``tag_error``, the
+port gating and the route to the north edge, before OCV. That is too little,
+so the SRAM word is registered and the tag leaves in cycle 6. The latency to
+the first command does not change. These SRAM figures are estimates.
+
+Bank machines and ranks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel has two ranks of 16 banks, but the design keeps 16 bank machines per
+channel, 64 in all. Each channel has one bank machine per bank address
+{bank group, bank}, shared by both ranks. The machine holds the open
+row, the rank that has it open, and the per-bank timers. Before an ACT to the
+same bank address on the other rank, the channel closes the open bank with a
+PREpb, so at most one of the two banks is open at a time.
+
+This rule is stricter than the DRAM needs, and every per-rank constraint of the
+interface document still holds. Each timer of a machine starts on a command to
+either rank, so it counts from the later of the two ranks' commands and never
+from an earlier one. The cost falls only on two-rank traffic that alternates
+ranks within one bank address, where each change of rank costs a PREpb and an
+ACT (tRPpb plus tRCD) that a machine per rank would have hidden. The 64
+machines take half the flops that 128 would.
+
+Scheduling
+----------
+
+Each cycle the picker of a channel grants at most one command. It reads only
+registered flags. Among the entries whose next command is ready it takes the
+oldest row hit, and if there is none the oldest entry. Age comes from a
+32 x 32 matrix in which bit (i, j) is set when entry i is older than entry j.
+Refresh and the sequencer's commands (REFpb, PREab, MRW) take the command slot
+ahead of requests, and a two-slot command (ACT, MRW) holds the next slot.
+
+Every timer compares its count with one cycle of look-ahead, so a flag
+registered in cycle N is true for a grant in cycle N+1. Flags registered in
+cycle 2 cannot yet see a grant made in cycle 3, so for one cycle the picker
+masks every entry whose bank or channel constraint the previous grant changed.
+That mask is the only bypass.
+
+Where two overlapping requests include a write, the later one records a
+dependency on the earlier at allocation and is never ready until the earlier
+has issued its column command. The overlap rule is given in the interface
+document, section Scheduling. An age limit keeps row hits from starving a
+request, as that section also describes.
+
+Picker loop
+~~~~~~~~~~~
+
+The grant, with the update of the chosen bank machine, is the fixed
+single-cycle loop of the architecture and cannot be pipelined away. It is
+estimated as follows at SS_aged.
+
+======================================================================= ===========
+Step                                                                    Gate levels
+======================================================================= ===========
+mask from the previous grant, ready and row-hit qualification           3
+oldest-ready reduction over the age matrix, for hits and for all        8
+choice of the oldest hit over the oldest entry                          2
+one-hot selection of the winner's bank, rank, row and command           6
+next state of the chosen bank machine and its clock-gate enable         6
+total                                                                   25
+======================================================================= ===========
+
+A loaded LVT gate takes about 40 ps with its wire at the aged corner, so 25
+levels take about 1,000 ps. With the scan flop's clock-to-output (about 90 ps),
+its setup (about 45 ps) and the wire at both ends, the loop needs about
+1,150 ps of the 1,220 ps that remain after uncertainty. The 5% OCV derate
+takes about 58 ps of the 70 ps left. Note that the bank row registers sit
+behind a clock gate, whose enable must arrive before the gate's clock, one
+leaf buffer earlier than the flops' clock. The loop is tight but not shown to
+fail. Placed timing of the grant loop decides, and SLVT cells on the loop are
+the first remedy if it fails.
+
+Throughput
+~~~~~~~~~~
+
+At 6,400 MT/s a BL16 burst on a x16 channel lasts 16 / 6.4 GT/s = 2.5 ns, which
+is two ``core_clk`` cycles. One read every two cycles therefore keeps the data
+bus full, with tCCD_S between reads that rotate over the bank groups.
+
+Without look-ahead a timer that runs out in cycle N would raise its flag at the
+end of cycle N, the grant would follow in N+1 and the command in N+2. Reads
+would leave every third cycle and the bus would be busy 2 cycles in 3, or
+66.7%. With look-ahead the next read is granted in the cycle in which its timer
+runs out, and reads leave every second cycle. What remains is lost to refresh
+and to the change of bank at the end of each row, whose PRE and ACT use the
+free command slot between reads when the queue sees them early enough. The
+estimate is 94%. The specification requires 85%, which allows 15% of the
+20,000 measured cycles, or 3,000 cycles per channel, for these losses.
+
+Frequency switch
+----------------
+
+The sequencer ``u_fsw`` in the centre column runs a switch on ``fsw_req``. It
+drives each channel over registered control signals, and each channel answers
+with registered status, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Step
+     - Sequencer
+     - Channel
+   * - 1
+     - drops ``ctl_intake_open``
+     - lowers ``req_ready``, drains its queue and reports ``st_queue_empty``
+   * - 2
+     - raises ``ctl_quiesce``
+     - sends every postponed refresh and REF_PULL_IN more, waits for every
+       timer, sends PREab to both ranks, waits tRPab and raises ``ctl_quiet``
+   * - 3
+     - pulses ``ctl_mrw_start``
+     - writes MR16, the valid MR-image words and MR16 again for each rank, and
+       pulses ``ctl_mrw_done``
+   * - 4
+     - drives ``ctl_dfi_init_start`` with the target's frequency and FSP,
+       reads the target's timing words and sends them on ``tt_write``
+     - passes the handshake to the PHY, returns ``dfi_init_complete`` and
+       stores the words in its shadow copy
+   * - 5
+     - pulses ``tt_swap`` once ``dfi_init_complete`` has risen on all four
+       channels
+     - takes the shadow timings in the next cycle, adds one owed refresh and
+       loads the new tREFIpb
+   * - 6
+     - pulses ``ctl_train_start``
+     - loads the stored delay codes or retrains, and pulses
+       ``ctl_train_done``
+   * - 7
+     - raises ``ctl_intake_open``, then ``fsw_ack``
+     - reopens intake
+
+After a core reset the start sequence, begun over the ring, reads the timing
+words of its set point and swaps them in at once. It holds ``dfi_reset_n`` low
+for tINIT cycles, raises it, waits tINIT cycles more and then runs steps 3 to 7
+with FSP0 in use.
+
+The timing swap is the known broadcast risk. The timing table gives 25 fields
+in 7 words of 27 bits for each set point, and all 64 bank machines and the
+four channels' timers must take them in the same cycle. The words are
+copied into each channel's shadow registers over several cycles while the
+handshake runs, so the wide copy never has to close in one cycle. The swap
+itself is a single strobe, ``tt_swap``, pipelined from the column to the four
+channels through the same number of register stages, so every channel
+changes timings in the same cycle. The wide fanout from the shadow registers
+to the bank machines stays inside each slice. The longest hop of the strobe,
+from the column to the middle of an outer slice, is 12 + 49 + 24.5 = 85.5 um
+and runs north of the SRAM walls.
+
+No refresh can be sent while the DFI handshake runs, and the interval
+counters keep running. Before the precharge-all the channel is REF_PULL_IN
+refreshes ahead, and it may then postpone 8 more before one falls overdue.
+The channel can therefore go about REF_PULL_IN + 8 intervals of the old set
+point without a refresh. REF_PULL_IN is a 4-bit field, so that span is at most
+23 intervals, and you must size REF_PULL_IN from the set point's tREFIpb and
+the longest switch that the interface document states.
+
+Failures
+~~~~~~~~
+
+A parity error in an MR-image word is found before the clock change.
+``dmc_command`` stops before the last MR16 write and reports
+``ctl_mrw_error``, and the sequencer abandons the switch at the old set point,
+reopens intake on all four channels and raises ``fsw_ack`` with
+``fsw_error``. A failure after the clock change (a trained-delay or sweep-log
+parity error, a sweep with no passing window, or the PHY wait limit run out
+during training) leaves intake closed on the failed channel. A timing-table
+parity error, or the PHY wait limit run out during the handshake, leaves
+intake closed on all four, and ``tt_swap`` is never sent from a word whose
+parity was bad. In every case ``fsw_ack`` marks the end of the switch, and a
+further ``fsw_req`` is the recovery. It runs the whole sequence on all four
+channels and reopens every channel that completes without error. The
+interface document, section Frequency switch, lists every outcome.
+
+Memories
+--------
+
+Every word carries even parity within the macro's width, and every read is
+checked. The ``PARITY_INJECT`` register can invert the parity of the next
+write to each SRAM, so every check can be reached from the ports. The kit's
+models of ``fakeregfile_32x46`` and ``fakeram7_64x28`` do not match their LEF
+pins, so the project supplies its own models of those two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 7 35 7 14 10 9
+
+   * - Macro
+     - Count
+     - Use
+     - Word
+     - LEF size (um)
+     - Area (um²)
+     - Power
+   * - fakeregfile_32x46
+     - 4
+     - descriptor fields for the tag return (1R1W)
+     - 46
+     - 6.08 x 16.8
+     - 102.1
+     - 0.4 mW
+   * - fakeram7_256x32
+     - 4
+     - trained delays, 8 set points x 2 ranks x 16 words
+     - 32
+     - 8.36 x 42.0
+     - 351.1
+     - 1.0 mW
+   * - fakeram7_256x34
+     - 4
+     - MR images, 8 set points x 2 ranks x 16 MR writes
+     - 34
+     - 8.93 x 42.0
+     - 375.1
+     - 1.0 mW
+   * - fakeram7_64x21
+     - 4
+     - sweep log, one word per delay step
+     - 21
+     - 5.51 x 11.2
+     - 61.7
+     - 0.4 mW
+   * - fakeram7_64x28
+     - 1
+     - timing table, 8 set points x 8 words
+     - 28
+     - 14.63 x 6.0
+     - 87.8
+     - 0.4 mW
+   * - total
+     - 17
+     -
+     -
+     -
+     - 3,647.9
+     - 11.6 mW
+
+A channel's macros cover 102.1 + 351.1 + 375.1 + 61.7 = 890.0 um², and the
+four channels with the timing table 3,647.9 um². The power column is the
+figure assumed for IR analysis, an estimate.
+
+Floorplan
+---------
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Utilization is counted as sign-off counts it, with standard cells, taps and
+macros over the core area. The first estimate is below.
+
+================================================= ============
+Item                                              Area (um²)
+================================================= ============
+about 17,500 flops as SDFHx1 (1.35 x 0.27 um)     6,400
+about 30,500 other cells at a mean of 0.08 um²    2,500
+17 macros                                         3,650
+total                                             12,550
+core at 52% (12,550 / 0.52)                       24,100
+================================================= ============
+
+A 2:1 core of 24,100 um² is 219.5 x 109.8 um, rounded to 220 x 110 um
+(24,200 um², 51.9%). The die adds 2 um on the west and east and 1 um on the
+north and south, giving 224 x 112 um. Tap cells (0.108 x 0.27 um) add a few
+thousand instances but only about 0.5 points of utilization. The outline is
+sized again from the synthesis at the chosen queue depth and frozen with the
+RTL.
+
+Slices and centre column
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+                 north edge: req_* and tag_* of each channel above its slice
+      x = 0          49           98       122          171          220 um
+  110 +-------------+-------------+--------+-------------+-------------+
+      | ch0 intake  | ch1 intake  |   |    | ch2 intake  | ch3 intake  |
+      | queue  [D]  | queue  [D]  |   |fsw | queue  [D]  | queue  [D]  |
+ west | picker      | picker      |   |    | picker      | picker      | east
+      | banks       | banks       |   |    | banks       | banks       |
+      | timing      | timing      |   |    | timing      | timing      |
+      | regs, ring  |             |   |[TT]|             |             |
+   44 |----+   +----|----+   +----|   |    |----+   +----|----+   +----|
+      | A0 |[L]| B0 | A1 |[L]| B1 |   |    | A2 |[L]| B2 | A3 |[L]| B3 |
+      |    |trn|    |    |trn|    | clock  |    |trn|    |    |trn|    |
+      |    |cmd|    |    |cmd|    | trunk  |    |cmd|    |    |cmd|    |
+    0 +-------------+-------------+--------+-------------+-------------+
+         dfi_* phy_*   dfi_* phy_*  core_clk  dfi_* phy_*   dfi_* phy_*
+
+  [D] descriptor SRAM   [L] sweep log   [TT] timing table
+  A   trained delays, flipped (MY)      B    MR images, unflipped
+  trn training engine   cmd command unit
+
+The core is divided across its width as 4 x 49 + 24 = 220 um. Each channel
+owns a slice of 49 um across the full height, and regions keep each channel's
+logic inside its slice. The centre column of 24 um holds the sequencer, the
+timing table and the clock trunk.
+
+Each slice's two 256-word SRAMs stand against the south core edge at the
+slice's sides. A is flipped (MY) so that its pins face east, and B is
+unflipped so that its pins face west, both into the slice. With their 2 um
+keep-outs they take 12.36 and 12.93 um of the slice's width, which leaves
+49 - 25.29 = 23.71 um between them. The training engine, the command unit and
+the sweep log sit there, next to the channel's DFI and PHY pins. The
+descriptor SRAM sits beside the queue, north of the walls. If the channels
+hold about 90% of the standard-cell area (an estimate until the first
+synthesis), each slice carries 2,000 um² of cells in the 3,923 um² that its
+macros and keep-outs leave free (5,390 - 1,467), or 51%.
+
+The timing table is 14.63 um wide with every pin on its west edge, so with
+keep-outs it needs 18.63 um and would not fit a 16 um column. It stands
+unflipped against the column's east side, just north of the walls, with its
+pins facing west into the sequencer. That leaves 5.37 um beside it for the
+sequencer cells that drive it, and the full 24 um elsewhere. The ring node and
+``dmc_regs`` sit at the west edge above A0.
+
+Every macro has a keep-out of at least 2 um. The 256-word SRAMs form walls that
+rise 42 um from the south edge, 44 um with their keep-outs. Connections between
+slices and to the column therefore run north of the walls, where every routing
+layer is free, and the pins of the west and east edges stay north of them as
+well.
+
+Pins
+~~~~
+
+=========== ======================================== ====== ========================== ===========
+Edge        Ports                                    Pins   Span                       Mean pitch
+=========== ======================================== ====== ========================== ===========
+north       ``req_*``, ``tag_*``                     320    80 above each 49 um slice  0.61 um
+south       ``dfi_*``, ``phy_*``                     176    44 between each channel's  0.54 um
+                                                            A and B (23.71 um)
+south       ``core_clk``                             1      centre of the edge
+west        ``ring_*``                               100    66 um north of the walls   0.66 um
+east        ``core_rst_n``, ``fsw_*``, ``scan_en``,  73     66 um north of the walls   0.90 um
+            ``test_mode``, ``scan_in``, ``scan_out``
+total                                                670
+=========== ======================================== ====== ========================== ===========
+
+Every pitch is more than ten routing tracks of M4 or M5 (48 nm), so pin access
+does not limit the outline.
+
+Power, clock and layers
+-----------------------
+
+========= ============ ======== ====================================================
+Layer     Direction    Pitch    Use
+========= ============ ======== ====================================================
+M1, M2    V, H         36 nm    cell pins, signals, supply rails
+M3        vertical     36 nm    signals
+M4        horizontal   48 nm    signals, macro pins
+M5        vertical     48 nm    signals, supply straps
+M6        horizontal   64 nm    signals, clock above the leaf buffers, supply straps
+M7        vertical     64 nm    signals, clock above the leaf buffers, supply straps,
+                                one third of the tracks reserved for the SoC
+M8        horizontal   80 nm    supply mesh only
+M9        vertical     80 nm    supply mesh only, supply pins
+========= ============ ======== ====================================================
+
+The M7 reservation covers a third of the M7 tracks in regular vertical bands
+across the whole block. The die is 224 um wide, or 3,500 M7 tracks, of which
+about 1,167 are reserved. Inside the bands the block has routing blockages on
+M7 and puts no wire, strap or via stack of its own there, and the LEF abstract
+leaves them free of obstruction for SoC routes.
+
+The mesh runs M1 and M2 rails, M5 and M6 straps over the logic and over the
+macros' M4 pins, M7 straps inside the unreserved two thirds of M7 only, and M8
+and M9 straps. M6 and M8 both run horizontally, so the M7 straps are what
+joins them. The bands are aligned so that no strap or via stack falls inside
+one.
+
+The static drop must stay within 2% on each rail, which is 14 mV at the TT
+supply of 0.7 V, measured from the points where the SoC's grid lands on the
+block's M9 straps. This specification assumes that each supply lands on a
+40 um square grid on M9, offset 20 um from the die's lower-left corner. On the
+224 x 112 um die that gives 6 x 3 = 18 feed points per supply, and no cell is
+more than about 28 um from one. The macros draw 11.6 mW (estimate), and the
+logic's power comes from the workload run.
+
+``core_clk`` enters at the centre of the south edge. Its tree is a trunk up the
+centre column with branches to the four slices, routed on M6 and M7 only above
+the leaf buffers, so that only leaf nets and the nets below clock gates use
+lower layers. The trunk's M7 wires must stay outside the reserved bands. The
+60 ps limit on clock transition sets the spacing of the tree's buffers. The
+clock-layer report of the routed design lists the layers of every clock net.
+
+LVT is the default flavour. SLVT is allowed on at most 25% of the instances
+(about 12,000 of 48,000), and RVT is used for hold buffers.
+
+Scan
+----
+
+The design is full scan, with 32 chains from ``scan_in[i]`` to ``scan_out[i]``.
+Each chain stays within one clock domain, so no chain needs a lockup latch. In
+the RTL ``scan_out`` is tied to 0, and the chains are stitched by location
+after a first global placement. In ``shift`` the clock gates pass the clock
+through their test enable.
+
+The ring domain holds only the ring node, about 250 flops (an estimate), and
+gets one chain. The other 31 chains share the core domain's remaining
+17,250 flops, about 560 each. A chain load then takes 560 x 10 ns = 5.6 us at
+the 100 MHz shift clock. The chain lengths are fixed from the flop count of the
+synthesis at the chosen queue depth, and the chains of one domain are
+balanced. The SRAMs are not in the chains. You can reach every word over
+the ring through ``SRAM_ADDR``, ``SRAM_WDATA`` and ``SRAM_RDATA``.
+
+Verification
+------------
+
+The testbench is self-checking and written from this specification and the
+interface document by someone other than the RTL's author. It drives only the
+ports, including a ring master, a model of the SoC clock controller and a PHY
+model that returns a pass window for each byte lane. Every run writes the
+timing table, the MR images and the trained delays over the ring and runs the
+start sequence before its traffic. The reference model checks every DFI
+command against the DRAM timing of the set point in use, in nanoseconds, so a
+clock change that breaks a timer is caught, and a scoreboard checks every tag
+and the ordering rules.
+
+=========== ================================================================ ===============================
+Run         Traffic                                                          Result
+=========== ================================================================ ===============================
+workload    back-to-back 32-byte reads on every port, rotating over the      ``FIGURE bus_util_pct``, at
+            bank groups and walking each row, per-bank refresh on, 2,000     least 85, also the power
+            cycles of warm-up and 20,000 measured                            workload
+latency     uncontended row misses, row hits, BL32 and auto-precharge hits,  ``FIGURE idle_latency_cycles``,
+            writes                                                           at most 8
+reset       each reset alone at random phases in mid-traffic, an access in   port checkers, refusal until
+            the first cycle after each reset ends                            the start sequence ends
+fsw         switches under traffic with a period change and refresh          protocol held across the
+            postponed to the limit, then back-to-back switches               change
+fsw_fail    each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
+            by a recovery switch                                             ``STATUS``
+parity      injection into every SRAM and at the request port                specified outcomes
+order       overlapping BL16 and BL32 reads and writes in both orders        acceptance order where required
+mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
+            behind hits, two-rank traffic
+=========== ================================================================ ===============================
+
+The frequency-switch handshake and the picker's state pipeline are also
+model-checked in two small Murphi models (``make model``), described in their
+own document.
+
+Sign-off is the installed ``signoff`` command with the project's configuration
+in ``signoff/``, against the specification's limits. It runs the testbench on
+the RTL and the netlists and judges coverage, mutants, equivalence, crossings,
+timing in both modes at every corner, the layout, the power grid, IR drop, DRC
+and LVS. CI runs its lock, design and bench groups and its early check on the
+placed design at every landing, together with the flow through global
+placement and an equivalence proof of that netlist. ``make signoff`` rebuilds
+the block from a clean checkout and runs the whole command and the project's
+own checks. The block is signed off when one such run ends in SIGNOFF PASS and
+those checks pass. Until then a miss stands in ``signoff/pending`` with its
+figure.
+
+The project's own checks cover what the command does not measure.
+
+===================================== ====================================================
+Check                                 Holds the design to
+===================================== ====================================================
+scan shift simulation                 every chain shifts a pattern through at its length
+four-state simulation                 no control output unknown after reset
+floorplan and scan check              2:1 outline, utilization, keep-outs, pin sides, macro
+                                      orientation, chain count and domains, routing layers
+M7 reservation check                  no block metal in the reserved bands
+aged library test                     delay and transition tables scaled by 1.08
+clock-layer report                    clock nets above the leaf buffers on M6 and M7 only
+Vt count                              SLVT on at most 25% of the instances
+===================================== ====================================================
+
+Because the block is flat, no timing across a hierarchy is needed.
