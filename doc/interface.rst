@@ -221,18 +221,20 @@ Refresh is per bank. Every ``tREFIpb`` cycles one REFpb falls due on each
 rank, and each of the 16 banks of a rank is refreshed once in every 16 such
 intervals. The channel may postpone up to 8 due refreshes of a rank while
 requests are waiting, and must send the oldest postponed one before a ninth
-falls due. A frequency
-switch first sends every postponed refresh and then pulls in
-``REF_PULL_IN`` more, so that no refresh falls overdue before the switch
-ends. The interval counters keep running through the switch, and the new
-``tREFIpb`` is loaded when ``dfi_init_complete`` rises. The interval cut short
-by the switch counts as one refresh owed. Refresh runs only while the
-``CONTROL`` register's refresh bit is set. Note that refresh is not required
-to keep ranks apart: a REFpb to rank 0 and one to rank 1 may follow each other.
+falls due. A frequency switch first sends every postponed refresh and then
+pulls in ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of
+the switch, except from the rise of ``dfi_init_start`` until the new timings
+take effect, when no command is sent. The pull-in must cover that span. The
+interval counters keep running through the switch, and the new ``tREFIpb`` is
+loaded when ``dfi_init_complete`` rises. The interval cut short by the switch
+counts as one refresh owed. Refresh runs only while the ``CONTROL`` register's
+refresh bit is set. Note that refresh is not required to keep ranks apart: a
+REFpb to rank 0 and one to rank 1 may follow each other.
 
-The longest switch, from the drain to the reopening of intake, is 40 us when
-no retraining is needed and the PHY answers within 2 us. A testbench should
-set ``REF_PULL_IN`` to cover that span at the old set point.
+That span is bounded by the PHY wait limit of the timing table. Set
+``REF_PULL_IN`` to at least the PHY wait limit divided by ``tREFIpb`` of the
+old set point, rounded up, and the PHY wait limit low enough that this fits in
+four bits.
 
 Timing table
 ------------
@@ -293,19 +295,19 @@ the one not in use. After a core reset FSP0 is in use.
 
 Outcomes of a switch, which the block reports with ``fsw_ack``:
 
-============================== ====================== ============================================
-Failure                        Found                  Result
-============================== ====================== ============================================
-MR-image parity error          before the clock change no FSP-OP write and no handshake; the old
-                                                      set point stays; intake reopens on all four
-timing-table parity error      during the handshake   intake stays closed on all four channels
-trained-delay parity error     after the clock change intake stays closed on that channel
-sweep-log parity error         after the clock change intake stays closed on that channel
-no passing window in a sweep   after the clock change intake stays closed on that channel
-PHY wait limit run out         during the handshake   intake stays closed on all four channels
-                               or training            (handshake) or on that channel (training)
-switch before the first start  at once                no action
-============================== ====================== ============================================
+=================================== ======================== ==============================================
+Failure                             Found                    Result
+=================================== ======================== ==============================================
+MR-image parity error               before the clock change  no FSP-OP write and no handshake; the old set
+                                                             point stays; intake reopens on all four
+timing-table parity error           during the handshake     intake stays closed on all four channels
+trained-delay parity error          after the clock change   intake stays closed on that channel
+sweep-log parity error              after the clock change   intake stays closed on that channel
+no passing window in a sweep        after the clock change   intake stays closed on that channel
+PHY wait limit run out              during the handshake     intake stays closed on all four channels
+                                    or training              (handshake) or on that channel (training)
+switch before the first start       at once                  no action
+=================================== ======================== ==============================================
 
 Every failure raises ``fsw_error`` with ``fsw_ack`` and sets its bit in the
 ``ERROR`` register. A channel whose intake stays closed is listed in
@@ -442,13 +444,13 @@ Parity outcomes
 
 Every SRAM word carries even parity over its data bits, checked on every read.
 
-================ ================================ ===================================
-SRAM             Read by                          Outcome of a parity error
-================ ================================ ===================================
-descriptor       the column command                the tag returns with ``tag_error``
-MR image         a switch, before the clock change see Frequency switch
+================ ================================== ===================================
+SRAM             Read by                            Outcome of a parity error
+================ ================================== ===================================
+descriptor       the column command                 the tag returns with ``tag_error``
+MR image         a switch, before the clock change  see Frequency switch
 timing table     a switch, during the handshake     see Frequency switch
 trained delays   a switch, after the clock change   see Frequency switch
-sweep log        centring after a sweep            see Frequency switch
-any, over ring   ``SRAM_RDATA``                    bit 31 of the read data
-================ ================================ ===================================
+sweep log        centring after a sweep             see Frequency switch
+any, over ring   ``SRAM_RDATA``                     bit 31 of the read data
+================ ================================== ===================================
