@@ -325,13 +325,13 @@ to the bank machines stays inside each slice. The longest hop of the strobe,
 from the column to the middle of an outer slice, is 12 + 49 + 24.5 = 85.5 um
 and runs north of the SRAM walls.
 
-No refresh can be sent while the DFI handshake runs, and the interval
+Refresh goes on through the switch, except from the rise of
+``dfi_init_start`` until the new timings take effect, and the interval
 counters keep running. Before the precharge-all the channel is REF_PULL_IN
-refreshes ahead, and it may then postpone 8 more before one falls overdue.
-The channel can therefore go about REF_PULL_IN + 8 intervals of the old set
-point without a refresh. REF_PULL_IN is a 4-bit field, so that span is at most
-23 intervals, and you must size REF_PULL_IN from the set point's tREFIpb and
-the longest switch that the interface document states.
+refreshes ahead, and it may then postpone 8 more before one falls overdue, so
+the handshake may last up to REF_PULL_IN + 8 intervals of the old set point.
+The PHY wait limit bounds the handshake, and you size REF_PULL_IN from it, as
+the interface document's section Refresh says.
 
 Failures
 ~~~~~~~~
