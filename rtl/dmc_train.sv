@@ -316,14 +316,18 @@ module dmc_train (
 
       // validity check of the trained words
       if (state == CHECK_DATA) begin
-        all_valid <= all_valid && delay_rdata[7];
-        if (index == 3'd3) begin
-          index <= (all_valid && delay_rdata[7]) ? 3'd0 : 3'd4;
-          pair  <= 1'b0;
-          step  <= 6'd0;
-        end else begin
-          index <= index + 3'd1;
+        if (!delay_rdata[7]) begin
+          all_valid <= 1'b0;
         end
+        if (index != 3'd3) begin
+          index <= index + 3'd1;
+        end else if (all_valid && delay_rdata[7]) begin
+          index <= 3'd0;
+        end else begin
+          index <= 3'd4;
+        end
+        pair <= 1'b0;
+        step <= 6'd0;
       end
 
       // stored codes

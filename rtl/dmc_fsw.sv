@@ -1,0 +1,630 @@
+// Frequency-switch and start sequencer
+
+module dmc_fsw (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_mode,
+
+  // clock controller handshake, asynchronous
+  input  logic         fsw_req,
+  input  logic [2:0]   fsw_point,
+  output logic         fsw_ack,
+  output logic         fsw_error,
+
+  // start sequence from the CONTROL register
+  input  logic         start_req,
+  input  logic [2:0]   start_point,
+
+  // channel status
+  input  logic [3:0]   st_queue_empty,
+  input  logic [3:0]   ctl_quiet,
+  input  logic [3:0]   ctl_mrw_done,
+  input  logic [3:0]   ctl_mrw_error,
+  input  logic [3:0]   ctl_init_complete,
+  input  logic [3:0]   ctl_train_done,
+  input  logic [3:0]   ctl_train_error,
+
+  // channel control, one registered copy per channel
+  output logic [3:0]   ctl_intake_open,
+  output logic [3:0]   ctl_quiesce,
+  output logic [3:0]   ctl_mrw_start,
+  output logic [11:0]  ctl_point,
+  output logic [3:0]   ctl_fsp_current,
+  output logic [3:0]   ctl_fsp_target,
+  output logic [3:0]   ctl_dfi_init_start,
+  output logic [19:0]  ctl_dfi_frequency,
+  output logic [3:0]   ctl_dfi_freq_fsp,
+  output logic [3:0]   ctl_dfi_reset_n,
+  output logic [3:0]   ctl_train_start,
+
+  // shadow timing broadcast
+  output logic [3:0]   tt_write,
+  output logic [11:0]  tt_index,
+  output logic [107:0] tt_data,
+  output logic [3:0]   tt_swap,
+
+  // register access to the timing table
+  input  logic         acc_req,
+  input  logic         acc_write,
+  input  logic [5:0]   acc_addr,
+  input  logic [26:0]  acc_wdata,
+  output logic         acc_ack,
+  output logic [30:0]  acc_rdata,
+  output logic         acc_rerr,
+  input  logic         inj_tt,
+  output logic         inj_tt_done,
+
+  // errors and status
+  output logic         err_tt_parity,
+  output logic         err_phy_wait,
+  output logic         st_busy,
+  output logic         st_started,
+  output logic [2:0]   st_point,
+  output logic         st_fsp,
+  output logic [3:0]   st_failed
+);
+
+  typedef enum logic [4:0] {
+    IDLE,
+    ACC_READ,
+    ACC_DATA,
+    REJECT,
+    INIT_READ,
+    INIT_CHECK,
+    INIT_RESET,
+    INIT_WAIT,
+    DRAIN,
+    QUIESCE,
+    MRW_START,
+    MRW_WAIT,
+    FREQ_READ,
+    FREQ_DATA,
+    HANDSHAKE,
+    TRAIN_START,
+    TRAIN_WAIT,
+    FINISH,
+    ACK_WAIT
+  } state_t;
+
+  state_t      state;
+  state_t      state_next;
+
+  // synchronized request
+  logic        req_sync;
+  logic [2:0]  point_sync;
+
+  // sequence state
+  logic        start_pending;
+  logic        start_run;
+  logic        started;
+  logic [2:0]  target;
+  logic [2:0]  point_in_use;
+  logic        fsp_in_use;
+  logic [15:0] count;
+  logic [4:0]  freq_code;
+  logic [14:0] wait_limit;
+  logic [15:0] init_time;
+  logic [3:0]  seen;
+  logic [3:0]  fell;
+  logic        mrw_failed;
+  logic        all_failed;
+  logic [3:0]  train_failed;
+  logic [3:0]  channel_failed;
+
+  // internal control, copied to each channel
+  logic [3:0]  intake_open;
+  logic        quiesce;
+  logic        init_start;
+  logic        dram_reset_n;
+  logic        swap;
+
+  // timing-table reader
+  logic        reader_start;
+  logic        reader_busy;
+  logic [2:0]  reader_word;
+  logic        reader_valid;
+  logic [2:0]  reader_index;
+  logic        reader_done;
+  logic        table_bad;
+
+  // timing-table SRAM port
+  logic        tt_enable;
+  logic        tt_write_enable;
+  logic [5:0]  tt_addr;
+  logic [27:0] tt_wdata;
+  logic [27:0] tt_rdata;
+  logic        tt_rerr;
+  logic        tt_inject;
+  logic        tt_inject_used;
+  logic        acc_armed;
+  logic        acc_done_next;
+  logic        rdata_clk;
+  logic        broadcast_clk;
+
+  logic        all_seen;
+  logic        all_risen;
+  logic        handshake_timeout;
+  logic        handshake_done;
+  logic        count_restart;
+  logic        drain_guard;
+
+  // synchronize the request and its point
+  dmc_sync #(.WIDTH(1)) u_req_sync (
+    .clk      (clk),
+    .async_in (fsw_req),
+    .sync_out (req_sync)
+  );
+
+  dmc_sync #(.WIDTH(3)) u_point_sync (
+    .clk      (clk),
+    .async_in (fsw_point),
+    .sync_out (point_sync)
+  );
+
+  assign all_seen          = (seen == 4'hf);
+  assign all_risen         = ((fell & ctl_init_complete) == 4'hf);
+  assign handshake_done    = all_risen && reader_done;
+  assign handshake_timeout = (count[14:0] == wait_limit) && !all_risen;
+  assign drain_guard       = (count >= 16'd7);
+  assign tt_rerr           = ^tt_rdata;
+
+  // next state
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start_pending) begin
+          state_next = INIT_READ;
+        end else if (req_sync && !started) begin
+          state_next = REJECT;
+        end else if (req_sync) begin
+          state_next = DRAIN;
+        end else if (acc_req && acc_armed) begin
+          state_next = ACC_READ;
+        end
+      end
+      ACC_READ: begin
+        state_next = ACC_DATA;
+      end
+      ACC_DATA: begin
+        state_next = IDLE;
+      end
+      REJECT: begin
+        state_next = ACK_WAIT;
+      end
+      INIT_READ: begin
+        if (reader_done) begin
+          state_next = INIT_CHECK;
+        end
+      end
+      INIT_CHECK: begin
+        if (table_bad) begin
+          state_next = FINISH;
+        end else begin
+          state_next = INIT_RESET;
+        end
+      end
+      INIT_RESET: begin
+        if (count == init_time) begin
+          state_next = INIT_WAIT;
+        end
+      end
+      INIT_WAIT: begin
+        if (count == init_time) begin
+          state_next = MRW_START;
+        end
+      end
+      DRAIN: begin
+        if (drain_guard && (st_queue_empty == 4'hf)) begin
+          state_next = QUIESCE;
+        end
+      end
+      QUIESCE: begin
+        if (ctl_quiet == 4'hf) begin
+          state_next = MRW_START;
+        end
+      end
+      MRW_START: begin
+        state_next = MRW_WAIT;
+      end
+      MRW_WAIT: begin
+        if (!all_seen) begin
+          state_next = MRW_WAIT;
+        end else if (mrw_failed) begin
+          state_next = FINISH;
+        end else begin
+          state_next = FREQ_READ;
+        end
+      end
+      FREQ_READ: begin
+        state_next = FREQ_DATA;
+      end
+      FREQ_DATA: begin
+        state_next = HANDSHAKE;
+      end
+      HANDSHAKE: begin
+        if (handshake_done && table_bad) begin
+          state_next = FINISH;
+        end else if (handshake_done) begin
+          state_next = TRAIN_START;
+        end else if (handshake_timeout) begin
+          state_next = FINISH;
+        end
+      end
+      TRAIN_START: begin
+        state_next = TRAIN_WAIT;
+      end
+      TRAIN_WAIT: begin
+        if (all_seen) begin
+          state_next = FINISH;
+        end
+      end
+      FINISH: begin
+        if (start_run) begin
+          state_next = IDLE;
+        end else begin
+          state_next = ACK_WAIT;
+        end
+      end
+      ACK_WAIT: begin
+        if (!req_sync) begin
+          state_next = IDLE;
+        end
+      end
+      default: begin
+        state_next = IDLE;
+      end
+    endcase
+  end
+
+  // restart the cycle counter on every state change
+  assign count_restart = (state_next != state);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= 16'd0;
+    end else if (count_restart) begin
+      count <= 16'd0;
+    end else begin
+      count <= count + 16'd1;
+    end
+  end
+
+  // hold a start request until the sequencer is free
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_pending <= 1'b0;
+    end else if (start_req && !started && !start_run) begin
+      start_pending <= 1'b1;
+    end else if (state == IDLE) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  // sequence bookkeeping
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state        <= IDLE;
+      start_run    <= 1'b0;
+      started      <= 1'b0;
+      target       <= 3'd0;
+      point_in_use <= 3'd0;
+      fsp_in_use   <= 1'b0;
+      seen         <= 4'h0;
+      fell         <= 4'h0;
+      mrw_failed   <= 1'b0;
+      all_failed   <= 1'b0;
+      train_failed <= 4'h0;
+    end else begin
+      state <= state_next;
+
+      // accept a start or a switch
+      if ((state == IDLE) && start_pending) begin
+        start_run    <= 1'b1;
+        target       <= start_point;
+        mrw_failed   <= 1'b0;
+        all_failed   <= 1'b0;
+        train_failed <= 4'h0;
+      end else if ((state == IDLE) && req_sync && started) begin
+        start_run    <= 1'b0;
+        mrw_failed   <= 1'b0;
+        all_failed   <= 1'b0;
+        train_failed <= 4'h0;
+      end
+
+      // the point is stable while the request is high
+      if (state == DRAIN) begin
+        target <= point_sync;
+      end
+
+      // start-up timing words
+      if ((state == INIT_CHECK) && table_bad) begin
+        all_failed <= 1'b1;
+      end
+      if ((state == INIT_CHECK) && !table_bad) begin
+        point_in_use <= target;
+      end
+
+      // mode-register writes
+      if ((state == MRW_START) || (state == TRAIN_START)) begin
+        seen <= 4'h0;
+      end
+      if (state == MRW_WAIT) begin
+        seen       <= seen | ctl_mrw_done;
+        mrw_failed <= mrw_failed || ((ctl_mrw_done & ctl_mrw_error) != 4'h0);
+      end
+      if ((state == MRW_WAIT) && all_seen && !mrw_failed) begin
+        fsp_in_use <= !fsp_in_use;
+      end
+
+      // PHY handshake
+      if (state == FREQ_DATA) begin
+        fell <= 4'h0;
+      end
+      if (state == HANDSHAKE) begin
+        fell <= fell | ~ctl_init_complete;
+      end
+      if ((state == HANDSHAKE) && handshake_done) begin
+        point_in_use <= target;
+        all_failed   <= table_bad;
+      end else if ((state == HANDSHAKE) && handshake_timeout) begin
+        all_failed <= 1'b1;
+      end
+
+      // training
+      if (state == TRAIN_WAIT) begin
+        seen         <= seen | ctl_train_done;
+        train_failed <= train_failed | (ctl_train_done & ctl_train_error);
+      end
+
+      // end of the sequence
+      if ((state == FINISH) && start_run) begin
+        started   <= dram_reset_n;
+        start_run <= 1'b0;
+      end
+    end
+  end
+
+  // channel state after the sequence
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      intake_open    <= 4'h0;
+      channel_failed <= 4'h0;
+    end else if ((state == DRAIN) || (state == INIT_READ)) begin
+      intake_open <= 4'h0;
+    end else if ((state == FINISH) && mrw_failed) begin
+      intake_open    <= 4'hf;
+      channel_failed <= 4'h0;
+    end else if (state == FINISH) begin
+      intake_open    <= ~({4{all_failed}} | train_failed);
+      channel_failed <= {4{all_failed}} | train_failed;
+    end
+  end
+
+  // DFI frequency change and DRAM reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiesce      <= 1'b0;
+      init_start   <= 1'b0;
+      dram_reset_n <= 1'b0;
+      swap         <= 1'b0;
+      freq_code    <= 5'd0;
+      wait_limit   <= 15'd0;
+      init_time    <= 16'd0;
+    end else begin
+      swap <= 1'b0;
+      if ((state == DRAIN) && (state_next == QUIESCE)) begin
+        quiesce <= 1'b1;
+      end else if (state == FINISH) begin
+        quiesce <= 1'b0;
+      end
+      if ((state == INIT_CHECK) && !table_bad) begin
+        swap <= 1'b1;
+      end
+      if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
+        dram_reset_n <= 1'b1;
+      end
+      if (state == FREQ_DATA) begin
+        init_start <= 1'b1;
+        freq_code  <= tt_rdata[11:7];
+        wait_limit <= tt_rdata[26:12];
+      end
+      if ((state == HANDSHAKE) && (state_next != HANDSHAKE)) begin
+        init_start <= 1'b0;
+        swap       <= handshake_done && !table_bad;
+      end
+      if (reader_valid && (reader_index == 3'd6)) begin
+        init_time <= tt_rdata[15:0];
+      end
+    end
+  end
+
+  // timing-table reader: eight words of the target, then broadcast
+  assign reader_start = ((state_next == INIT_READ) || (state_next == HANDSHAKE)) && (state_next != state);
+  assign reader_done  = !reader_busy && !reader_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_busy  <= 1'b0;
+      reader_word  <= 3'd0;
+      reader_valid <= 1'b0;
+      reader_index <= 3'd0;
+      table_bad    <= 1'b0;
+    end else begin
+      reader_valid <= reader_busy;
+      reader_index <= reader_word;
+      if (reader_start) begin
+        reader_busy <= 1'b1;
+        reader_word <= 3'd0;
+        table_bad   <= 1'b0;
+      end else if (reader_busy) begin
+        reader_word <= reader_word + 3'd1;
+        if (reader_word == 3'd7) begin
+          reader_busy <= 1'b0;
+        end
+      end
+      if (reader_valid && tt_rerr) begin
+        table_bad <= 1'b1;
+      end
+      if ((state == FREQ_DATA) && tt_rerr) begin
+        table_bad <= 1'b1;
+      end
+    end
+  end
+
+  // timing-table SRAM port
+  always_comb begin
+    tt_enable       = 1'b0;
+    tt_write_enable = 1'b0;
+    tt_addr         = {target, reader_word};
+    if (state == ACC_READ) begin
+      tt_enable       = 1'b1;
+      tt_write_enable = acc_write;
+      tt_addr         = acc_addr;
+    end else if (state == FREQ_READ) begin
+      tt_enable = 1'b1;
+      tt_addr   = {target, 3'd5};
+    end else if (reader_busy) begin
+      tt_enable = 1'b1;
+    end
+  end
+
+  assign tt_inject = inj_tt && !tt_inject_used;
+  assign tt_wdata  = {(^acc_wdata[26:0]) ^ tt_inject, acc_wdata[26:0]};
+
+  dmc_sram_tt u_tt (
+    .clk        (clk),
+    .enable     (tt_enable),
+    .write      (tt_write_enable),
+    .addr       (tt_addr),
+    .write_data (tt_wdata),
+    .read_data  (tt_rdata)
+  );
+
+  // register access answer; a new request is taken only after the old one has dropped
+  assign acc_done_next = (state == ACC_DATA);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_armed      <= 1'b1;
+      acc_ack        <= 1'b0;
+      acc_rerr       <= 1'b0;
+      tt_inject_used <= 1'b0;
+      inj_tt_done    <= 1'b0;
+    end else begin
+      acc_ack     <= acc_done_next;
+      inj_tt_done <= tt_enable && tt_write_enable && tt_inject;
+      if (state == ACC_READ) begin
+        acc_armed <= 1'b0;
+      end else if (!acc_req) begin
+        acc_armed <= 1'b1;
+      end
+      if (acc_done_next) begin
+        acc_rerr <= !acc_write && tt_rerr;
+      end
+      if (tt_enable && tt_write_enable && tt_inject) begin
+        tt_inject_used <= 1'b1;
+      end else if (!inj_tt) begin
+        tt_inject_used <= 1'b0;
+      end
+    end
+  end
+
+  dmc_icg u_rdata_gate (
+    .clk         (clk),
+    .enable      (acc_done_next),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    acc_rdata <= {4'd0, tt_rdata[26:0]};
+  end
+
+  // per-channel copies of the control outputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ctl_intake_open    <= 4'h0;
+      ctl_quiesce        <= 4'h0;
+      ctl_mrw_start      <= 4'h0;
+      ctl_point          <= 12'd0;
+      ctl_fsp_current    <= 4'h0;
+      ctl_fsp_target     <= 4'h0;
+      ctl_dfi_init_start <= 4'h0;
+      ctl_dfi_frequency  <= 20'd0;
+      ctl_dfi_freq_fsp   <= 4'h0;
+      ctl_dfi_reset_n    <= 4'h0;
+      ctl_train_start    <= 4'h0;
+      tt_write           <= 4'h0;
+      tt_swap            <= 4'h0;
+    end else begin
+      for (int ch = 0; ch < 4; ch++) begin
+        ctl_intake_open[ch]          <= intake_open[ch];
+        ctl_quiesce[ch]              <= quiesce;
+        ctl_mrw_start[ch]            <= (state == MRW_START);
+        ctl_point[3*ch +: 3]         <= target;
+        ctl_fsp_current[ch]          <= fsp_in_use;
+        ctl_fsp_target[ch]           <= !fsp_in_use;
+        ctl_dfi_init_start[ch]       <= init_start;
+        ctl_dfi_frequency[5*ch +: 5] <= freq_code;
+        ctl_dfi_freq_fsp[ch]         <= fsp_in_use;
+        ctl_dfi_reset_n[ch]          <= dram_reset_n;
+        ctl_train_start[ch]          <= (state == TRAIN_START);
+        tt_write[ch]                 <= reader_valid;
+        tt_swap[ch]                  <= swap;
+      end
+    end
+  end
+
+  // timing words for the channels' shadow copies
+  dmc_icg u_broadcast_gate (
+    .clk         (clk),
+    .enable      (reader_valid),
+    .test_enable (test_mode),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    for (int ch = 0; ch < 4; ch++) begin
+      tt_index[3*ch +: 3]   <= reader_index;
+      tt_data[27*ch +: 27]  <= tt_rdata[26:0];
+    end
+  end
+
+  // answer to the clock controller
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fsw_ack       <= 1'b0;
+      fsw_error     <= 1'b0;
+      err_tt_parity <= 1'b0;
+      err_phy_wait  <= 1'b0;
+    end else begin
+      err_tt_parity <= 1'b0;
+      err_phy_wait  <= 1'b0;
+      if (state == REJECT) begin
+        fsw_ack   <= 1'b1;
+        fsw_error <= 1'b1;
+      end else if ((state == FINISH) && !start_run) begin
+        fsw_ack   <= 1'b1;
+        fsw_error <= mrw_failed || all_failed || (train_failed != 4'h0);
+      end else if ((state == ACK_WAIT) && !req_sync) begin
+        fsw_ack   <= 1'b0;
+        fsw_error <= 1'b0;
+      end
+      if (((state == INIT_CHECK) || (state == HANDSHAKE)) && (state_next == FINISH) && table_bad) begin
+        err_tt_parity <= 1'b1;
+      end
+      if ((state == HANDSHAKE) && handshake_timeout && !handshake_done) begin
+        err_phy_wait <= 1'b1;
+      end
+    end
+  end
+
+  // status
+  assign st_busy    = (state != IDLE) && (state != ACC_READ) && (state != ACC_DATA) && (state != ACK_WAIT);
+  assign st_started = started;
+  assign st_point   = point_in_use;
+  assign st_fsp     = fsp_in_use;
+  assign st_failed  = channel_failed;
+
+endmodule
