@@ -33,7 +33,7 @@ module dmc_intake #(
 
   logic                    accept;
   logic                    bad;
-  logic [7:0]              byte_parity;
+  logic [6:0]              byte_parity;
   logic                    request_clk;
   logic [45:0]             request;
   logic                    refused;
@@ -45,9 +45,9 @@ module dmc_intake #(
 
   assign accept = req_valid && ready;
 
-  // check the descriptor at the port: byte parity, parity of the parity bits, reserved field
+  // check the descriptor at the port: parity of bytes 0 to 6, parity of the parity bits, reserved field
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 7; i++) begin
       byte_parity[i] = ^{req_desc[8*i +: 8], req_desc[56+i]};
     end
   end

@@ -104,7 +104,9 @@ module dmc_picker #(
     end
   end
 
-  // ready flags for the next cycle's grant
+  // Ready flags for the next cycle's grant. Past the age limit a row miss also
+  // holds back every other entry of its bank, because the other rank's entries
+  // share the bank machine and could otherwise keep reopening it.
   logic [D-1:0] ready_next;
   logic [D-1:0] cas_next;
   logic [D-1:0] act_next;
@@ -116,6 +118,7 @@ module dmc_picker #(
       logic       open;
       logic       hit;
       logic       age_block;
+      logic       age_hold;
       logic       cas_legal;
       logic       pre_legal;
       logic       act_legal;
@@ -124,11 +127,12 @@ module dmc_picker #(
       open      = bank_open[bank];
       hit       = open && (bank_rank[bank] == entry_rank[i]) && entry_row_match[i];
       age_block = age_on && ((entry_write[i] != age_write) || (age_miss && (bank == age_bank)));
+      age_hold  = age_on && age_miss && (bank == age_bank) && !oldest_q[i];
       cas_legal = hit && bank_cas[bank] && chan_cas_ok[{entry_write[i], entry_rank[i], bank[3:2]}] && !age_block;
       pre_legal = !hit && bank_pre[bank];
       act_legal = bank_act[bank] && chan_act_ok[entry_rank[i]];
 
-      ready_next[i] = entry_valid[i] && !entry_blocked[i] && (cas_legal || pre_legal || act_legal);
+      ready_next[i] = entry_valid[i] && !entry_blocked[i] && !age_hold && (cas_legal || pre_legal || act_legal);
       cas_next[i]   = hit;
       act_next[i]   = !open;
       rank_next[i]  = (open && !hit) ? bank_rank[bank] : entry_rank[i];
