@@ -116,7 +116,7 @@ module dmc_fsw (
   logic        quiesce;
   logic        init_start;
   logic        dram_reset_n;
-  logic        swap;
+  logic        swap_next;
 
   // timing-table reader
   logic        reader_start;
@@ -140,6 +140,10 @@ module dmc_fsw (
   logic        acc_done_next;
   logic        rdata_clk;
   logic        broadcast_clk;
+  logic        frequency_load;
+  logic        frequency_clk;
+  logic        init_time_load;
+  logic        init_time_clk;
 
   logic        all_seen;
   logic        all_risen;
@@ -407,35 +411,63 @@ module dmc_fsw (
       quiesce      <= 1'b0;
       init_start   <= 1'b0;
       dram_reset_n <= 1'b0;
-      swap         <= 1'b0;
-      freq_code    <= 5'd0;
-      wait_limit   <= 15'd0;
-      init_time    <= 16'd0;
     end else begin
-      swap <= 1'b0;
       if ((state == DRAIN) && (state_next == QUIESCE)) begin
         quiesce <= 1'b1;
       end else if (state == FINISH) begin
         quiesce <= 1'b0;
-      end
-      if ((state == INIT_CHECK) && !table_bad) begin
-        swap <= 1'b1;
       end
       if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
         dram_reset_n <= 1'b1;
       end
       if (state == FREQ_DATA) begin
         init_start <= 1'b1;
-        freq_code  <= tt_rdata[11:7];
-        wait_limit <= tt_rdata[26:12];
-      end
-      if ((state == HANDSHAKE) && (state_next != HANDSHAKE)) begin
+      end else if ((state == HANDSHAKE) && (state_next != HANDSHAKE)) begin
         init_start <= 1'b0;
-        swap       <= handshake_done && !table_bad;
       end
-      if (reader_valid && (reader_index == 3'd6)) begin
-        init_time <= tt_rdata[15:0];
-      end
+    end
+  end
+
+  // Swap straight from the decision, so that the channels take the new
+  // timings as soon after dfi_init_complete as the pipeline allows.
+  assign swap_next = ((state == INIT_CHECK) && !table_bad)
+                  || ((state == HANDSHAKE) && handshake_done && !table_bad);
+
+  // target frequency code and PHY wait limit
+  assign frequency_load = rst || (state == FREQ_DATA);
+
+  dmc_icg u_frequency_gate (
+    .clk         (clk),
+    .enable      (frequency_load),
+    .test_enable (test_mode),
+    .gated_clk   (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk) begin
+    if (rst) begin
+      freq_code  <= 5'd0;
+      wait_limit <= 15'd0;
+    end else begin
+      freq_code  <= tt_rdata[11:7];
+      wait_limit <= tt_rdata[26:12];
+    end
+  end
+
+  // initialization time of the start sequence
+  assign init_time_load = rst || (reader_valid && (reader_index == 3'd6));
+
+  dmc_icg u_init_time_gate (
+    .clk         (clk),
+    .enable      (init_time_load),
+    .test_enable (test_mode),
+    .gated_clk   (init_time_clk)
+  );
+
+  always_ff @(posedge init_time_clk) begin
+    if (rst) begin
+      init_time <= 16'd0;
+    end else begin
+      init_time <= tt_rdata[15:0];
     end
   end
 
@@ -571,7 +603,7 @@ module dmc_fsw (
         ctl_dfi_reset_n[ch]          <= dram_reset_n;
         ctl_train_start[ch]          <= (state == TRAIN_START);
         tt_write[ch]                 <= reader_valid;
-        tt_swap[ch]                  <= swap;
+        tt_swap[ch]                  <= swap_next;
       end
     end
   end
