@@ -1,0 +1,139 @@
+# Swale-DMC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS := 8
+QUEUE_DEPTH := 32
+UTILIZATION := 52
+PLACE_DENSITY := 0.60
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+MACROS := fakeram7_256x32 fakeram7_256x34 fakeram7_64x21 fakeram7_64x28 fakeregfile_32x46
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB_DIR)/$(macro).lib)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+
+LIB_DIR := build/libs
+FLOW_DIR := build/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+SYNTH_DIR := $(FLOW_DIR)/synth
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+GLOBAL_DIR := $(FLOW_DIR)/global
+PLACE_DIR := $(FLOW_DIR)/place
+EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
+
+export FLOW_HOME THREADS MACROS LIB_DIR
+
+.PHONY: all libs synth floorplan global place ci-flow check-floorplan \
+	test-libs test-cases clean-flow FORCE
+all: place
+
+# Content stamps
+# A stamp holds a file's SHA-256 and is rewritten only when that changes, so
+# a stage is redone when the content of an input changes, not its date.
+stamps = $(patsubst /%,$(STAMP_DIR)/root/%,$(patsubst %,%.sha256,$(filter /%,$(1)))) \
+	$(patsubst %,$(STAMP_DIR)/%.sha256,$(filter-out /%,$(1)))
+define stamp_recipe
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+$(STAMP_DIR)/root/%.sha256: /% FORCE
+	$(stamp_recipe)
+$(STAMP_DIR)/%.sha256: % FORCE
+	$(stamp_recipe)
+
+# Settings of each stage, stamped like files
+$(STAMP_DIR)/%.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SETTINGS_$*)' > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Aged slow-corner libraries
+KIT_SS_LIBS := $(sort $(wildcard $(foreach flavour,LVT SLVT RVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+	$(KIT_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))))
+AGED_LIBS := $(foreach lib,$(KIT_SS_LIBS),$(LIB_DIR)/$(patsubst %.lib,%,$(patsubst %.gz,%,$(notdir $(lib))))_aged.lib.gz)
+SETTINGS_libs := 1.08
+$(AGED_LIBS) &: $(call stamps,scripts/age_liberty.tcl $(KIT_SS_LIBS)) $(STAMP_DIR)/libs.settings
+	tclsh scripts/age_liberty.tcl $(LIB_DIR) $(SETTINGS_libs)
+libs: $(AGED_LIBS)
+
+test-libs: $(AGED_LIBS)
+	tclsh tests/test_aged_libs.tcl $(AGED_LIBS)
+
+# Synthesis
+SETTINGS_synth := threads=$(THREADS) depth=$(QUEUE_DEPTH) rtl=$(RTL_FILES)
+SYNTH_NETLIST := $(SYNTH_DIR)/swale_dmc.v
+$(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/swale_dmc.sdc $(AGED_LIBS)) \
+		$(STAMP_DIR)/synth.settings
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
+	    $(call run_synthesis,$(SYNTH_DIR)/synth.log)
+	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
+	grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
+synth: $(SYNTH_NETLIST)
+
+# Floorplan, taps, power grid and scan flops
+SETTINGS_floorplan := threads=$(THREADS) utilization=$(UTILIZATION)
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
+$(FLOORPLAN_DB): $(call stamps,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
+		flow/scan_swap.tcl $(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/floorplan.settings
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) UTILIZATION=$(UTILIZATION) \
+	    $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+	$(call check_layout_log,$(FLOORPLAN_DIR)/floorplan.log)
+floorplan: $(FLOORPLAN_DB)
+
+# Global placement with the scan chains stitched
+SETTINGS_global := threads=$(THREADS) density=$(PLACE_DENSITY)
+GLOBAL_DB := $(GLOBAL_DIR)/global.odb
+$(GLOBAL_DB): $(call stamps,$(FLOORPLAN_DB) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+		flow/flow_checks.tcl $(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/global.settings
+	rm -rf $(GLOBAL_DIR) && mkdir -p $(GLOBAL_DIR)
+	STAGE_DIR=$(GLOBAL_DIR) FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FUNC_SDC) PLACE_DENSITY=$(PLACE_DENSITY) \
+	    $(call run_layout,flow/global_place.tcl,$(GLOBAL_DIR)/global.log)
+	$(call check_layout_log,$(GLOBAL_DIR)/global.log)
+global: $(GLOBAL_DB)
+
+# Repair, detailed placement, reports and picture
+SETTINGS_place := threads=$(THREADS)
+PLACE_DB := $(PLACE_DIR)/place.odb
+$(PLACE_DB): $(call stamps,$(GLOBAL_DB) flow/setup.tcl flow/place.tcl flow/picture.tcl \
+		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/place.settings
+	rm -rf $(PLACE_DIR) && mkdir -p $(PLACE_DIR)
+	STAGE_DIR=$(PLACE_DIR) GLOBAL_DB=$(GLOBAL_DB) SDC=$(FUNC_SDC) \
+	    $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+	$(call check_layout_log,$(PLACE_DIR)/place.log)
+	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE=$(PLACE_DIR)/swale_dmc.png \
+	    $(call run_picture,$(PLACE_DIR)/picture.log)
+place: $(PLACE_DB)
+
+# Floorplan and scan targets, on the placed design and the flow's settings
+CHECK_DEF ?= $(PLACE_DIR)/place.def
+CHECK_CHAINS ?= $(GLOBAL_DIR)/chains.txt
+check-floorplan:
+	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) $(FLOORPLAN_DIR)/floorplan.def \
+	    $(FLOORPLAN_DIR)/floorplan.txt $(CHECK_CHAINS)
+
+# CI: synthesis and the flow through global placement
+ci-flow: $(GLOBAL_DB)
+	$(MAKE) check-floorplan CHECK_DEF=$(GLOBAL_DIR)/global.def
+
+# Equivalence of the CI flow's last netlist with the RTL, in tools/flow.mk
+EQUIVALENCE_LIBS := $(AGED_LIBS) $(MACRO_LIBS)
+EQUIVALENCE_NETLIST := $(GLOBAL_DIR)/swale_dmc.v
+
+# Checks that must fail on their bad inputs
+test-cases: $(AGED_LIBS) $(GLOBAL_DB)
+	mkdir -p $(FLOW_DIR)/cases
+	tclsh tests/cases/bad_aged_lib.tcl $(FLOW_DIR)/cases
+	! tclsh tests/test_aged_libs.tcl $(FLOW_DIR)/cases/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122_aged.lib.gz
+	tclsh tests/cases/bad_floorplan_def.tcl $(GLOBAL_DIR)/global.def $(FLOW_DIR)/cases/unflipped.def
+	! tclsh scripts/check_floorplan.tcl $(FLOW_DIR)/cases/unflipped.def $(FLOORPLAN_DIR)/floorplan.def \
+	    $(FLOORPLAN_DIR)/floorplan.txt $(GLOBAL_DIR)/chains.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
+
+include tools/flow.mk

@@ -1,0 +1,23 @@
+# Global placement of swale_dmc
+
+source flow/setup.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_db $::env(FLOORPLAN_DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDF* ICG* DHL* DLL*}
+
+# Place once for the chain order
+global_placement -density $::env(PLACE_DENSITY) -skip_io
+
+source flow/scan_stitch.tcl
+
+# Place again, timing-driven, with the chains in
+global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+
+source flow/flow_checks.tcl
+
+write_db $out_dir/global.odb
+write_def $out_dir/global.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $out_dir/swale_dmc.v
