@@ -108,8 +108,8 @@ module dmc_bank (
     .expired (rc_expired)
   );
 
-  // activate, read or write to precharge
-  dmc_countdown #(.WIDTH(7), .SOURCES(3)) u_pre (
+  // activate, read or write to precharge; a column command can shorten nothing
+  dmc_countdown #(.WIDTH(7), .SOURCES(3), .LATER(1'b1)) u_pre (
     .clk     (clk),
     .rst     (rst),
     .load    ({grant_write, grant_read, grant_act}),
@@ -117,7 +117,8 @@ module dmc_bank (
     .expired (pre_expired)
   );
 
-  // precharge or refresh to activate or refresh
+  // Precharge or refresh to activate or refresh. Each load finds the counter
+  // expired, because a precharge-all comes only after every timer has run out.
   dmc_countdown #(.WIDTH(9), .SOURCES(4)) u_rp (
     .clk     (clk),
     .rst     (rst),

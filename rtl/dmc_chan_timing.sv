@@ -304,7 +304,7 @@ module dmc_chan_timing (
 
     assign same_group = (grant_bank_group == 2'(g));
 
-    dmc_countdown #(.WIDTH(7), .SOURCES(4)) u_ccd (
+    dmc_countdown #(.WIDTH(7), .SOURCES(4), .LATER(1'b1)) u_ccd (
       .clk     (clk),
       .rst     (rst),
       .load    ({grant_cas && same_group && grant_bl32,
@@ -327,7 +327,7 @@ module dmc_chan_timing (
       assign write_here = grant_cas && grant_write && (grant_rank == 1'(r));
       assign same_group = (grant_bank_group == 2'(g));
 
-      dmc_countdown #(.WIDTH(7), .SOURCES(4)) u_wtr (
+      dmc_countdown #(.WIDTH(7), .SOURCES(4), .LATER(1'b1)) u_wtr (
         .clk     (clk),
         .rst     (rst),
         .load    ({write_here && same_group && grant_bl32,

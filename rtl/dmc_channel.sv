@@ -134,7 +134,8 @@ module dmc_channel #(
   logic             grant_preab;
   logic             grant_mrw;
   logic             grant_rank;
-  logic [3:0]       grant_bank;
+  logic [1:0]       grant_bank_group;
+  logic [15:0]      grant_bank_select;
   logic             grant_write;
   logic             grant_bl32;
   logic             grant_auto_precharge;
@@ -263,7 +264,7 @@ module dmc_channel #(
     .grant_ref        (grant_ref),
     .grant_mrw        (grant_mrw),
     .grant_rank       (grant_rank),
-    .grant_bank_group (grant_bank[3:2]),
+    .grant_bank_group (grant_bank_group),
     .grant_write      (grant_write),
     .grant_bl32       (grant_bl32),
     .cas_ok           (chan_cas_ok),
@@ -292,7 +293,7 @@ module dmc_channel #(
     logic here;
     logic row_here;
 
-    assign here     = (grant_bank == 4'(b));
+    assign here     = grant_bank_select[b];
     assign row_here = granted_act && (granted_bank == 4'(b));
 
     dmc_bank u_bank (
@@ -433,7 +434,8 @@ module dmc_channel #(
     .grant_preab            (grant_preab),
     .grant_mrw              (grant_mrw),
     .grant_rank             (grant_rank),
-    .grant_bank             (grant_bank),
+    .grant_bank_group       (grant_bank_group),
+    .grant_bank_select      (grant_bank_select),
     .grant_write            (grant_write),
     .grant_bl32             (grant_bl32),
     .grant_auto_precharge   (grant_auto_precharge),

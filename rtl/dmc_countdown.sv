@@ -2,7 +2,8 @@
 
 module dmc_countdown #(
   parameter int WIDTH   = 7,
-  parameter int SOURCES = 1
+  parameter int SOURCES = 1,
+  parameter bit LATER   = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -19,14 +20,17 @@ module dmc_countdown #(
   // count down to zero and stay there
   assign decremented = expired ? count : count - WIDTH'(1);
 
-  // compare every source with the running count in parallel
+  // With LATER set, a load keeps the later of the running and the new expiry;
+  // the compare with the undecremented count runs in parallel with the grant.
+  // Without it a load replaces the count, where the design guarantees that the
+  // counter has expired before any of its loads. The sources of one counter
+  // never load in the same cycle.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      later[s] = value[s*WIDTH +: WIDTH] > decremented;
+      later[s] = !LATER || (value[s*WIDTH +: WIDTH] >= count);
     end
   end
 
-  // keep the later expiry; the sources of one counter never load in the same cycle
   always_comb begin
     count_next = decremented;
     for (int s = 0; s < SOURCES; s++) begin

@@ -83,8 +83,20 @@ module dmc_intake #(
     end
   end
 
-  // entry credits; a refused request takes none
-  assign credit_next = credit - CREDIT_WIDTH'(accept && !bad) + CREDIT_WIDTH'(entry_returned);
+  // Entry credits; a refused request takes none. Both outcomes are prepared
+  // from flops, so the port's parity check only selects between them.
+  logic                    take;
+  logic [CREDIT_WIDTH-1:0] credit_kept;
+  logic [CREDIT_WIDTH-1:0] credit_taken;
+  logic                    left_kept;
+  logic                    left_taken;
+
+  assign take         = accept && !bad;
+  assign credit_kept  = credit + CREDIT_WIDTH'(entry_returned);
+  assign credit_taken = credit - CREDIT_WIDTH'(!entry_returned);
+  assign left_kept    = (credit != '0) || entry_returned;
+  assign left_taken   = (credit > CREDIT_WIDTH'(1)) || entry_returned;
+  assign credit_next  = take ? credit_taken : credit_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -92,7 +104,7 @@ module dmc_intake #(
       ready  <= 1'b0;
     end else begin
       credit <= credit_next;
-      ready  <= intake_open && !refused_next && (credit_next != '0);
+      ready  <= intake_open && !refused_next && (take ? left_taken : left_kept);
     end
   end
 

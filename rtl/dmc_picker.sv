@@ -54,7 +54,8 @@ module dmc_picker #(
   output logic                               grant_preab,
   output logic                               grant_mrw,
   output logic                               grant_rank,
-  output logic [3:0]                         grant_bank,
+  output logic [1:0]                         grant_bank_group,
+  output logic [15:0]                        grant_bank_select,
   output logic                               grant_write,
   output logic                               grant_bl32,
   output logic                               grant_auto_precharge,
@@ -216,17 +217,32 @@ module dmc_picker #(
   logic [D-1:0] older_hit;
   logic [D-1:0] older_any;
   logic [D-1:0] win;
-  logic         granted_special;
   logic         any_hit;
+
+  logic mask_all;
+  logic mask_bank;
+  logic mask_cas;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_all  <= 1'b0;
+      mask_bank <= 1'b0;
+      mask_cas  <= 1'b0;
+    end else begin
+      mask_all  <= special_grant || grant_act;
+      mask_bank <= |win;
+      mask_cas  <= grant_cas;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < D; i++) begin
       same_bank[i] = (entry_bank[4*i +: 4] == granted_bank);
-      mask[i]      = granted_valid && (granted_special || granted_act || same_bank[i] || (granted_cas && cas_q[i]));
+      mask[i]      = mask_all || special_request || (mask_bank && same_bank[i]) || (mask_cas && cas_q[i]);
     end
   end
 
-  assign candidate     = ready_q & ~mask & {D{!special_request}};
+  assign candidate     = ready_q & ~mask;
   assign hit_candidate = candidate & cas_q;
   assign any_hit       = |hit_candidate;
 
@@ -250,6 +266,8 @@ module dmc_picker #(
   assign grant         = win;
 
   // fields of the granted command
+  logic [3:0] grant_bank;
+
   always_comb begin
     grant_cas            = 1'b0;
     grant_act            = 1'b0;
@@ -276,16 +294,28 @@ module dmc_picker #(
     end
   end
 
-  assign grant_ref   = special_grant && special_ref;
-  assign grant_preab = special_grant && special_preab;
-  assign grant_mrw   = special_grant && special_mrw;
+  // granted bank as one-hot, straight from the winner, for the bank machines
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic any;
+      any = special_grant && (special_bank == 4'(b));
+      for (int i = 0; i < D; i++) begin
+        any = any || (win[i] && (entry_bank[4*i +: 4] == 4'(b)));
+      end
+      grant_bank_select[b] = any;
+    end
+  end
+
+  assign grant_bank_group = grant_bank[3:2];
+  assign grant_ref        = special_grant && special_ref;
+  assign grant_preab      = special_grant && special_preab;
+  assign grant_mrw        = special_grant && special_mrw;
 
   // loop register
   always_ff @(posedge clk) begin
     if (rst) begin
       granted                <= '0;
       granted_valid          <= 1'b0;
-      granted_special        <= 1'b0;
       granted_cas            <= 1'b0;
       granted_act            <= 1'b0;
       granted_pre            <= 1'b0;
@@ -300,7 +330,6 @@ module dmc_picker #(
     end else begin
       granted                <= win;
       granted_valid          <= (|win) || special_grant;
-      granted_special        <= special_grant;
       granted_cas            <= grant_cas;
       granted_act            <= grant_act;
       granted_pre            <= grant_pre;

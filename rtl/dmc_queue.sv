@@ -254,13 +254,11 @@ module dmc_queue #(
       logic age;
       logic pair_overlap;
 
+      // a free entry overlaps nothing, so the new entry's compare is the OR of both
       always_ff @(posedge clk) begin
-        if (alloc[i]) begin
-          age          <= 1'b0;
-          pair_overlap <= overlap[j];
-        end else if (alloc[j]) begin
-          age          <= 1'b1;
-          pair_overlap <= overlap[i];
+        if (alloc[i] || alloc[j]) begin
+          age          <= alloc[j];
+          pair_overlap <= overlap[i] || overlap[j];
         end
       end
 
@@ -281,11 +279,25 @@ module dmc_queue #(
     end
   end
 
-  // queued entries per bank
+  // queued entries per bank, registered for the refresh choice
+  logic [15:0] bank_queued_next;
+
   always_comb begin
-    bank_queued = '0;
-    for (int i = 0; i < D; i++) begin
-      bank_queued[bank_q[i]] = bank_queued[bank_q[i]] || valid[i];
+    for (int b = 0; b < 16; b++) begin
+      logic any;
+      any = 1'b0;
+      for (int i = 0; i < D; i++) begin
+        any = any || (valid[i] && (bank_q[i] == 4'(b)));
+      end
+      bank_queued_next[b] = any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_queued <= '0;
+    end else begin
+      bank_queued <= bank_queued_next;
     end
   end
 
