@@ -172,7 +172,7 @@ module dmc_fsw (
   assign drain_guard       = (count >= 16'd7);
   assign tt_rerr           = ^tt_rdata;
 
-  // next state
+  // choose the next step
   always_comb begin
     state_next = state;
     case (state)
@@ -281,7 +281,7 @@ module dmc_fsw (
     endcase
   end
 
-  // restart the cycle counter on every state change
+  // restart the cycle counter at every step
   assign count_restart = (state_next != state);
 
   always_ff @(posedge clk) begin
@@ -305,7 +305,7 @@ module dmc_fsw (
     end
   end
 
-  // sequence bookkeeping
+  // track the sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       state        <= IDLE;
@@ -336,12 +336,12 @@ module dmc_fsw (
         train_failed <= 4'h0;
       end
 
-      // the point is stable while the request is high
+      // take the point, stable while the request is high
       if (state == DRAIN) begin
         target <= point_sync;
       end
 
-      // start-up timing words
+      // check the start-up timing words
       if ((state == INIT_CHECK) && table_bad) begin
         all_failed <= 1'b1;
       end
@@ -349,7 +349,7 @@ module dmc_fsw (
         point_in_use <= target;
       end
 
-      // mode-register writes
+      // collect the mode-register writes
       if ((state == MRW_START) || (state == TRAIN_START)) begin
         seen <= 4'h0;
       end
@@ -361,7 +361,7 @@ module dmc_fsw (
         fsp_in_use <= !fsp_in_use;
       end
 
-      // PHY handshake
+      // follow the PHY handshake
       if (state == FREQ_DATA) begin
         fell <= 4'h0;
       end
@@ -375,13 +375,13 @@ module dmc_fsw (
         all_failed <= 1'b1;
       end
 
-      // training
+      // collect the training results
       if (state == TRAIN_WAIT) begin
         seen         <= seen | ctl_train_done;
         train_failed <= train_failed | (ctl_train_done & ctl_train_error);
       end
 
-      // end of the sequence
+      // close the sequence
       if ((state == FINISH) && start_run) begin
         started   <= dram_reset_n;
         start_run <= 1'b0;
@@ -389,7 +389,7 @@ module dmc_fsw (
     end
   end
 
-  // channel state after the sequence
+  // open or close each channel's intake
   always_ff @(posedge clk) begin
     if (rst) begin
       intake_open    <= 4'h0;
@@ -405,7 +405,7 @@ module dmc_fsw (
     end
   end
 
-  // DFI frequency change and DRAM reset
+  // drive the frequency change and DRAM reset
   always_ff @(posedge clk) begin
     if (rst) begin
       quiesce      <= 1'b0;
@@ -433,7 +433,7 @@ module dmc_fsw (
   assign swap_next = ((state == INIT_CHECK) && !table_bad)
                   || ((state == HANDSHAKE) && handshake_done && !table_bad);
 
-  // target frequency code and PHY wait limit
+  // hold the target frequency code and PHY wait limit
   assign frequency_load = rst || (state == FREQ_DATA);
 
   dmc_icg u_frequency_gate (
@@ -453,7 +453,7 @@ module dmc_fsw (
     end
   end
 
-  // initialization time of the start sequence
+  // hold the start-up initialization time
   assign init_time_load = rst || (reader_valid && (reader_index == 3'd6));
 
   dmc_icg u_init_time_gate (
@@ -471,7 +471,7 @@ module dmc_fsw (
     end
   end
 
-  // timing-table reader: eight words of the target, then broadcast
+  // read the target's eight timing words and broadcast them
   assign reader_start = ((state_next == INIT_READ) || (state_next == HANDSHAKE)) && (state_next != state);
   assign reader_done  = !reader_busy && !reader_valid;
 
@@ -504,7 +504,7 @@ module dmc_fsw (
     end
   end
 
-  // timing-table SRAM port
+  // share the timing-table SRAM port
   always_comb begin
     tt_enable       = 1'b0;
     tt_write_enable = 1'b0;
@@ -533,7 +533,9 @@ module dmc_fsw (
     .read_data  (tt_rdata)
   );
 
-  // register access answer; a new request is taken only after the old one has dropped
+  // answer a register access
+  // A new request is taken only after the last one has dropped, because the
+  // registers lower their request a cycle after the acknowledge.
   assign acc_done_next = (state == ACC_DATA);
 
   always_ff @(posedge clk) begin
@@ -573,7 +575,7 @@ module dmc_fsw (
     acc_rdata <= {4'd0, tt_rdata[26:0]};
   end
 
-  // per-channel copies of the control outputs
+  // copy the control outputs for each channel
   always_ff @(posedge clk) begin
     if (rst) begin
       ctl_intake_open    <= 4'h0;
@@ -608,7 +610,7 @@ module dmc_fsw (
     end
   end
 
-  // timing words for the channels' shadow copies
+  // load the timing words for the shadow copies
   dmc_icg u_broadcast_gate (
     .clk         (clk),
     .enable      (reader_valid),
@@ -623,7 +625,7 @@ module dmc_fsw (
     end
   end
 
-  // answer to the clock controller
+  // answer the clock controller
   always_ff @(posedge clk) begin
     if (rst) begin
       fsw_ack       <= 1'b0;
@@ -652,7 +654,7 @@ module dmc_fsw (
     end
   end
 
-  // status
+  // report the status
   assign st_busy    = (state != IDLE) && (state != ACC_READ) && (state != ACC_DATA) && (state != ACK_WAIT);
   assign st_started = started;
   assign st_point   = point_in_use;

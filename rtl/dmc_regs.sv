@@ -116,7 +116,7 @@ module dmc_regs #(
     .sync_out (req_sync)
   );
 
-  // a new access from the ring
+  // take a new access from the ring
   assign take              = req_sync && !ring_ack_valid && !waiting;
   assign sram_access       = (ring_req_write && (ring_req_addr == ADDR_WDATA))
                           || (!ring_req_write && (ring_req_addr == ADDR_RDATA));
@@ -124,7 +124,7 @@ module dmc_regs #(
   assign channel           = sram_addr[12:11];
   assign sram_memory_valid = (memory <= 3'd4);
 
-  // register read
+  // read a register
   always_comb begin
     case (ring_req_addr)
       ADDR_ID: begin
@@ -157,7 +157,7 @@ module dmc_regs #(
     endcase
   end
 
-  // answer of the addressed SRAM
+  // select the addressed SRAM's answer
   always_comb begin
     if (memory == 3'd3) begin
       target_ack   = tt_acc_ack;
@@ -172,7 +172,7 @@ module dmc_regs #(
 
   assign finish_sram = waiting && target_ack;
 
-  // response to the ring
+  // answer the ring
   always_comb begin
     answer       = 1'b0;
     answer_data  = read_data;
@@ -217,7 +217,8 @@ module dmc_regs #(
     end
   end
 
-  // SRAM access; a request dropped by a ring reset completes without an answer
+  // run an SRAM access
+  // A request that a ring reset drops still completes here, without an answer.
   always_ff @(posedge clk) begin
     if (rst) begin
       waiting    <= 1'b0;
@@ -246,7 +247,7 @@ module dmc_regs #(
   assign acc_addr  = sram_addr[7:0];
   assign acc_wdata = sram_wdata;
 
-  // register writes
+  // write the registers
   assign inject_done = {inj_tt_done, inj_log_done, inj_mr_done, inj_delay_done, inj_desc_done};
   assign error_set   = {err_request, err_phy_wait, err_train, err_tt_parity, err_log_parity, err_mr_parity, err_delay_parity, err_desc_parity};
 
@@ -262,7 +263,7 @@ module dmc_regs #(
     end else begin
       start_req <= 1'b0;
 
-      // control and limits
+      // set control and limits
       if (take && ring_req_write && (ring_req_addr == ADDR_CONTROL)) begin
         refresh_enable <= ring_req_wdata[4];
         start_point    <= ring_req_wdata[3:1];
@@ -272,21 +273,21 @@ module dmc_regs #(
         age_limit <= ring_req_wdata[11:0];
       end
 
-      // parity injection, cleared by the write it was armed for
+      // arm parity injection until the write it is for
       if (take && ring_req_write && (ring_req_addr == ADDR_INJECT)) begin
         inject <= ring_req_wdata[16:0];
       end else begin
         inject <= inject & ~inject_done;
       end
 
-      // error flags, write one to clear
+      // set error flags, clear by writing one
       if (take && ring_req_write && (ring_req_addr == ADDR_ERROR)) begin
         error <= (error & ~ring_req_wdata[25:0]) | error_set;
       end else begin
         error <= error | error_set;
       end
 
-      // SRAM word address, stepped after each access
+      // step the SRAM word address after each access
       if (take && ring_req_write && (ring_req_addr == ADDR_SRAM_ADDR)) begin
         sram_addr <= ring_req_wdata[12:0];
       end else if (finish_sram) begin

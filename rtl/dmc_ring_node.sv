@@ -89,7 +89,7 @@ module dmc_ring_node (
   assign local_error  = local_access && (busy || core_rst_sync || (in_addr > LAST_ADDRESS));
   assign local_accept = local_access && !local_error;
 
-  // requests pass with one hop less, responses unchanged
+  // pass requests with one hop less and responses unchanged
   assign forward_flit = in_request ? {in_kind, in_hop - 4'd1, ring_in_data[41:0]} : ring_in_data;
   assign error_flit   = {1'b1, in_kind[0], 4'd0, 1'b1, in_spare, in_addr, 32'd0};
 
@@ -99,7 +99,7 @@ module dmc_ring_node (
   assign complete_data = rsp_error ? 32'd0 : (hold_write ? hold_wdata : rsp_rdata);
   assign complete_flit = {1'b1, hold_write, 4'd0, rsp_error, hold_spare, hold_addr, complete_data};
 
-  // A ring reset drops the request; an access that the core has taken
+  // A ring reset drops the request. An access that the core has taken
   // still completes there, and the core sends no acknowledge for it.
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,7 +134,7 @@ module dmc_ring_node (
     hold_wdata <= ring_in_data[31:0];
   end
 
-  // fields to the core, held until the next launch
+  // hold the fields to the core until the next launch
   dmc_icg u_launch_gate (
     .clk         (clk),
     .enable      (launch),
@@ -148,7 +148,7 @@ module dmc_ring_node (
     req_wdata  <= hold_wdata[30:0];
   end
 
-  // pick the flit for the next slot; an older response goes first
+  // pick the flit for the next slot, an older response first
   always_comb begin
     store_load = 1'b0;
     store_next = complete_flit;

@@ -151,11 +151,11 @@ module dmc_train (
   assign select_lane1 = {rank, 1'b0, pair, 1'b1};
   assign acc_is_log   = (acc_mem == 3'd2);
 
-  // parity injection applies to the first write after arming
+  // invert the parity of the first write after arming
   assign delay_inject = inj_delay && !delay_inject_used;
   assign log_inject   = inj_log && !log_inject_used;
 
-  // next state
+  // choose the next step
   always_comb begin
     state_next = state;
     case (state)
@@ -272,7 +272,7 @@ module dmc_train (
     endcase
   end
 
-  // failures found in this cycle
+  // flag failures found in this cycle
   assign fail_delay_parity = ((state == CHECK_DATA) || (state == LOAD_DATA)) && delay_rerr;
   assign fail_log_parity   = (state == BACK_DATA) && log_rerr;
   assign fail_train        = ((state == SWEEP_WAIT) && !probe_done_q && (wait_count == cfg_phy_wait))
@@ -291,7 +291,7 @@ module dmc_train (
     end
   end
 
-  // counters and flags
+  // step through ranks, registers and codes
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= IDLE;
@@ -306,7 +306,7 @@ module dmc_train (
     end else begin
       state <= state_next;
 
-      // start of training
+      // start with rank 0
       if ((state == IDLE) && start_pending) begin
         rank      <= 1'b0;
         index     <= 3'd0;
@@ -314,7 +314,7 @@ module dmc_train (
         failed    <= 1'b0;
       end
 
-      // validity check of the trained words
+      // check the trained words for validity
       if (state == CHECK_DATA) begin
         if (!delay_rdata[7]) begin
           all_valid <= 1'b0;
@@ -330,12 +330,12 @@ module dmc_train (
         step <= 6'd0;
       end
 
-      // stored codes
+      // load the stored codes
       if (state == LOAD_DATA) begin
         index <= index + 3'd1;
       end
 
-      // sweep steps
+      // count the sweep steps
       if (state == SWEEP_PROBE) begin
         wait_count <= 15'd0;
       end
@@ -354,7 +354,7 @@ module dmc_train (
         step <= 6'd0;
       end
 
-      // next rank
+      // move to rank 1
       if (state == NEXT_RANK) begin
         rank      <= 1'b1;
         index     <= 3'd0;
@@ -367,7 +367,7 @@ module dmc_train (
     end
   end
 
-  // window search over the sweep log
+  // find each lane's window in the sweep log
   always_ff @(posedge clk) begin
     if (rst) begin
       found0 <= 1'b0;
@@ -397,7 +397,7 @@ module dmc_train (
     end
   end
 
-  // PHY delay load and probe strobes
+  // drive the PHY delay loads and probes
   always_comb begin
     load_next   = 1'b0;
     select_next = select_lane0;
@@ -461,7 +461,7 @@ module dmc_train (
     end
   end
 
-  // trained-delay SRAM port
+  // share the trained-delay SRAM port
   always_comb begin
     delay_enable   = 1'b0;
     delay_write    = 1'b0;
@@ -511,7 +511,7 @@ module dmc_train (
 
   assign delay_wdata = {(^delay_wpayload) ^ delay_inject, delay_wpayload};
 
-  // sweep-log SRAM port
+  // share the sweep-log SRAM port
   always_comb begin
     log_enable   = 1'b0;
     log_write    = 1'b0;
@@ -539,7 +539,7 @@ module dmc_train (
 
   assign log_wdata = {(^log_wpayload) ^ log_inject, log_wpayload};
 
-  // injection bookkeeping
+  // report and disarm parity injection
   always_ff @(posedge clk) begin
     if (rst) begin
       delay_inject_used <= 1'b0;
@@ -562,7 +562,9 @@ module dmc_train (
     end
   end
 
-  // register access answer; a new request is taken only after the old one has dropped
+  // answer a register access
+  // A new request is taken only after the last one has dropped, because the
+  // registers lower their request a cycle after the acknowledge.
   assign acc_done_next = (state == ACC_DATA);
 
   always_ff @(posedge clk) begin

@@ -149,7 +149,7 @@ module swale_dmc #(
 
   assign clock_test_enable = test_mode | scan_en;
 
-  // scan chains are stitched after synthesis
+  // tie off until the scan chains are stitched after synthesis
   assign scan_out = 32'd0;
 
   // synchronize the core reset and distribute it
@@ -160,8 +160,8 @@ module swale_dmc #(
   );
 
   // Stage 1 gates the handshake ports one cycle ahead of stage 2, which
-  // resets the units; bits 0 to 3 serve the channels, 4 the sequencer and
-  // 5 the registers.
+  // resets the units. Bits 0 to 3 serve the channels, bit 4 the sequencer
+  // and bit 5 the registers.
   always_ff @(posedge core_clk) begin
     core_port_block <= {6{core_rst_sync}};
     core_rst_unit   <= core_port_block;
@@ -179,7 +179,7 @@ module swale_dmc #(
     ring_rst   <= ring_block;
   end
 
-  // channels
+  // instantiate the channels
   dmc_channel #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ch0 (
@@ -488,7 +488,7 @@ module swale_dmc #(
     .st_queue_empty     (st_queue_empty[3])
   );
 
-  // frequency-switch and start sequencer
+  // instantiate the sequencer
   dmc_fsw u_fsw (
     .clk                (core_clk),
     .rst                (core_rst_unit[4]),
@@ -539,7 +539,7 @@ module swale_dmc #(
     .st_failed          (st_failed)
   );
 
-  // configuration and status registers
+  // instantiate the registers
   dmc_regs #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_regs (
@@ -595,7 +595,7 @@ module swale_dmc #(
     .tt_acc_rerr        (tt_acc_rerr)
   );
 
-  // register ring node
+  // instantiate the ring node
   dmc_ring_node u_ring (
     .clk            (ring_clk),
     .rst            (ring_rst),

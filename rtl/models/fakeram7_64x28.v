@@ -11,7 +11,7 @@ module fakeram7_64x28 (
 
   reg [27:0] mem [0:63];
 
-  // write replaces the word, read returns the old one
+  // replace the word on a write, return the old one
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin

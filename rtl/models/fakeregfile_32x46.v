@@ -21,7 +21,8 @@ module fakeregfile_32x46 (
     end
   end
 
-  // read the old word; the output is undefined after a cycle without a read
+  // read the old word
+  // The output is undefined after a cycle without a read, as in the kit's model.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
