@@ -353,6 +353,7 @@ module dmc_channel #(
     .clk              (clk),
     .rst              (rst),
     .refresh_enable   (cfg_refresh_enable),
+    .dram_ready       (dfi_reset_n),
     .refresh_interval (refresh_interval),
     .refresh_pull_in  (refresh_pull_in),
     .swapped          (swapped),

@@ -4,8 +4,9 @@ module dmc_refresh (
   input  logic        clk,
   input  logic        rst,
 
-  // settings
+  // settings; refresh runs only on an enabled channel whose DRAM is out of reset
   input  logic        refresh_enable,
+  input  logic        dram_ready,
   input  logic [12:0] refresh_interval,
   input  logic [3:0]  refresh_pull_in,
   input  logic        swapped,
@@ -45,16 +46,19 @@ module dmc_refresh (
   logic              target_rank;
   logic [3:0]        target_bank;
   logic              flushing;
+  logic              running;
   logic [1:0]        want;
   logic [1:0]        urgent;
 
+  assign running = refresh_enable && dram_ready && (refresh_interval != '0);
+
   // interval counter, restarted with the new interval after a timing swap
-  assign tick = refresh_enable && !swapped && (interval_count <= 13'd1);
+  assign tick = running && !swapped && (interval_count <= 13'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       interval_count <= '0;
-    end else if (!refresh_enable || swapped || tick) begin
+    end else if (!running || swapped || tick) begin
       interval_count <= refresh_interval;
     end else begin
       interval_count <= interval_count - 13'd1;
@@ -68,10 +72,10 @@ module dmc_refresh (
   for (genvar r = 0; r < 2; r++) begin : g_due
     logic signed [6:0] due_sum;
 
-    assign due_sum = 7'(due[r]) + 7'(tick) + 7'(refresh_enable && swapped) - 7'(sent[r]);
+    assign due_sum = 7'(due[r]) + 7'(tick) + 7'(running && swapped) - 7'(sent[r]);
 
     always_ff @(posedge clk) begin
-      if (rst || !refresh_enable) begin
+      if (rst || !running) begin
         due[r] <= '0;
       end else if (due_sum > 7'sd31) begin
         due[r] <= 6'sd31;
@@ -127,7 +131,7 @@ module dmc_refresh (
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      want[r]   = refresh_enable && (due[r] > floor);
+      want[r]   = running && (due[r] > floor);
       urgent[r] = want[r] && (due[r] >= 6'sd8);
     end
   end
@@ -151,7 +155,7 @@ module dmc_refresh (
               && (queue_empty || flushing || urgent[rank_choice] || (|idle_candidates));
 
   always_ff @(posedge clk) begin
-    if (rst || !refresh_enable) begin
+    if (rst || !running) begin
       committed   <= 1'b0;
       target_rank <= 1'b0;
       target_bank <= '0;
