@@ -55,7 +55,7 @@ module dmc_bank (
   assign auto_close  = closing && pre_expired;
   assign preab_close = grant_preab && bank_open && (bank_rank == grant_rank);
 
-  // open state
+  // track the open state
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_open <= 1'b0;
@@ -78,7 +78,7 @@ module dmc_bank (
     end
   end
 
-  // open row, written from the registered grant
+  // write the open row from the registered grant
   dmc_icg u_row_gate (
     .clk         (clk),
     .enable      (row_write),
@@ -90,7 +90,7 @@ module dmc_bank (
     open_row <= row_data;
   end
 
-  // activate to column command
+  // time activate to column command
   dmc_countdown #(.WIDTH(7), .SOURCES(1)) u_rcd (
     .clk     (clk),
     .rst     (rst),
@@ -99,7 +99,7 @@ module dmc_bank (
     .expired (rcd_expired)
   );
 
-  // activate to activate
+  // time activate to activate
   dmc_countdown #(.WIDTH(7), .SOURCES(1)) u_rc (
     .clk     (clk),
     .rst     (rst),
@@ -108,7 +108,7 @@ module dmc_bank (
     .expired (rc_expired)
   );
 
-  // activate, read or write to precharge; a column command can shorten nothing
+  // time activate, read or write to precharge, keeping the later expiry
   dmc_countdown #(.WIDTH(7), .SOURCES(3), .LATER(1'b1)) u_pre (
     .clk     (clk),
     .rst     (rst),
@@ -127,7 +127,7 @@ module dmc_bank (
     .expired (rp_expired)
   );
 
-  // flags
+  // derive the flags
   assign bank_busy = closing || fresh;
   assign act_ok    = rp_expired && rc_expired;
   assign pre_ok    = pre_expired;

@@ -240,7 +240,7 @@ module dmc_chan_timing (
     return (value < 9'd2) ? 9'd0 : value - 9'd2;
   endfunction
 
-  // bank timer loads
+  // derive the bank timer loads
   assign load_rcd     = 7'(less_one(9'(rcd)));
   assign load_rc      = 7'(less_one(9'(rc)));
   assign load_ras     = 7'(less_one(9'(ras)));
@@ -251,7 +251,7 @@ module dmc_chan_timing (
   assign load_rpab    = less_two(9'(rpab));
   assign load_rfc     = less_two(rfc);
 
-  // channel timer loads; a BL32 column command adds tCCD_S to every gap
+  // derive the channel timer loads; a BL32 column command adds tCCD_S to every gap
   logic [6:0] ccd_s_short;
   logic [6:0] ccd_s_long;
   logic [6:0] ccd_l_short;
@@ -296,7 +296,7 @@ module dmc_chan_timing (
   assign mrd_load       = 6'(less_one(9'(mrd)));
   assign pbr_load       = 7'(less_two(9'(pbr)));
 
-  // column to column, per bank group and across ranks
+  // time column to column, per bank group and across ranks
   logic [3:0] ccd_expired;
 
   for (genvar g = 0; g < 4; g++) begin : g_ccd
@@ -316,7 +316,7 @@ module dmc_chan_timing (
     );
   end
 
-  // write to read, per rank and bank group
+  // time write to read, per rank and bank group
   logic [7:0] wtr_expired;
 
   for (genvar r = 0; r < 2; r++) begin : g_wtr_rank
@@ -340,7 +340,7 @@ module dmc_chan_timing (
     end
   end
 
-  // read to write on the channel
+  // time read to write on the channel
   logic rtw_expired;
   logic grant_read;
 
@@ -354,7 +354,7 @@ module dmc_chan_timing (
     .expired (rtw_expired)
   );
 
-  // rank to rank, per rank, rank-level activate and mode-register timers
+  // time rank to rank, rank-level activates and mode-register writes
   logic [1:0] read_rank_expired;
   logic [1:0] write_rank_expired;
   logic [1:0] rrd_expired;
@@ -395,7 +395,7 @@ module dmc_chan_timing (
       .expired (write_rank_expired[r])
     );
 
-    // activate to activate; a per-bank refresh counts as an activate
+    // time activate to activate; a per-bank refresh counts as an activate
     dmc_countdown #(.WIDTH(4), .SOURCES(2)) u_rrd (
       .clk     (clk),
       .rst     (rst),
@@ -404,7 +404,7 @@ module dmc_chan_timing (
       .expired (rrd_expired[r])
     );
 
-    // four-activate window, one counter per activate in it
+    // keep the four-activate window, one counter per activate in it
     always_ff @(posedge clk) begin
       if (rst) begin
         window_pointer <= 2'd0;
@@ -455,7 +455,7 @@ module dmc_chan_timing (
     );
   end
 
-  // legality per target, index {write, rank, bank group} for column commands
+  // combine legality per target, index {write, rank, bank group} for column commands
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int g = 0; g < 4; g++) begin

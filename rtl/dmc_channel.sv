@@ -379,7 +379,7 @@ module dmc_channel #(
     .busy             (refresh_busy)
   );
 
-  // special commands: the sequencer's before refresh
+  // offer special commands, the sequencer's before refresh
   logic command_request;
   logic command_preab;
   logic command_mrw;
@@ -572,7 +572,7 @@ module dmc_channel #(
     .err_train        (err_train)
   );
 
-  // register access: answer a memory that the channel does not hold at once
+  // answer register access to a memory that the channel does not hold at once
   logic other_ack;
 
   always_ff @(posedge clk) begin
@@ -607,7 +607,7 @@ module dmc_channel #(
     endcase
   end
 
-  // status
+  // register the status
   always_ff @(posedge clk) begin
     if (rst) begin
       st_intake_open <= 1'b0;

@@ -86,7 +86,7 @@ module dmc_command (
   output logic        dfi_freq_fsp
 );
 
-  // quiesce: drain, flush refresh, let timers expire, precharge both ranks
+  // quiesce: drain, flush refresh, let the timers expire, precharge both ranks
   localparam logic [2:0] RUN    = 3'd0;
   localparam logic [2:0] DRAIN  = 3'd1;
   localparam logic [2:0] PREAB0 = 3'd2;
@@ -151,7 +151,7 @@ module dmc_command (
     end
   end
 
-  // mode-register writes from the MR-image SRAM
+  // write the mode registers from the MR-image SRAM
   dmc_mrw u_mrw (
     .clk           (clk),
     .rst           (rst),
@@ -181,13 +181,13 @@ module dmc_command (
     .acc_rerr      (acc_rerr)
   );
 
-  // one sequencer command at a time; precharge-all comes only from the quiesce
+  // offer one sequencer command at a time; precharge-all comes only from the quiesce
   assign request       = preab_request || mrw_request;
   assign request_preab = preab_request;
   assign request_mrw   = !preab_request;
   assign request_rank  = preab_request ? (quiesce_state == PREAB1) : mrw_rank;
 
-  // frequency-change and reset controls, registered again for the port
+  // register the frequency-change and reset controls again for the port
   always_ff @(posedge clk) begin
     if (rst) begin
       dfi_reset_n       <= 1'b0;
@@ -285,7 +285,7 @@ module dmc_command (
     end
   end
 
-  // tag return: column tags first, a refused request's tag in a free slot
+  // return tags: column tags first, a refused request's tag in a free slot
   logic stored_error;
 
   assign stored_error  = ^tag_read_data;

@@ -20,11 +20,11 @@ module dmc_countdown #(
   // count down to zero and stay there
   assign decremented = expired ? count : count - WIDTH'(1);
 
-  // With LATER set, a load keeps the later of the running and the new expiry;
-  // the compare with the undecremented count runs in parallel with the grant.
-  // Without it a load replaces the count, where the design guarantees that the
-  // counter has expired before any of its loads. The sources of one counter
-  // never load in the same cycle.
+  // With LATER set, a load keeps the later of the running and the new expiry,
+  // and the compare with the undecremented count runs in parallel with the
+  // grant. Without it a load replaces the count, which is used only where every
+  // load finds the counter expired. The sources of one counter never load in
+  // the same cycle.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
       later[s] = !LATER || (value[s*WIDTH +: WIDTH] >= count);

@@ -54,7 +54,7 @@ module dmc_intake #(
 
   assign bad = (|byte_parity) || (^req_desc[63:56]) || (|req_desc[55:46]);
 
-  // request register
+  // capture the request
   dmc_icg u_request_gate (
     .clk         (clk),
     .enable      (accept),
@@ -66,7 +66,7 @@ module dmc_intake #(
     request <= req_desc[45:0];
   end
 
-  // refused request: its tag may take the port from the second cycle after acceptance
+  // hold a refused request; its tag may take the port from the second cycle after acceptance
   assign refused_next = (accept && bad) || (refused && !refused_taken);
 
   always_ff @(posedge clk) begin

@@ -218,7 +218,7 @@ module dmc_mrw (
   assign request_rank = index[4];
   assign busy         = (state != IDLE);
 
-  // register access while no switch uses the SRAM
+  // serve register access while no switch uses the SRAM
   assign access_start = acc_req && !acc_ack && !access_read_data && (state == IDLE) && !start;
   assign access_read  = access_start && !acc_write;
   assign access_write = access_start && acc_write;

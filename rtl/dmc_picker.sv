@@ -154,7 +154,7 @@ module dmc_picker #(
     end
   end
 
-  // oldest entry and its wait against the age limit
+  // find the oldest entry and compare its wait with the age limit
   logic [12:0] oldest_stamp;
   logic [1:0]  oldest_priority;
   logic        oldest_write;
@@ -265,7 +265,7 @@ module dmc_picker #(
   assign special_grant = special_request && !granted_valid;
   assign grant         = win;
 
-  // fields of the granted command
+  // select the fields of the granted command
   logic [3:0] grant_bank;
 
   always_comb begin
@@ -294,7 +294,7 @@ module dmc_picker #(
     end
   end
 
-  // granted bank as one-hot, straight from the winner, for the bank machines
+  // decode the granted bank straight from the winner, for the bank machines
   always_comb begin
     for (int b = 0; b < 16; b++) begin
       logic any;
@@ -311,7 +311,7 @@ module dmc_picker #(
   assign grant_preab      = special_grant && special_preab;
   assign grant_mrw        = special_grant && special_mrw;
 
-  // loop register
+  // register the grant
   always_ff @(posedge clk) begin
     if (rst) begin
       granted                <= '0;

@@ -135,7 +135,7 @@ module dmc_queue #(
     end
   end
 
-  // valid bits
+  // set and clear the valid bits
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
@@ -144,7 +144,7 @@ module dmc_queue #(
     end
   end
 
-  // time base for the age limit
+  // count the time base for the age limit
   always_ff @(posedge clk) begin
     if (rst) begin
       time_now <= '0;
@@ -153,7 +153,7 @@ module dmc_queue #(
     end
   end
 
-  // open row of the new request's bank, with the activate of this cycle bypassed
+  // compare the new request with its bank's open row, bypassing this cycle's activate
   logic        bypass_act;
   logic [17:0] open_row_sel;
   logic        new_row_match;
@@ -169,7 +169,7 @@ module dmc_queue #(
     end
   end
 
-  // entries
+  // store the entries, each behind its own clock gate
   for (genvar i = 0; i < D; i++) begin : g_entry
     logic entry_clk;
     logic same_block;
@@ -222,7 +222,7 @@ module dmc_queue #(
       end
     end
 
-    // same 64-byte block, and the column's low bit too when both are BL16
+    // compare the 64-byte block, and the column's low bit too when both are BL16
     assign same_block = (rank_q[i] == new_rank)
                      && (bank_q[i] == new_bank)
                      && (row_q[i] == new_row)
@@ -279,7 +279,7 @@ module dmc_queue #(
     end
   end
 
-  // queued entries per bank, registered for the refresh choice
+  // register the queued entries per bank for the refresh choice
   logic [15:0] bank_queued_next;
 
   always_comb begin
@@ -301,7 +301,7 @@ module dmc_queue #(
     end
   end
 
-  // fields of the registered grant
+  // select the fields of the registered grant
   always_comb begin
     granted_row    = '0;
     granted_column = '0;
@@ -311,7 +311,7 @@ module dmc_queue #(
     end
   end
 
-  // descriptor SRAM: tag read two cycles after the grant
+  // read the descriptor word two cycles after the grant
   logic       read_pending;
   logic [4:0] read_addr;
   logic [4:0] granted_index;
@@ -341,7 +341,7 @@ module dmc_queue #(
     end
   end
 
-  // register access, served when the SRAM port is free
+  // serve register access when the SRAM port is free
   logic        access_read;
   logic        access_read_data;
   logic        access_write;

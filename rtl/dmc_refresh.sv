@@ -52,7 +52,7 @@ module dmc_refresh (
 
   assign running = refresh_enable && dram_ready && (refresh_interval != '0);
 
-  // interval counter, restarted with the new interval after a timing swap
+  // count the interval, restarted with the new interval after a timing swap
   assign tick = running && !swapped && (interval_count <= 13'd1);
 
   always_ff @(posedge clk) begin
@@ -65,7 +65,7 @@ module dmc_refresh (
     end
   end
 
-  // due refreshes per rank; the interval cut short by a swap counts as owed
+  // count due refreshes per rank; the interval cut short by a swap counts as owed
   assign sent[0] = grant && request_ref && !request_rank;
   assign sent[1] = grant && request_ref && request_rank;
 
@@ -85,7 +85,7 @@ module dmc_refresh (
     end
   end
 
-  // one pass over the sixteen banks of a rank
+  // mark the banks refreshed in this pass of sixteen
   for (genvar r = 0; r < 2; r++) begin : g_round
     logic [15:0] marked;
 
