@@ -72,30 +72,6 @@ module dmc_chan_timing (
   logic [6:0]  shadow_pbr;
   logic [14:0] shadow_phy_wait;
 
-  // active fields
-  logic [6:0]  rcd;
-  logic [6:0]  rp;
-  logic [6:0]  rpab;
-  logic [5:0]  ras;
-  logic [6:0]  rc;
-  logic [5:0]  wr;
-  logic [4:0]  rtp;
-  logic [3:0]  rrd;
-  logic [4:0]  faw;
-  logic [3:0]  ccd_s;
-  logic [3:0]  ccd_l;
-  logic [4:0]  wtr_s;
-  logic [5:0]  wtr_l;
-  logic [5:0]  rtw;
-  logic [3:0]  rrd_rank;
-  logic [3:0]  wwd_rank;
-  logic [4:0]  mrw;
-  logic [5:0]  mrd;
-  logic [8:0]  rfc;
-  logic [12:0] refi;
-  logic [3:0]  pull_in;
-  logic [6:0]  pbr;
-
   logic [5:0]  word_write;
   logic [5:0]  word_clk;
   logic        active_clk;
@@ -157,7 +133,46 @@ module dmc_chan_timing (
     shadow_phy_wait <= tt_data[26:12];
   end
 
-  // take the shadow copy at the swap strobe, into every timer at once
+  // A counter loaded at the grant of cycle g with T-2 reads zero in the cycle
+  // before g+T, which is when the ready flag for a grant in g+T is registered.
+  // A constraint that starts at an activate or a mode-register write counts
+  // from its second slot, so it loads T-1.
+  function automatic logic [8:0] less_one(input logic [8:0] value);
+    return (value == 9'd0) ? 9'd0 : value - 9'd1;
+  endfunction
+
+  function automatic logic [8:0] less_two(input logic [8:0] value);
+    return (value < 9'd2) ? 9'd0 : value - 9'd2;
+  endfunction
+
+  // active load values; a BL32 column command adds tCCD_S to every gap
+  logic [6:0]  ccd_s_short;
+  logic [6:0]  ccd_s_long;
+  logic [6:0]  ccd_l_short;
+  logic [6:0]  ccd_l_long;
+  logic [6:0]  wtr_s_short;
+  logic [6:0]  wtr_s_long;
+  logic [6:0]  wtr_l_short;
+  logic [6:0]  wtr_l_long;
+  logic [6:0]  rtw_short;
+  logic [6:0]  rtw_long;
+  logic [6:0]  rrd_rank_short;
+  logic [6:0]  rrd_rank_long;
+  logic [6:0]  wwd_rank_short;
+  logic [6:0]  wwd_rank_long;
+  logic [3:0]  rrd_act;
+  logic [3:0]  rrd_ref;
+  logic [4:0]  faw_act;
+  logic [4:0]  faw_ref;
+  logic [4:0]  mrw_load;
+  logic [5:0]  mrd_load;
+  logic [6:0]  pbr_load;
+  logic [12:0] refi;
+  logic [3:0]  pull_in;
+
+  // Take the shadow copy at the swap strobe, into every timer at once. The
+  // load values are derived from the shadow words ahead of the strobe, so no
+  // adder sits between the active registers and the timers.
   dmc_icg u_active_gate (
     .clk         (clk),
     .enable      (tt_swap || rst),
@@ -167,53 +182,73 @@ module dmc_chan_timing (
 
   always_ff @(posedge active_clk) begin
     if (rst) begin
-      rcd      <= '0;
-      rp       <= '0;
-      rpab     <= '0;
-      ras      <= '0;
-      rc       <= '0;
-      wr       <= '0;
-      rtp      <= '0;
-      rrd      <= '0;
-      faw      <= '0;
-      ccd_s    <= '0;
-      ccd_l    <= '0;
-      wtr_s    <= '0;
-      wtr_l    <= '0;
-      rtw      <= '0;
-      rrd_rank <= '0;
-      wwd_rank <= '0;
-      mrw      <= '0;
-      mrd      <= '0;
-      rfc      <= '0;
-      refi     <= '0;
-      pull_in  <= '0;
-      pbr      <= '0;
-      phy_wait <= '0;
+      load_rcd       <= '0;
+      load_rc        <= '0;
+      load_ras       <= '0;
+      load_rtp       <= '0;
+      load_wr        <= '0;
+      load_rp        <= '0;
+      load_rp_auto   <= '0;
+      load_rpab      <= '0;
+      load_rfc       <= '0;
+      ccd_s_short    <= '0;
+      ccd_s_long     <= '0;
+      ccd_l_short    <= '0;
+      ccd_l_long     <= '0;
+      wtr_s_short    <= '0;
+      wtr_s_long     <= '0;
+      wtr_l_short    <= '0;
+      wtr_l_long     <= '0;
+      rtw_short      <= '0;
+      rtw_long       <= '0;
+      rrd_rank_short <= '0;
+      rrd_rank_long  <= '0;
+      wwd_rank_short <= '0;
+      wwd_rank_long  <= '0;
+      rrd_act        <= '0;
+      rrd_ref        <= '0;
+      faw_act        <= '0;
+      faw_ref        <= '0;
+      mrw_load       <= '0;
+      mrd_load       <= '0;
+      pbr_load       <= '0;
+      refi           <= '0;
+      pull_in        <= '0;
+      phy_wait       <= '0;
     end else begin
-      rcd      <= shadow_rcd;
-      rp       <= shadow_rp;
-      rpab     <= shadow_rpab;
-      ras      <= shadow_ras;
-      rc       <= shadow_rc;
-      wr       <= shadow_wr;
-      rtp      <= shadow_rtp;
-      rrd      <= shadow_rrd;
-      faw      <= shadow_faw;
-      ccd_s    <= shadow_ccd_s;
-      ccd_l    <= shadow_ccd_l;
-      wtr_s    <= shadow_wtr_s;
-      wtr_l    <= shadow_wtr_l;
-      rtw      <= shadow_rtw;
-      rrd_rank <= shadow_rrd_rank;
-      wwd_rank <= shadow_wwd_rank;
-      mrw      <= shadow_mrw;
-      mrd      <= shadow_mrd;
-      rfc      <= shadow_rfc;
-      refi     <= shadow_refi;
-      pull_in  <= shadow_pull_in;
-      pbr      <= shadow_pbr;
-      phy_wait <= shadow_phy_wait;
+      load_rcd       <= 7'(less_one(9'(shadow_rcd)));
+      load_rc        <= 7'(less_one(9'(shadow_rc)));
+      load_ras       <= 7'(less_one(9'(shadow_ras)));
+      load_rtp       <= 7'(less_two(9'(shadow_rtp)));
+      load_wr        <= 7'(less_two(9'(shadow_wr)));
+      load_rp        <= less_two(9'(shadow_rp));
+      load_rp_auto   <= less_one(9'(shadow_rp));
+      load_rpab      <= less_two(9'(shadow_rpab));
+      load_rfc       <= less_two(shadow_rfc);
+      ccd_s_short    <= 7'(less_two(9'(shadow_ccd_s)));
+      ccd_s_long     <= 7'(less_two(9'(shadow_ccd_s) + 9'(shadow_ccd_s)));
+      ccd_l_short    <= 7'(less_two(9'(shadow_ccd_l)));
+      ccd_l_long     <= 7'(less_two(9'(shadow_ccd_l) + 9'(shadow_ccd_s)));
+      wtr_s_short    <= 7'(less_two(9'(shadow_wtr_s)));
+      wtr_s_long     <= 7'(less_two(9'(shadow_wtr_s) + 9'(shadow_ccd_s)));
+      wtr_l_short    <= 7'(less_two(9'(shadow_wtr_l)));
+      wtr_l_long     <= 7'(less_two(9'(shadow_wtr_l) + 9'(shadow_ccd_s)));
+      rtw_short      <= 7'(less_two(9'(shadow_rtw)));
+      rtw_long       <= 7'(less_two(9'(shadow_rtw) + 9'(shadow_ccd_s)));
+      rrd_rank_short <= 7'(less_two(9'(shadow_rrd_rank)));
+      rrd_rank_long  <= 7'(less_two(9'(shadow_rrd_rank) + 9'(shadow_ccd_s)));
+      wwd_rank_short <= 7'(less_two(9'(shadow_wwd_rank)));
+      wwd_rank_long  <= 7'(less_two(9'(shadow_wwd_rank) + 9'(shadow_ccd_s)));
+      rrd_act        <= 4'(less_one(9'(shadow_rrd)));
+      rrd_ref        <= 4'(less_two(9'(shadow_rrd)));
+      faw_act        <= 5'(less_one(9'(shadow_faw)));
+      faw_ref        <= 5'(less_two(9'(shadow_faw)));
+      mrw_load       <= 5'(less_one(9'(shadow_mrw)));
+      mrd_load       <= 6'(less_one(9'(shadow_mrd)));
+      pbr_load       <= 7'(less_two(9'(shadow_pbr)));
+      refi           <= shadow_refi;
+      pull_in        <= shadow_pull_in;
+      phy_wait       <= shadow_phy_wait;
     end
   end
 
@@ -227,74 +262,6 @@ module dmc_chan_timing (
 
   assign refresh_interval = refi;
   assign refresh_pull_in  = pull_in;
-
-  // A counter loaded at the grant of cycle g with T-2 reads zero in the cycle
-  // before g+T, which is when the ready flag for a grant in g+T is registered.
-  // A constraint that starts at an activate or a mode-register write counts
-  // from its second slot, so it loads T-1.
-  function automatic logic [8:0] less_one(input logic [8:0] value);
-    return (value == 9'd0) ? 9'd0 : value - 9'd1;
-  endfunction
-
-  function automatic logic [8:0] less_two(input logic [8:0] value);
-    return (value < 9'd2) ? 9'd0 : value - 9'd2;
-  endfunction
-
-  // derive the bank timer loads
-  assign load_rcd     = 7'(less_one(9'(rcd)));
-  assign load_rc      = 7'(less_one(9'(rc)));
-  assign load_ras     = 7'(less_one(9'(ras)));
-  assign load_rtp     = 7'(less_two(9'(rtp)));
-  assign load_wr      = 7'(less_two(9'(wr)));
-  assign load_rp      = less_two(9'(rp));
-  assign load_rp_auto = less_one(9'(rp));
-  assign load_rpab    = less_two(9'(rpab));
-  assign load_rfc     = less_two(rfc);
-
-  // derive the channel timer loads; a BL32 column command adds tCCD_S to every gap
-  logic [6:0] ccd_s_short;
-  logic [6:0] ccd_s_long;
-  logic [6:0] ccd_l_short;
-  logic [6:0] ccd_l_long;
-  logic [6:0] wtr_s_short;
-  logic [6:0] wtr_s_long;
-  logic [6:0] wtr_l_short;
-  logic [6:0] wtr_l_long;
-  logic [6:0] rtw_short;
-  logic [6:0] rtw_long;
-  logic [6:0] rrd_rank_short;
-  logic [6:0] rrd_rank_long;
-  logic [6:0] wwd_rank_short;
-  logic [6:0] wwd_rank_long;
-  logic [3:0] rrd_act;
-  logic [3:0] rrd_ref;
-  logic [4:0] faw_act;
-  logic [4:0] faw_ref;
-  logic [4:0] mrw_load;
-  logic [5:0] mrd_load;
-  logic [6:0] pbr_load;
-
-  assign ccd_s_short    = 7'(less_two(9'(ccd_s)));
-  assign ccd_s_long     = 7'(less_two(9'(ccd_s) + 9'(ccd_s)));
-  assign ccd_l_short    = 7'(less_two(9'(ccd_l)));
-  assign ccd_l_long     = 7'(less_two(9'(ccd_l) + 9'(ccd_s)));
-  assign wtr_s_short    = 7'(less_two(9'(wtr_s)));
-  assign wtr_s_long     = 7'(less_two(9'(wtr_s) + 9'(ccd_s)));
-  assign wtr_l_short    = 7'(less_two(9'(wtr_l)));
-  assign wtr_l_long     = 7'(less_two(9'(wtr_l) + 9'(ccd_s)));
-  assign rtw_short      = 7'(less_two(9'(rtw)));
-  assign rtw_long       = 7'(less_two(9'(rtw) + 9'(ccd_s)));
-  assign rrd_rank_short = 7'(less_two(9'(rrd_rank)));
-  assign rrd_rank_long  = 7'(less_two(9'(rrd_rank) + 9'(ccd_s)));
-  assign wwd_rank_short = 7'(less_two(9'(wwd_rank)));
-  assign wwd_rank_long  = 7'(less_two(9'(wwd_rank) + 9'(ccd_s)));
-  assign rrd_act        = 4'(less_one(9'(rrd)));
-  assign rrd_ref        = 4'(less_two(9'(rrd)));
-  assign faw_act        = 5'(less_one(9'(faw)));
-  assign faw_ref        = 5'(less_two(9'(faw)));
-  assign mrw_load       = 5'(less_one(9'(mrw)));
-  assign mrd_load       = 6'(less_one(9'(mrd)));
-  assign pbr_load       = 7'(less_two(9'(pbr)));
 
   // time column to column, per bank group and across ranks
   logic [3:0] ccd_expired;

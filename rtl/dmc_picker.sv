@@ -140,6 +140,19 @@ module dmc_picker #(
     end
   end
 
+  // Flags computed in this cycle do not yet see this cycle's grant, so every
+  // entry whose bank or column timing the grant changes is masked as its flag
+  // is registered. The slot after an activate or a mode-register write holds
+  // its second half, and a special command waits for a slot that follows no
+  // grant, so both mask every entry.
+  logic [D-1:0] mask;
+
+  always_comb begin
+    for (int i = 0; i < D; i++) begin
+      mask[i] = special_grant || grant_act || grant_bank_select[entry_bank[4*i +: 4]] || (grant_cas && cas_next[i]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_q <= '0;
@@ -147,14 +160,14 @@ module dmc_picker #(
       act_q   <= '0;
       rank_q  <= '0;
     end else begin
-      ready_q <= ready_next;
+      ready_q <= ready_next & ~mask;
       cas_q   <= cas_next;
       act_q   <= act_next;
       rank_q  <= rank_next;
     end
   end
 
-  // find the oldest entry and compare its wait with the age limit
+  // find the oldest entry for the age limit
   logic [12:0] oldest_stamp;
   logic [1:0]  oldest_priority;
   logic        oldest_write;
@@ -186,32 +199,39 @@ module dmc_picker #(
     end
   end
 
-  assign wait_cycles = time_now - oldest_stamp;
-  assign limit       = {1'b0, cfg_age_limit} >> oldest_priority;
-  assign age_miss    = !(|(oldest_q & cas_q));
+  assign limit    = {1'b0, cfg_age_limit} >> oldest_priority;
+  assign age_miss = !(|(oldest_q & cas_q));
 
-  // the limit stays passed until the oldest entry changes, so a long wait cannot wrap
+  // Register the oldest entry's stamp and limit before the compare. A change
+  // of the oldest entry clears the state, and the limit stays passed until the
+  // next change, so a long wait cannot wrap.
+  logic [12:0] stamp_q;
+  logic [12:0] limit_q;
+  logic        settled;
+
+  assign wait_cycles = time_now - stamp_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_q  <= '0;
+      stamp_q   <= '0;
+      limit_q   <= '0;
+      settled   <= 1'b0;
       age_on    <= 1'b0;
       age_write <= 1'b0;
       age_bank  <= '0;
     end else begin
       oldest_q  <= oldest;
-      age_on    <= (oldest == oldest_q) && (|oldest_q) && (age_on || (wait_cycles > limit));
+      stamp_q   <= oldest_stamp;
+      limit_q   <= limit;
+      settled   <= (oldest == oldest_q);
+      age_on    <= (oldest == oldest_q) && (|oldest_q) && (age_on || (settled && (wait_cycles > limit_q)));
       age_write <= oldest_write;
       age_bank  <= oldest_bank;
     end
   end
 
-  // Grant loop. Flags registered in the last cycle do not yet see the last
-  // grant, so every entry whose bank or column timing that grant changed is
-  // masked for one cycle. The slot after an activate or a mode-register write
-  // holds its second half, and a special command waits for a slot that follows
-  // no grant.
-  logic [D-1:0] same_bank;
-  logic [D-1:0] mask;
+  // Grant loop: the oldest ready row hit, or else the oldest ready entry
   logic [D-1:0] candidate;
   logic [D-1:0] hit_candidate;
   logic [D-1:0] older_hit;
@@ -219,30 +239,7 @@ module dmc_picker #(
   logic [D-1:0] win;
   logic         any_hit;
 
-  logic mask_all;
-  logic mask_bank;
-  logic mask_cas;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mask_all  <= 1'b0;
-      mask_bank <= 1'b0;
-      mask_cas  <= 1'b0;
-    end else begin
-      mask_all  <= special_grant || grant_act;
-      mask_bank <= |win;
-      mask_cas  <= grant_cas;
-    end
-  end
-
-  always_comb begin
-    for (int i = 0; i < D; i++) begin
-      same_bank[i] = (entry_bank[4*i +: 4] == granted_bank);
-      mask[i]      = mask_all || special_request || (mask_bank && same_bank[i]) || (mask_cas && cas_q[i]);
-    end
-  end
-
-  assign candidate     = ready_q & ~mask;
+  assign candidate     = ready_q;
   assign hit_candidate = candidate & cas_q;
   assign any_hit       = |hit_candidate;
 
@@ -261,7 +258,8 @@ module dmc_picker #(
     end
   end
 
-  assign win           = any_hit ? (hit_candidate & ~older_hit) : (candidate & ~older_any);
+  // a ready special command takes the slot; its request comes from a flop, so it gates the winner late
+  assign win           = (any_hit ? (hit_candidate & ~older_hit) : (candidate & ~older_any)) & {D{!special_request}};
   assign special_grant = special_request && !granted_valid;
   assign grant         = win;
 

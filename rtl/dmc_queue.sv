@@ -120,17 +120,17 @@ module dmc_queue #(
   assign free           = ~valid & ~leaving & ~held;
   assign entry_returned = |held;
 
-  // take the lowest free entry
+  // take the lowest free entry; the two's complement isolates its bit
+  logic [D-1:0] lowest_free;
+
+  assign lowest_free = free & (~free + D'(1));
+  assign alloc       = lowest_free & {D{alloc_valid}};
+
   always_comb begin
-    logic found;
-    found       = 1'b0;
-    alloc       = '0;
     alloc_index = '0;
     for (int i = 0; i < D; i++) begin
-      if (free[i] && !found) begin
-        alloc[i]    = alloc_valid;
-        alloc_index = 5'(i);
-        found       = 1'b1;
+      if (lowest_free[i]) begin
+        alloc_index = alloc_index | 5'(i);
       end
     end
   end
