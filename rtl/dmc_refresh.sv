@@ -40,7 +40,7 @@ module dmc_refresh (
   logic [12:0]       interval_count;
   logic              tick;
   logic signed [5:0] due [2];
-  logic [15:0]       round [2];
+  logic [3:0]        next_bank [2];
   logic [1:0]        sent;
   logic              committed;
   logic              target_rank;
@@ -85,19 +85,14 @@ module dmc_refresh (
     end
   end
 
-  // mark the banks refreshed in this pass of sixteen
-  for (genvar r = 0; r < 2; r++) begin : g_round
-    logic [15:0] marked;
-
-    assign marked = round[r] | ((16'(sent[r])) << target_bank);
-
+  // Refresh the banks of a rank in a fixed order, so that each bank is
+  // refreshed once in every sixteen intervals whatever the traffic.
+  for (genvar r = 0; r < 2; r++) begin : g_order
     always_ff @(posedge clk) begin
       if (rst) begin
-        round[r] <= '0;
-      end else if (&marked) begin
-        round[r] <= '0;
-      end else begin
-        round[r] <= marked;
+        next_bank[r] <= '0;
+      end else if (sent[r]) begin
+        next_bank[r] <= next_bank[r] + 4'd1;
       end
     end
   end
@@ -121,38 +116,22 @@ module dmc_refresh (
     end
   end
 
-  // choose a rank and a bank not yet refreshed in this pass, idle banks first
-  logic        rank_choice;
-  logic [15:0] candidates;
-  logic [15:0] idle_candidates;
-  logic [15:0] pool;
-  logic [3:0]  bank_choice;
-  logic        start;
+  // Send a due refresh at once while its bank has no queued entry, and
+  // postpone it while requests wait there, until the postponement limit nears.
+  logic [1:0] start_rank;
+  logic       rank_choice;
+  logic       start;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      want[r]   = running && (due[r] > floor);
-      urgent[r] = want[r] && (due[r] >= 6'sd8);
+      want[r]       = running && (due[r] > floor);
+      urgent[r]     = want[r] && (due[r] >= 6'sd8);
+      start_rank[r] = want[r] && (urgent[r] || queue_empty || flushing || !bank_queued[next_bank[r]]);
     end
   end
 
-  assign rank_choice     = want[1] && (!want[0] || (urgent[1] && !urgent[0]) || (due[1] > due[0]));
-  assign candidates      = ~round[rank_choice];
-  assign idle_candidates = candidates & ~bank_queued;
-  assign pool            = (|idle_candidates) ? idle_candidates : candidates;
-
-  always_comb begin
-    bank_choice = '0;
-    for (int b = 15; b >= 0; b--) begin
-      if (pool[b]) begin
-        bank_choice = 4'(b);
-      end
-    end
-  end
-
-  // postpone while requests wait, unless an idle bank can take it or the limit is near
-  assign start = !committed && allowed && want[rank_choice]
-              && (queue_empty || flushing || urgent[rank_choice] || (|idle_candidates));
+  assign rank_choice = start_rank[1] && (!start_rank[0] || (urgent[1] && !urgent[0]));
+  assign start       = !committed && allowed && start_rank[rank_choice];
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
@@ -162,7 +141,7 @@ module dmc_refresh (
     end else if (start) begin
       committed   <= 1'b1;
       target_rank <= rank_choice;
-      target_bank <= bank_choice;
+      target_bank <= next_bank[rank_choice];
     end else if (grant && request_ref) begin
       committed <= 1'b0;
     end
