@@ -43,6 +43,7 @@ module dmc_bank (
 
   logic closing;
   logic fresh;
+  logic fresh_again;
   logic rcd_expired;
   logic rc_expired;
   logic pre_expired;
@@ -60,10 +61,12 @@ module dmc_bank (
     if (rst) begin
       bank_open <= 1'b0;
       bank_rank <= 1'b0;
-      closing   <= 1'b0;
-      fresh     <= 1'b0;
+      closing     <= 1'b0;
+      fresh       <= 1'b0;
+      fresh_again <= 1'b0;
     end else begin
-      fresh <= grant_act;
+      fresh       <= grant_act;
+      fresh_again <= fresh;
       if (grant_act) begin
         bank_open <= 1'b1;
         bank_rank <= grant_rank;
@@ -128,7 +131,8 @@ module dmc_bank (
   );
 
   // derive the flags
-  assign bank_busy = closing || fresh;
+  // the entries learn the new row two cycles after the activate
+  assign bank_busy = closing || fresh || fresh_again;
   assign act_ok    = rp_expired && rc_expired;
   assign pre_ok    = pre_expired;
   assign cas_ok    = rcd_expired;

@@ -101,7 +101,6 @@ module dmc_queue #(
   logic [D-1:0] row_match;
   logic [D-1:0] leaving;
   logic [D-1:0] held;
-  logic [D-1:0] free;
   logic [D-1:0] alloc;
   logic [4:0]   alloc_index;
   logic [D-1:0] overlap;
@@ -117,14 +116,25 @@ module dmc_queue #(
     end
   end
 
-  assign free           = ~valid & ~leaving & ~held;
   assign entry_returned = |held;
 
-  // take the lowest free entry; the two's complement isolates its bit
+  // Register the lowest entry that will be free in the next cycle: not valid,
+  // not leaving and not taken now. The two's complement isolates its bit, and
+  // the clock gates of the entries see only an AND after a flop.
+  logic [D-1:0] free_next;
   logic [D-1:0] lowest_free;
 
-  assign lowest_free = free & (~free + D'(1));
-  assign alloc       = lowest_free & {D{alloc_valid}};
+  assign free_next = ~valid & ~leaving & ~alloc;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lowest_free <= D'(1);
+    end else begin
+      lowest_free <= free_next & (~free_next + D'(1));
+    end
+  end
+
+  assign alloc = lowest_free & {D{alloc_valid}};
 
   always_comb begin
     alloc_index = '0;
@@ -153,7 +163,31 @@ module dmc_queue #(
     end
   end
 
-  // compare the new request with its bank's open row, bypassing this cycle's activate
+  // Broadcast an activate's row to the entries one cycle after the bank row
+  // register takes it, to keep the row mux off the wide compare. The bank
+  // machine reports busy until then.
+  logic        broadcast_act;
+  logic [3:0]  broadcast_bank;
+  logic        broadcast_rank;
+  logic [17:0] broadcast_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_act <= 1'b0;
+    end else begin
+      broadcast_act <= granted_act;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (granted_act) begin
+      broadcast_bank <= granted_bank;
+      broadcast_rank <= granted_rank;
+      broadcast_row  <= granted_row;
+    end
+  end
+
+  // compare the new request with its bank's open row, bypassing the row not yet in the bank
   logic        bypass_act;
   logic [17:0] open_row_sel;
   logic        new_row_match;
@@ -217,8 +251,8 @@ module dmc_queue #(
     always_ff @(posedge clk) begin
       if (alloc[i]) begin
         row_match[i] <= new_row_match;
-      end else if (granted_act && (bank_q[i] == granted_bank)) begin
-        row_match[i] <= (row_q[i] == granted_row) && (rank_q[i] == granted_rank);
+      end else if (broadcast_act && (bank_q[i] == broadcast_bank)) begin
+        row_match[i] <= (row_q[i] == broadcast_row) && (rank_q[i] == broadcast_rank);
       end
     end
 
