@@ -138,8 +138,8 @@ Order is kept only where it matters:
 
 Row hits first can starve a request. When the oldest request of a channel has
 waited longer than its age limit, the channel issues no column command in the
-other direction and, if that request is a row miss, no column command to its
-bank, until it has issued. The age limit is the ``AGE_LIMIT`` register shifted
+other direction and, if that request is a row miss, no command for any other
+request to its bank, until it has issued. The age limit is the ``AGE_LIMIT`` register shifted
 right by the request's priority field, so priority 3 waits an eighth as long.
 
 DFI commands
@@ -298,8 +298,10 @@ Outcomes of a switch, which the block reports with ``fsw_ack``:
 =================================== ======================== ==============================================
 Failure                             Found                    Result
 =================================== ======================== ==============================================
-MR-image parity error               before the clock change  no FSP-OP write and no handshake; the old set
-                                                             point stays; intake reopens on all four
+MR-image parity error               before the clock change  no MRW and no handshake, because every image
+                                                             word is read and checked before the first
+                                                             MRW; the old set point stays; intake
+                                                             reopens on all four
 timing-table parity error           during the handshake     intake stays closed on all four channels
 trained-delay parity error          after the clock change   intake stays closed on that channel
 sweep-log parity error              after the clock change   intake stays closed on that channel
