@@ -84,10 +84,12 @@ set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set slice_width [expr {($core_x1 - $core_x0 - $column_width) / 4.0}]
+# Slices end on the site grid, and the centre column takes what is left
+set slice_width [expr {$site_width * floor(($core_x1 - $core_x0 - $column_width) / 4.0 / $site_width)}]
+set column_width [expr {$core_x1 - $core_x0 - 4 * $slice_width}]
 set column_x0 [expr {$core_x0 + 2 * $slice_width}]
 set column_x1 [expr {$column_x0 + $column_width}]
-puts [format "channel slices %.2f um wide, centre column %.2f um" $slice_width $column_width]
+puts [format "channel slices %.3f um wide, centre column %.3f um" $slice_width $column_width]
 
 # Channel slices, west to east: ch0, ch1, the centre column, ch2, ch3
 foreach channel {0 1 2 3} {

@@ -13,7 +13,11 @@ global_placement -density $::env(PLACE_DENSITY) -skip_io
 
 source flow/scan_stitch.tcl
 
-# Place again, timing-driven, with the chains in
+# Buffer the ports, then place again, timing-driven, with the chains in
+# The port buffers are placed here with the rest, so that each stands by
+# its pin. scan_en reaches every scan flop, and timing-driven placement
+# builds its buffer tree with the other repairs of slew and load.
+buffer_ports
 global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
 
 source flow/flow_checks.tcl

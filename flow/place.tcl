@@ -9,20 +9,35 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDF* ICG* DHL* DLL*}
 
-# Buffer the ports and repair slew, load and fanout
-# scan_en reaches every scan flop, so this also builds its buffer tree.
-buffer_ports
+# Release the channel regions
+# Global placement has put each channel's logic in its slice. The legalizer
+# keeps cells of no group out of every region, so it would push the repair
+# buffers, which join none, into the centre column. Repairs and legal moves
+# are local, so the channels stay in their slices without the regions.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
 report_net scan_en > $out_dir/reports/scan_en.txt
 
 # Repair setup with ideal clocks, then the slews that sizing left
 repair_timing -setup
+estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Legalize, then repair what the moves changed
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 write_db $out_dir/place.odb
