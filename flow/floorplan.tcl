@@ -84,14 +84,15 @@ set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-# Slices end on the site grid, and the centre column takes what is left
+
+# Cut the core into slices on the site grid, the centre column taking the rest
 set slice_width [expr {$site_width * floor(($core_x1 - $core_x0 - $column_width) / 4.0 / $site_width)}]
 set column_width [expr {$core_x1 - $core_x0 - 4 * $slice_width}]
 set column_x0 [expr {$core_x0 + 2 * $slice_width}]
 set column_x1 [expr {$column_x0 + $column_width}]
 puts [format "channel slices %.3f um wide, centre column %.3f um" $slice_width $column_width]
 
-# Channel slices, west to east: ch0, ch1, the centre column, ch2, ch3
+# Order the slices west to east: ch0, ch1, the centre column, ch2, ch3
 foreach channel {0 1 2 3} {
     set x0 [expr {$core_x0 + $channel * $slice_width + ($channel >= 2 ? $column_width : 0)}]
     set slice_x0($channel) $x0
@@ -160,7 +161,7 @@ foreach channel {0 1 2 3} {
     puts "region slice_ch$channel holds $members instances"
 }
 
-# Port bits of one channel in a bus that is packed four channels wide
+# List the port bits of one channel in a four-channel bus
 proc channel_ports {pattern channel} {
     set ports [get_ports $pattern]
     set width [expr {[llength $ports] / 4}]
@@ -177,7 +178,7 @@ proc channel_ports {pattern channel} {
     return $names
 }
 
-# Pins by edge and interface
+# Place the pins by edge and interface
 set die_x1 [microns [[$block getDieArea] xMax]]
 set die_y1 [microns [[$block getDieArea] yMax]]
 foreach channel {0 1 2 3} {
@@ -204,7 +205,7 @@ place_pin -pin_name core_clk -layer M5 -location [list [expr {($column_x0 + $col
     -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5
 
-# Routing layers
+# Set the routing layers
 # M1 carries the rails and cell pins only, and M8 and M9 the power mesh.
 set signal_layers M2-M7
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -229,7 +230,7 @@ for {set x $band_start} {$x < $die_x1} {set x [expr {$x + $band_period}]} {
 }
 puts "$bands reserved M7 bands"
 
-# Taps, with rows cut around the macros for their keep-outs
+# Insert taps, with rows cut around the macros for their keep-outs
 tapcell -distance $tap_distance \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \

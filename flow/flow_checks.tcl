@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 set failures {}
 
-# Every endpoint must be timed
+# Check that every endpoint is timed
 # The timer lists the first stages behind the asynchronous inputs as
 # unconstrained, though set_max_delay bounds them, so an endpoint counts
 # only if no path at all reaches it.
@@ -29,7 +29,7 @@ if {[llength $unconstrained]} {
     lappend failures "[llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
 }
 
-# Macros must be fixed inside the core, on the grid and apart
+# Check that macros are fixed inside the core, on the grid and apart
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set macros {}
@@ -61,7 +61,7 @@ foreach first $macros {
     }
 }
 
-# Every supply pin must be on its net, and each net must be whole
+# Check that every supply pin is on its net and each net is whole
 set open_supplies 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -43,7 +43,7 @@ check_placement -verbose
 write_db $out_dir/place.odb
 write_def $out_dir/place.def
 
-# Timing at SS_aged in the functional mode
+# Report timing at SS_aged in the functional mode
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $out_dir/reports/setup.txt

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 # Floorplan and scan check
 
-# Targets of the specification and its floorplan
+# Take the targets of the specification and its floorplan
 set target_utilization 52.0
 set utilization_tolerance 1.0
 set routable_utilization 70.0
@@ -69,7 +69,7 @@ foreach lef $lef_files {
     close $channel
 }
 
-# Read the DEF
+# Read the layout
 puts "reading $def_file"
 set channel [open $def_file]
 set section ""
@@ -187,7 +187,7 @@ close $channel
 set scale [expr {1.0 / $dbu}]
 lassign [lmap value $die {expr {$value * $scale}}] die_x0 die_y0 die_x1 die_y1
 
-# Core from the rows
+# Find the core from the rows
 set core_x0 1e9
 set core_y0 1e9
 set core_x1 -1e9
@@ -203,7 +203,7 @@ set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_x1 $die_y1]
 
-# Outline, two wide by one high
+# Check the outline, two wide by one high
 set aspect [expr {$core_width / $core_height}]
 if {abs($aspect - 2.0) > 0.01} {
     fail [format "core aspect ratio %.3f, not 2:1" $aspect]
@@ -211,7 +211,7 @@ if {abs($aspect - 2.0) > 0.01} {
     pass [format "core aspect ratio %.3f" $aspect]
 }
 
-# Areas of the components
+# Measure the components
 set cell_area 0.0
 set macros {}
 set cells {}
@@ -234,7 +234,7 @@ foreach component $components {
     }
 }
 
-# Utilization as the specification counts it: cells, taps and macros over the core
+# Check utilization as the specification counts it: cells, taps and macros over the core
 # The floorplan holds the synthesized netlist with its scan flops and taps,
 # and must meet the target. Placement then adds buffers and sizes, up to a
 # share that still routes on M2 to M7.
@@ -271,7 +271,7 @@ if {$utilization > $routable_utilization} {
     pass [format "utilization %.2f%% after placement (%d cells and macros)" $utilization [llength $components]]
 }
 
-# Settings recorded by the floorplan step
+# Read the settings recorded by the floorplan step
 set record [open $record_file]
 foreach line [split [read $record] \n] {
     if {[llength [tokens $line]] == 2} {
@@ -295,7 +295,7 @@ if {$setting(column_width_um) < $column_width || $setting(column_width_um) > $co
     fail "the flow's centre column is $setting(column_width_um) um, not $column_width"
 }
 
-# Macros: orientation, keep-outs and overlaps
+# Check macro orientation, keep-outs and overlaps
 set slice_width $setting(slice_width_um)
 if {abs(4 * $slice_width + $setting(column_width_um) - $core_width) > 0.01} {
     fail "four slices of $slice_width um and the column do not fill the core"
@@ -376,7 +376,7 @@ if {!$bad_orient && !$bad_keep_out} {
     pass "[llength $macros] macros in their orientation, at least $least_keep_out um from every cell"
 }
 
-# Channel registers in their slice
+# Check the channel registers in their slices
 # Repairs rebuild buffer and inverter trees across the channels, so a gate
 # named after one channel may serve another. Registers and clock gates keep
 # their names, so they show where each channel's logic lies. Legalization
@@ -408,7 +408,7 @@ if {$outside} {
     pass [format "all %d channel registers and clock gates lie in their slices, the farthest %.3f um over the edge" $held $spill]
 }
 
-# Pins by edge and interface
+# Check the pins by edge and interface
 proc edge_of {x y} {
     global die_x1 die_y1
     set distances [list west $x east [expr {$die_x1 - $x}] south $y north [expr {$die_y1 - $y}]]
@@ -496,7 +496,7 @@ if {!$bad_pins} {
     pass "[llength $pins] pins on their planned edges and layers"
 }
 
-# Routing layers in the flow's settings and in the layout
+# Check the routing layers of the flow's settings and the layout
 if {![regexp {^M(\d+)-M(\d+)$} $setting(signal_layers) -> lowest highest] || "M$highest" ne $top_signal_layer} {
     fail "the flow routes signals on $setting(signal_layers), not up to $top_signal_layer"
 } else {
@@ -508,7 +508,7 @@ foreach layer [lsort -unique $signal_layers] {
     }
 }
 
-# M7 reservation: regular bands, a third of the tracks, no supply metal in them
+# Check the M7 reservation: regular bands, a third of the tracks, no supply metal
 set bands [lsort -integer -index 0 $bands]
 set blocked 0
 foreach track $m7_tracks {
@@ -551,7 +551,7 @@ if {!$intrusions} {
     pass "no supply strap or via on M7 falls in a reserved band"
 }
 
-# Scan chains, traced through the nets
+# Trace the scan chains through the nets
 proc loads_on {net} {
     global net_pins
     return [expr {[info exists net_pins($net)] ? $net_pins($net) : {}}]
@@ -694,7 +694,7 @@ if {!$chain_faults} {
     pass "$chain_count chains hold all $scan_flops scan flops, each on one clock, core chains of [lindex $lengths 0] to [lindex $lengths end]"
 }
 
-# Chain record of the stitching step
+# Compare with the stitching step's record
 set record [open $chains_file]
 set recorded [llength [lsearch -all -inline -not [split [string trim [read $record]] \n] {}]]
 close $record
