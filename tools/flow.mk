@@ -16,8 +16,10 @@ run_picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init flow/pic
 
 # Constraints that named nothing
 # Synthesis reports them as SDC-002, layout as the timer's STA warnings.
-check_synthesis_log = ! grep -E 'SDC-002.*(nothing is named|names nothing)' $(1)
-check_layout_log = ! grep -E '\[WARNING STA-0[0-9]+\] .*(not found\.|does nothing)' $(1)
+synthesis_log_names_nothing = grep -E 'SDC-002.*(nothing is named|names nothing)' $(1)
+layout_log_names_nothing = grep -E '\[WARNING STA-0[0-9]+\] .*(not found\.|does nothing)' $(1)
+check_synthesis_log = ! $(call synthesis_log_names_nothing,$(1))
+check_layout_log = ! $(call layout_log_names_nothing,$(1))
 
 # Equivalence of a netlist with the RTL
 # The checker refuses paths through a link and inputs in its working folder,
@@ -25,7 +27,7 @@ check_layout_log = ! grep -E '\[WARNING STA-0[0-9]+\] .*(not found\.|does nothin
 # leaves the reference here and the netlist in equivalence_inputs.tcl.
 define run_equivalence
 	mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top swale_dmc --threads $(THREADS) \
+	$(SYNTHESIS) ref --top swale_dmc --threads $(THREADS) -G QUEUE_DEPTH=$(QUEUE_DEPTH) \
 	    $(foreach library,$(EQUIVALENCE_LIBS),--lib $(library)) \
 	    --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
 	tclsh tools/equivalence_inputs.tcl $(2) $(3) $(1) $(THREADS) $(EQUIVALENCE_LIBS)
