@@ -132,6 +132,11 @@ test-cases: $(AGED_LIBS) $(GLOBAL_DB)
 	tclsh tests/cases/bad_floorplan_def.tcl $(GLOBAL_DIR)/global.def $(FLOW_DIR)/cases/unflipped.def
 	! tclsh scripts/check_floorplan.tcl $(FLOW_DIR)/cases/unflipped.def $(FLOORPLAN_DIR)/floorplan.def \
 	    $(FLOORPLAN_DIR)/floorplan.txt $(GLOBAL_DIR)/chains.txt
+	tclsh tests/cases/bad_constraints.tcl $(FLOW_DIR)/cases/bad_func.sdc
+	! STAGE_DIR=$(FLOW_DIR)/cases FLOORPLAN_DB=$(FLOORPLAN_DB) SDC=$(FLOW_DIR)/cases/bad_func.sdc \
+	    $(call run_layout,tests/cases/flow_checks_on_floorplan.tcl,$(FLOW_DIR)/cases/flow_checks.log)
+	grep -E '^FAIL' $(FLOW_DIR)/cases/flow_checks.log
+	$(call layout_log_names_nothing,$(FLOW_DIR)/cases/flow_checks.log)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
