@@ -23,6 +23,7 @@ module dmc_fsw (
   input  logic [3:0]   ctl_init_complete,
   input  logic [3:0]   ctl_train_done,
   input  logic [3:0]   ctl_train_error,
+  input  logic [3:0]   train_fault,
 
   // channel control, one registered copy per channel
   output logic [3:0]   ctl_intake_open,
@@ -109,6 +110,8 @@ module dmc_fsw (
   logic        mrw_failed;
   logic        all_failed;
   logic [3:0]  train_failed;
+  logic [3:0]  fault_seen;
+  logic [3:0]  probe_timeout;
   logic [3:0]  channel_failed;
 
   // internal control, copied to each channel
@@ -166,6 +169,11 @@ module dmc_fsw (
   );
 
   assign all_seen          = (seen == 4'hf);
+
+  // A training that fails without a parity or window error has run out of
+  // the PHY wait limit on a probe, which the ERROR register counts with the
+  // handshake's.
+  assign probe_timeout     = ctl_train_done & ctl_train_error & ~(fault_seen | train_fault);
   assign all_risen         = ((fell & ctl_init_complete) == 4'hf);
   assign handshake_done    = all_risen && reader_done;
   assign handshake_timeout = (count[14:0] == wait_limit) && !all_risen;
@@ -319,6 +327,7 @@ module dmc_fsw (
       mrw_failed   <= 1'b0;
       all_failed   <= 1'b0;
       train_failed <= 4'h0;
+      fault_seen   <= 4'h0;
     end else begin
       state <= state_next;
 
@@ -376,9 +385,13 @@ module dmc_fsw (
       end
 
       // collect the training results
+      if (state == TRAIN_START) begin
+        fault_seen <= 4'h0;
+      end
       if (state == TRAIN_WAIT) begin
         seen         <= seen | ctl_train_done;
         train_failed <= train_failed | (ctl_train_done & ctl_train_error);
+        fault_seen   <= fault_seen | train_fault;
       end
 
       // close the sequence
@@ -649,6 +662,9 @@ module dmc_fsw (
         err_tt_parity <= 1'b1;
       end
       if ((state == HANDSHAKE) && handshake_timeout && !handshake_done) begin
+        err_phy_wait <= 1'b1;
+      end
+      if ((state == TRAIN_WAIT) && (probe_timeout != 4'h0)) begin
         err_phy_wait <= 1'b1;
       end
     end

@@ -32,6 +32,11 @@ module dmc_ring_node (
   logic        ack_sync;
   logic        core_rst_sync;
 
+  // reset held off by flits
+  logic [2:0]  recent_flits;
+  logic        node_reset;
+  logic        out_block;
+
   // incoming flit
   logic [1:0]  in_kind;
   logic [3:0]  in_hop;
@@ -78,6 +83,17 @@ module dmc_ring_node (
     .sync_out (core_rst_sync)
   );
 
+  // The master leaves reset with ring_rst_n and may send a flit in the first
+  // ring cycle after it, while the synchronized reset is still releasing. The
+  // master is silent during a reset, so a flit in the last three cycles means
+  // that the reset is over, and the node runs from that flit on.
+  always_ff @(posedge clk) begin
+    recent_flits <= {recent_flits[1:0], ring_in_valid};
+  end
+
+  assign node_reset = rst && !ring_in_valid && (recent_flits == 3'b000);
+  assign out_block  = ring_block && (recent_flits == 3'b000);
+
   // decode the incoming flit
   assign in_kind      = ring_in_data[47:46];
   assign in_hop       = ring_in_data[45:42];
@@ -102,7 +118,7 @@ module dmc_ring_node (
   // A ring reset drops the request. An access that the core has taken
   // still completes there, and the core sends no acknowledge for it.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (node_reset) begin
       busy      <= 1'b0;
       req_valid <= 1'b0;
     end else begin
@@ -164,7 +180,7 @@ module dmc_ring_node (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (node_reset) begin
       out_valid   <= 1'b0;
       store_valid <= 1'b0;
     end else begin
@@ -200,6 +216,6 @@ module dmc_ring_node (
     end
   end
 
-  assign ring_out_valid = out_valid && !ring_block;
+  assign ring_out_valid = out_valid && !out_block;
 
 endmodule

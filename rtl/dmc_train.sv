@@ -124,7 +124,8 @@ module dmc_train (
   logic        done_next;
   logic        fail_delay_parity;
   logic        fail_log_parity;
-  logic        fail_train;
+  logic        fail_window;
+  logic        fail_wait;
   logic        acc_done_next;
 
   logic        probe_done_q;
@@ -275,8 +276,8 @@ module dmc_train (
   // flag failures found in this cycle
   assign fail_delay_parity = ((state == CHECK_DATA) || (state == LOAD_DATA)) && delay_rerr;
   assign fail_log_parity   = (state == BACK_DATA) && log_rerr;
-  assign fail_train        = ((state == SWEEP_WAIT) && !probe_done_q && (wait_count == cfg_phy_wait))
-                          || ((state == CENTRE_CHECK) && !(found0 && found1));
+  assign fail_window       = (state == CENTRE_CHECK) && !(found0 && found1);
+  assign fail_wait         = (state == SWEEP_WAIT) && !probe_done_q && (wait_count == cfg_phy_wait);
 
   // hold a start that arrives during a register access
   always_ff @(posedge clk) begin
@@ -361,7 +362,7 @@ module dmc_train (
         all_valid <= 1'b1;
       end
 
-      if (fail_delay_parity || fail_log_parity || fail_train) begin
+      if (fail_delay_parity || fail_log_parity || fail_window || fail_wait) begin
         failed <= 1'b1;
       end
     end
@@ -450,7 +451,7 @@ module dmc_train (
       ctl_train_done   <= done_next;
       err_delay_parity <= fail_delay_parity;
       err_log_parity   <= fail_log_parity;
-      err_train        <= fail_train;
+      err_train        <= fail_window;
       if (done_next) begin
         ctl_train_error <= failed;
       end
