@@ -276,8 +276,8 @@ block synchronizes both, then:
    rise again on all four, and drops ``dfi_init_start``; ``core_clk`` may change
    period only while ``dfi_init_start`` is high and ``dfi_init_complete`` is low;
    the target's timing words are read while the handshake runs, and the new
-   timings take effect in the cycle after ``dfi_init_complete`` has risen on
-   all four channels;
+   timings take effect at most four cycles after ``dfi_init_complete`` has
+   risen on all four channels, with no command sent in between;
 5. for each channel and rank, loads the stored delay codes into the PHY, or
    retrains where the trained-delay SRAM holds no valid result (see Training);
 6. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.

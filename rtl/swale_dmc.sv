@@ -1,7 +1,7 @@
 // Swale-DMC top level
 
 module swale_dmc #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 24
 ) (
   // core clock and reset
   input  logic         core_clk,
