@@ -1,13 +1,11 @@
 # Scan chain stitching
 
+# Give each clock domain its own chains
 # Chains 0 to 30 hold the core_clk flops and chain 31 the ring_clk flops, so
-# no chain changes clock and none needs a lockup latch. Each domain's flops
-# are ordered along a serpentine over the placed core and cut into chains
-# of equal length. SDFH has only QN, so every chain inverts at each flop.
+# no chain changes clock and none needs a lockup latch.
 set block [ord::get_db_block]
 set chain_count 32
 set ring_chain 31
-set strip_height 5.4
 
 # Sort the scan flops by clock domain
 proc scan_flops {clock} {
@@ -33,6 +31,7 @@ if {[llength $core_flops] + [llength $ring_flops] != $scan_total} {
 }
 
 # Order flops along horizontal strips, east and west in turn
+set strip_height 5.4
 proc serpentine {flops strip_height} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set keyed {}
@@ -120,6 +119,7 @@ proc remove_unloaded {net} {
 }
 
 # Stitch scan_in[i], chain i and scan_out[i]
+# SDFH has only QN, so every chain inverts at each flop.
 set record [open $::env(STAGE_DIR)/chains.txt w]
 for {set index 0} {$index < $chain_count} {incr index} {
     set chain [lindex $chains $index]

@@ -1,15 +1,14 @@
 # Scan flop swap
 
-# Every DFFHQNxN becomes the SDFHxN of the same flavour and name, with its
-# D, CLK and QN nets and its region. SE goes to scan_en here, and SI is
-# joined when the chains are stitched after the first placement. The kit
-# has no scan flop with an asynchronous reset, and synthesis used none.
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 if {$scan_enable eq "NULL"} {
     error "no net on scan_en"
 }
 
+# Find the flops
+# The kit has no scan flop with an asynchronous reset, so every register
+# must be a plain DFFHQN, as synthesis maps them.
 set flops {}
 set plain 0
 foreach inst [$block getInsts] {
@@ -25,6 +24,11 @@ if {$plain} {
     error "$plain registers have no scan twin"
 }
 
+# Replace each flop by its scan twin
+# Every DFFHQNxN becomes the SDFHxN of the same flavour and name, with its
+# D, CLK and QN nets and its region. The two masters differ in pins, so the
+# flop is made anew rather than swapped. SE goes to scan_en here, and SI is
+# joined when the chains are stitched after the first placement.
 foreach inst $flops {
     regexp {^DFFHQNx([123])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive flavour
     set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
