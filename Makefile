@@ -5,7 +5,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
-QUEUE_DEPTH := 32
 UTILIZATION := 52
 PLACE_DENSITY := 0.60
 
@@ -63,12 +62,12 @@ test-libs: $(AGED_LIBS)
 	tclsh tests/test_aged_libs.tcl $(AGED_LIBS)
 
 # Synthesis
-SETTINGS_synth := threads=$(THREADS) depth=$(QUEUE_DEPTH) rtl=$(RTL_FILES)
+SETTINGS_synth := threads=$(THREADS) rtl=$(RTL_FILES)
 SYNTH_NETLIST := $(SYNTH_DIR)/swale_dmc.v
 $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/swale_dmc.sdc $(AGED_LIBS)) \
 		$(STAMP_DIR)/synth.settings
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
-	SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" SDC=$(FUNC_SDC) \
 	    $(call run_synthesis,$(SYNTH_DIR)/synth.log)
 	$(call check_synthesis_log,$(SYNTH_DIR)/synth.log)
 	grep -E 'FLOW-040' $(SYNTH_DIR)/synth.log
