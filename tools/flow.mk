@@ -27,7 +27,7 @@ check_layout_log = ! $(call layout_log_names_nothing,$(1))
 # leaves the reference here and the netlist in equivalence_inputs.tcl.
 define run_equivalence
 	mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top swale_dmc --threads $(THREADS) -G QUEUE_DEPTH=$(QUEUE_DEPTH) \
+	$(SYNTHESIS) ref --top swale_dmc --threads $(THREADS) \
 	    $(foreach library,$(EQUIVALENCE_LIBS),--lib $(library)) \
 	    --remove-port scan_out -o $(1)/in/reference.v $(RTL_FILES) > $(1)/reference.log 2>&1
 	tclsh tools/equivalence_inputs.tcl $(2) $(3) $(1) $(THREADS) $(EQUIVALENCE_LIBS)

@@ -45,7 +45,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Sources
-read_rtl -top $top -parameter QUEUE_DEPTH=$::env(QUEUE_DEPTH) {*}$::env(RTL_FILES)
+read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # Build
