@@ -1,0 +1,278 @@
+Protocol models
+===============
+
+Two Murphi models check the frequency-switch sequencer and the picker. The
+first holds the messages of a frequency switch, the second the picker and
+bank-state pipeline of one channel, cycle by cycle. Both are explicit-state
+models at the smallest size at which requests collide. The decisions listed
+below are part of the specification, and the RTL and the testbench must both
+follow them.
+
+You run them with ``make model`` (from ``model/murphi/model.mk``). The target
+generates each verifier with rumur (the Debian package ``rumur``), compiles it
+with ``-O2 -mcx16`` and runs it on ``MODEL_THREADS`` threads (4 by default),
+with a limit of ``MODEL_TIME_LIMIT`` seconds (300) per run. It then runs every
+case in ``tests/cases/murphi``, each of which restores one refuted design
+choice and must fail with the message it names. Logs, verifiers and a
+readable trace of each case (``NAME.trace``) are written to ``build/murphi``.
+The run ends with a line ``N passed, N failed`` and fails if any model fails,
+any case passes, or rumur is missing.
+
+Frequency-switch model
+----------------------
+
+``model/murphi/fsw.m`` contains the SoC clock controller, the sequencer, two
+channels with two ranks each, one PHY per channel and the ``core_clk``
+period. There are two set points. The clock controller runs the four-phase
+handshake on ``fsw_req``, ``fsw_point``, ``fsw_ack`` and ``fsw_error``. The
+sequencer drives the channel signals of the unit boundary (``ctl_intake_open``,
+``ctl_quiesce``, ``ctl_mrw_start`` with the FSP fields, ``ctl_train_start``,
+``ctl_dfi_init_start``, ``tt_write`` and ``tt_swap``) and the channels answer
+with ``ctl_quiet``, ``ctl_mrw_done``, ``ctl_mrw_error``, ``ctl_train_done``
+and ``ctl_train_error``. Each unit reacts after an arbitrary delay, so the
+model also covers every ordering that the register stages allow.
+
+The environment may at any point take one core reset, write the start bit,
+offer requests to an open channel, let a refresh fall due, and inject up to
+two faults: a timing-table parity error, an MR-image parity error on any
+channel, a training failure (no window, trained-delay or sweep-log
+parity, or a PHY time-out in training) and the PHY wait limit running out.
+``core_clk`` changes period only while every channel has ``dfi_init_start``
+high and its PHY busy, which is the window the interface allows.
+
+The model records, for each rank, the FSP it operates in and the set point
+whose mode registers each FSP holds, for each channel the set point of its
+active timings, and for each PHY the set point it runs at. A message that
+arrives in a state that does not expect it stops the run.
+
+========== ==================================================================
+Property   Check
+========== ==================================================================
+ownership  at every DRAM command, the issuing unit owns the bus. The
+           scheduler owns it until ``ctl_quiet`` rises, the mode-register
+           writer between ``ctl_mrw_start`` and ``ctl_mrw_done``, the PHY
+           while ``dfi_init_start`` is high, training while it runs. An
+           invariant also allows one owner at a time per channel.
+data       every command uses the active timings of the set point that
+           ``core_clk`` runs at. A column command also needs the PHY and the
+           active FSP of both ranks at that set point. An open intake sees
+           all of this together.
+order      ``ctl_mrw_start``, ``ctl_train_start`` and ``tt_swap`` reach a
+           quiet channel only. A new quiesce needs ``ctl_quiet`` low first.
+           No pulse is sent while the last one is pending.
+deadlock   from every state, the clock controller can get its ``fsw_ack``,
+           and every channel can be reopened. When the sequencer is idle, a
+           channel is closed only if it is listed as failed.
+========== ==================================================================
+
+The liveness checks ask that a state satisfying them can be reached from
+every state. To stop a core reset from counting as the way out, the
+environment can give up its remaining reset at any time, so every state also
+has a copy that must get there without one.
+
+Left out
+~~~~~~~~
+
+The model has two channels, two set points, one core reset and two faults.
+Refresh is reduced to one owed flag per channel, so the count of postponed
+refreshes and their deadline are not checked. Waits are not timed, so
+``tINIT``, ``tRPab``, the PHY wait limit, the length of a switch and a bank
+timer left running across the clock change are not checked either. The
+register ring, the SRAM access port and parity injection are left out, and
+an SRAM read is modelled only by its parity outcome.
+
+Picker model
+------------
+
+``model/murphi/picker.m`` models one channel with three queue entries, two
+banks and two rows in one rank. Every cycle the environment may offer one
+request, a read or a write to any bank and row, and all requests to one row
+overlap. The pipeline follows the plan, section Units and pipeline:
+
+===== ===================================================================
+Cycle Stage
+===== ===================================================================
+0     the request register captures the request
+1     the lowest free entry is allocated, with its dependencies and age
+2     ready and row-hit flags are registered, with one cycle of look-ahead
+3     the picker grants and updates the bank state in the same cycle
+4     the command register drives the command (ACT-1 of an ACT)
+===== ===================================================================
+
+The model holds every table of that pipeline: the entry tags (bank, row,
+direction), the dependency matrix, the age matrix, a per-entry age counter,
+each bank's open row and its ACT, column and PRE timers, the channel's ACT,
+read and write timers, the registered flags, the one-cycle mask and the slot
+that ACT-2 holds. An independent checker on the DFI side keeps its own
+elapsed-time counters, and ghost state records which older overlapping
+request each request must follow.
+
+The timings are small so that look-ahead, mask and timers all matter. With
+them the age limit is 2 cycles.
+
+====== ====== ====== ===== ====== ===== ====== ====== =====
+tRCD   tRP    tRAS   tWR   tRTP   tRRD  tCCD   tWTR   tRTW
+====== ====== ====== ===== ====== ===== ====== ====== =====
+2      3      3      3     3      2     2      3      3
+====== ====== ====== ===== ====== ===== ====== ====== =====
+
+======== ===================================================================
+Property Check
+======== ===================================================================
+data     no DFI command breaks a timing of the DRAM timing table, measured
+         on the DFI side
+owner    no ACT to an open bank, no column command to a row that is not
+         open, no PRE to a closed bank
+order    overlapping requests with a write leave in acceptance order
+deadlock once the oldest entry has passed its age limit, its column
+         command is granted within 12 cycles, so every entry issues. The
+         bound is tight, since 11 fails.
+intake   the request register is never overwritten
+======== ===================================================================
+
+Note that with tCCD at 2 cycles (a BL16 burst), the mask alone keeps the gap
+between column commands. The timer's share of that gap is not exercised.
+
+Left out
+~~~~~~~~
+
+Refresh, priority, burst length, auto-precharge, the column address, ranks,
+bank groups (``tCCD_L``, ``tWTR_L``), ``tFAW`` and the tag return are left
+out. ``tRC`` is not modelled because ``tRAS`` plus ``tRP`` covers it at these
+values. The uncontended latency of four cycles shows in the traces but is not
+asserted.
+
+Results
+-------
+
+Both models pass with every decision below in place. Figures are from one
+``make model`` run on four threads, which took 6.5 minutes including the
+compilation and the cases.
+
+====== ========== ============ ========
+Model  States     Rules fired  Run time
+====== ========== ============ ========
+fsw    301,977    1,255,916    5 s
+picker 4,006,128  36,055,152   137 s
+====== ========== ============ ========
+
+Decisions
+---------
+
+Each decision below was forced by a counterexample. The case named with it
+restores the refuted choice and must fail, and the testbench replays the
+same sequence against the RTL.
+
+Frequency switch
+~~~~~~~~~~~~~~~~
+
+**MR-image check on every channel first** (``fsw_mrw_no_barrier``). The
+Frequency switch section has each channel read and check its MR-image words
+before its first MRW. A channel that finds its words good must not go on to
+write, because another channel may still find an error. The switch is then
+abandoned while the first channel has already switched FSP-OP, and that
+channel reopens with the target's mode registers at the old clock.
+``ctl_mrw_start`` is therefore pulsed twice. On the first pulse each channel
+reads and checks the words of both ranks and returns ``ctl_mrw_done`` with
+``ctl_mrw_error``, sending nothing. The second pulse is sent only when every
+channel returned no error, and sends the MRW sequence of that section.
+
+**Timing words read first** (``fsw_tt_read_in_handshake``). A parity error
+found during the handshake comes after ``core_clk`` may have changed, and the
+channels then send refreshes with the old set point's timings. The sequencer
+reads the target's timing words before it closes intake. A parity error
+there ends the switch at once with ``fsw_error``, nothing sent and intake
+left open, as for an MR-image error. The swap itself stays in the cycle after
+``dfi_init_complete`` has risen on all four channels.
+
+**Refresh owed after the flush** (``fsw_refresh_after_quiet``). A refresh
+that falls due after the channel has begun its flush is not sent. It is
+counted as owed and sent when ``ctl_quiesce`` falls, because the
+mode-register writer, the PHY and training own the bus until then, and
+because a refresh sent between them would leave ``tRFCpb`` running across the
+clock change. The ``REF_PULL_IN`` refreshes sent in the flush cover it.
+
+**Quiesced from reset** (``fsw_start_quiesce``). ``ctl_quiesce`` and
+``ctl_quiet`` reset high, so the start sequence finds every channel quiet and
+its refresh owed, and the first fall of ``ctl_quiesce`` ends the start
+sequence. A quiet channel begins a flush only on a rising ``ctl_quiesce``.
+
+**PHY idle before the handshake** (``fsw_init_start_phy_busy``).
+``dfi_init_start`` is raised only while ``dfi_init_complete`` is high on every
+channel. A PHY left busy by a reset or a time-out would otherwise complete
+the old change as if it were the new one. The sequencer waits for this at the
+start of every switch and start sequence, before it closes intake, and the
+wait counts against the PHY wait limit. A time-out there ends the switch with
+``fsw_error`` and nothing sent.
+
+**Timings unknown after a time-out in the handshake**
+(``fsw_stale_refresh``). When the PHY wait limit runs out after
+``dfi_init_start`` has risen, ``core_clk`` may or may not have changed. Every
+channel is listed as failed, and ``ctl_quiesce`` stays high so that no
+channel sends anything, refresh included.
+
+**Recovery loads the timings first** (``fsw_stale_recovery``,
+``fsw_recovery_point``). A switch that starts while the timings are unknown
+reads the requested set point's timing words and swaps them in before it
+lowers ``ctl_quiesce``. After that it runs the whole sequence. A parity error
+ends it at once with ``fsw_error``. This is only correct if the clock
+controller, after any ``fsw_error``, requests the set point at which
+``core_clk`` runs, and the specification must ask this of the SoC.
+
+**Start sequence outcomes.** A start write is taken only while
+``STATUS.started`` is 0 and the sequencer is idle, and is ignored otherwise.
+An ``fsw_req`` before ``STATUS.started`` is answered at once with
+``fsw_error``, also while the start sequence runs. A start that fails before
+its handshake has completed (timing-table or MR-image parity, PHY wait limit)
+leaves ``STATUS.started`` at 0 and every channel closed and quiesced, because
+the DRAM may still hold its reset values (``fsw_start_mrw_reopens``). Another
+start write recovers it and resets the DRAM again. A failure in training sets
+``STATUS.started`` and is recovered by ``fsw_req``, as after a switch.
+
+**Abandoned switch.** A switch abandoned before the clock change reopens the
+channels that were open before it. A channel listed as failed stays closed.
+
+Picker
+~~~~~~
+
+**ACT timings from the second slot** (``picker_act_first_slot``). A
+constraint that starts at an ACT (``tRCD``, ``tRAS``, ``tRRD``) counts from
+ACT-2, and one that ends at an ACT ends at ACT-1. The bank machine therefore
+loads such a timer one cycle longer than a timer started by a one-slot
+command. Counted from ACT-1, a read offered to an idle channel in cycle 0
+gets ACT-1 in cycle 4, ACT-2 in 5 and RD in 6, one cycle after ACT-2. The
+testbench checker must use the same reference.
+
+**Mask by command kind** (``picker_coarse_mask``). After a column command,
+the mask covers the column commands of every entry and every entry of the
+granted bank. After a PRE it covers the entries of that bank, and after an
+ACT the held slot covers everything. Masking every entry after any column
+command starves a row miss on another bank, because in the gap between two
+row hits its ACT is always masked. In the trace, RD B0 R0 is offered in
+cycle 0, RD B1 R0 in cycle 3 and RD B0 R0 in cycles 5, 7, 9, 11 and 15. The
+ACT of RD B1 R0 is granted only in cycle 16, against cycle 7 with the
+decided mask.
+
+**Dependencies skip the entry granted in the allocation cycle**
+(``picker_dep_same_cycle``). An entry allocated in the cycle in which an
+older overlapping entry gets its column grant must not record a dependency
+on it, since the grant clears the dependency column only in the rows already
+written. In the trace, RD B0 R0 is offered in cycle 0 and WR B0 R0 in cycle
+5. The write is allocated in cycle 6, the cycle of the read's column grant,
+and without this rule never issues.
+
+**req_ready counts the request register** (``picker_ready_free_count``).
+``req_ready`` for the next cycle is high only if the request register will be
+empty or a free entry remains after this cycle's allocation. The entry freed
+by this cycle's grant is not counted, which keeps the grant out of the
+``req_ready`` path. From the free-entry count alone, five reads offered in
+cycles 0 to 4 to an empty three-entry queue overwrite the fourth request in
+the request register.
+
+**Age counter.** The counter starts at allocation, and the age limit applies
+to the oldest valid entry. That entry's registered row-hit flag decides
+whether the other entries of its bank are held. The model holds every command
+of those entries, as the Scheduling section now states, and gives the same
+states as a hold of their column commands alone, because with one rank the
+difference never matters. The two-rank case that the stricter hold cures is
+not modelled.

@@ -1,0 +1,581 @@
+-- Picker and bank-state pipeline
+
+const
+  ENTRIES: 3;
+  BANKS: 2;
+  ROWS: 2;
+  AGE_LIMIT: 2;
+  STARVE_BOUND: 12;
+
+  -- timings in cycles
+  T_RCD: 2;
+  T_RP: 3;
+  T_RAS: 3;
+  T_WR: 3;
+  T_RTP: 3;
+  T_RRD: 2;
+  T_CCD: 2;
+  T_WTR: 3;
+  T_RTW: 3;
+  TIMER_MAX: 3;
+
+  -- Each switch below is a design decision. Setting one to false restores
+  -- the behaviour that the checker refuted, so that its counterexample can
+  -- be replayed.
+  MASK_BY_KIND: true;
+  DEP_SKIPS_GRANTED: true;
+  ACT_TIMED_FROM_SECOND_SLOT: true;
+  READY_COUNTS_REGISTER: true;
+
+type
+  entry_t: 0..ENTRIES - 1;
+  bank_t: scalarset(BANKS);
+  row_t: scalarset(ROWS);
+  kind_t: enum { K_ACT, K_PRE, K_CAS };
+  timer_t: 0..TIMER_MAX;
+
+  -- elapsed cycles, each saturating at the largest limit it is compared with
+  since_rcd_ras_t: 0..T_RAS;
+  since_rp_t: 0..T_RP;
+  since_rtp_t: 0..T_RTP;
+  since_wr_t: 0..T_WR;
+  since_rrd_t: 0..T_RRD;
+  since_ccd_t: 0..T_CCD;
+  since_rtw_t: 0..T_RTW;
+  since_wtr_t: 0..T_WTR;
+  age_t: 0..AGE_LIMIT + 1;
+  starve_t: 0..STARVE_BOUND;
+
+  request_r: record
+    bank: bank_t;
+    row: row_t;
+    write: boolean;
+  end;
+
+  entry_r: record
+    valid: boolean;
+    req: request_r;
+    dep: array [entry_t] of boolean;
+    age: age_t;
+    ready: boolean;
+    kind: kind_t;
+    mask: boolean;
+  end;
+
+  bank_r: record
+    open: boolean;
+    row: row_t;
+    act_wait: timer_t;
+    cas_wait: timer_t;
+    pre_wait: timer_t;
+  end;
+
+  command_r: record
+    valid: boolean;
+    kind: kind_t;
+    bank: bank_t;
+    row: row_t;
+    write: boolean;
+  end;
+
+  dram_bank_r: record
+    open: boolean;
+    row: row_t;
+    since_act: since_rcd_ras_t;
+    since_pre: since_rp_t;
+    since_rd: since_rtp_t;
+    since_wr: since_wr_t;
+  end;
+
+var
+  -- intake
+  req_ready: boolean;
+  reg_valid: boolean;
+  reg: request_r;
+
+  -- queue and age order
+  entry: array [entry_t] of entry_r;
+  older: array [entry_t] of array [entry_t] of boolean;
+
+  -- bank machines and channel timers
+  bank: array [bank_t] of bank_r;
+  act_wait: timer_t;
+  rd_wait: timer_t;
+  wr_wait: timer_t;
+  hold: boolean;
+
+  -- command register and ACT-2 slot
+  command: command_r;
+  act2: boolean;
+  act2_bank: bank_t;
+
+  -- checkers
+  dram: array [bank_t] of dram_bank_r;
+  since_act: since_rrd_t;
+  since_cas: since_ccd_t;
+  since_rd: since_rtw_t;
+  since_wr: since_wtr_t;
+  order_before: array [entry_t] of array [entry_t] of boolean;
+  reg_before: array [entry_t] of boolean;
+  starve: starve_t;
+
+function overlap(a: request_r; b: request_r): boolean;
+begin
+  return a.bank = b.bank & a.row = b.row & (a.write | b.write);
+end;
+
+function decrement(t: timer_t): timer_t;
+begin
+  if t > 0 then
+    return t - 1;
+  else
+    return 0;
+  endif;
+end;
+
+function age_up(a: age_t): age_t;
+begin
+  if a < AGE_LIMIT + 1 then
+    return a + 1;
+  else
+    return a;
+  endif;
+end;
+
+function max_timer(a: timer_t; b: timer_t): timer_t;
+begin
+  if a > b then
+    return a;
+  else
+    return b;
+  endif;
+end;
+
+-- Load for a timer that starts at the command leaving one cycle after the grant
+function load_after(t: timer_t): timer_t;
+begin
+  return t - 1;
+end;
+
+-- Load for a timer that starts at ACT-2, two cycles after the grant
+function load_after_act(t: timer_t): timer_t;
+begin
+  if ACT_TIMED_FROM_SECOND_SLOT then
+    return t;
+  else
+    return t - 1;
+  endif;
+end;
+
+-- Check one DFI command against the DRAM's own view
+procedure check_dram(c: command_r);
+begin
+  switch c.kind
+  case K_ACT:
+    assert !dram[c.bank].open "ACT to a bank that is already open";
+    assert dram[c.bank].since_pre >= T_RP "tRP broken";
+    assert since_act >= T_RRD "tRRD broken";
+  case K_PRE:
+    assert dram[c.bank].open "PRE to a closed bank";
+    assert dram[c.bank].since_act >= T_RAS "tRAS broken";
+    assert dram[c.bank].since_rd >= T_RTP "tRTP broken";
+    assert dram[c.bank].since_wr >= T_WR "tWR broken";
+  case K_CAS:
+    assert dram[c.bank].open & dram[c.bank].row = c.row "column command to a row that is not open";
+    assert dram[c.bank].since_act >= T_RCD "tRCD broken";
+    assert since_cas >= T_CCD "tCCD broken";
+    if c.write then
+      assert since_rd >= T_RTW "tRTW broken";
+    else
+      assert since_wr >= T_WTR "tWTR broken";
+    endif;
+  endswitch;
+end;
+
+-- Record a DFI command in the DRAM's own view
+procedure record_dram(c: command_r);
+begin
+  switch c.kind
+  case K_ACT:
+    dram[c.bank].open := true;
+    dram[c.bank].row := c.row;
+  case K_PRE:
+    dram[c.bank].open := false;
+    undefine dram[c.bank].row;
+    dram[c.bank].since_pre := 0;
+  case K_CAS:
+    since_cas := 0;
+    if c.write then
+      dram[c.bank].since_wr := 0;
+      since_wr := 0;
+    else
+      dram[c.bank].since_rd := 0;
+      since_rd := 0;
+    endif;
+  endswitch;
+end;
+
+-- Advance the DRAM's elapsed-time counters by one cycle
+procedure elapse_dram();
+begin
+  for b: bank_t do
+    if dram[b].since_act < T_RAS then dram[b].since_act := dram[b].since_act + 1; endif;
+    if dram[b].since_pre < T_RP then dram[b].since_pre := dram[b].since_pre + 1; endif;
+    if dram[b].since_rd < T_RTP then dram[b].since_rd := dram[b].since_rd + 1; endif;
+    if dram[b].since_wr < T_WR then dram[b].since_wr := dram[b].since_wr + 1; endif;
+  endfor;
+  if since_act < T_RRD then since_act := since_act + 1; endif;
+  if since_cas < T_CCD then since_cas := since_cas + 1; endif;
+  if since_rd < T_RTW then since_rd := since_rd + 1; endif;
+  if since_wr < T_WTR then since_wr := since_wr + 1; endif;
+end;
+
+startstate
+begin
+  req_ready := true;
+  reg_valid := false;
+  undefine reg;
+  for e: entry_t do
+    entry[e].valid := false;
+    undefine entry[e].req;
+    for f: entry_t do
+      entry[e].dep[f] := false;
+      older[e][f] := false;
+      order_before[e][f] := false;
+    endfor;
+    undefine entry[e].age;
+    entry[e].ready := false;
+    undefine entry[e].kind;
+    entry[e].mask := false;
+    reg_before[e] := false;
+  endfor;
+  for b: bank_t do
+    bank[b].open := false;
+    undefine bank[b].row;
+    bank[b].act_wait := 0;
+    bank[b].cas_wait := 0;
+    bank[b].pre_wait := 0;
+    dram[b].open := false;
+    undefine dram[b].row;
+    dram[b].since_act := T_RAS;
+    dram[b].since_pre := T_RP;
+    dram[b].since_rd := T_RTP;
+    dram[b].since_wr := T_WR;
+  endfor;
+  act_wait := 0;
+  rd_wait := 0;
+  wr_wait := 0;
+  hold := false;
+  command.valid := false;
+  undefine command.kind;
+  undefine command.bank;
+  undefine command.row;
+  undefine command.write;
+  act2 := false;
+  undefine act2_bank;
+  since_act := T_RRD;
+  since_cas := T_CCD;
+  since_rd := T_RTW;
+  since_wr := T_WTR;
+  starve := 0;
+end;
+
+-- Advance the pipeline by one cycle
+procedure cycle(offered: boolean; incoming: request_r);
+  var
+    granted: boolean;
+    grant: entry_t;
+    grant_kind: kind_t;
+    oldest: entry_t;
+    have_oldest: boolean;
+    candidate: array [entry_t] of boolean;
+    any_cas: boolean;
+    blocked: boolean;
+    next_entry: array [entry_t] of entry_r;
+    next_bank: array [bank_t] of bank_r;
+    alloc: boolean;
+    slot: entry_t;
+    free_now: 0..ENTRIES;
+    accept: boolean;
+    grant_req: request_r;
+    leaving: command_r;
+  begin
+
+    -- Check the command leaving this cycle
+    if act2 then
+      assert !command.valid "command in the ACT-2 slot";
+      dram[act2_bank].since_act := 0;
+      since_act := 0;
+    elsif command.valid then
+      check_dram(command);
+      record_dram(command);
+    endif;
+    leaving := command;
+
+    -- Find the oldest valid entry
+    have_oldest := false;
+    for e: entry_t do
+      if entry[e].valid &
+         !(exists f: entry_t do entry[f].valid & older[f][e] endexists) then
+        have_oldest := true;
+        oldest := e;
+      endif;
+    endfor;
+
+    -- Pick among registered flags, row hits first, oldest first
+    granted := false;
+    if !hold then
+      any_cas := false;
+      for e: entry_t do
+        candidate[e] := entry[e].valid & entry[e].ready & !entry[e].mask;
+        if candidate[e] & have_oldest then
+          if entry[oldest].age > AGE_LIMIT & e != oldest then
+            blocked := entry[e].kind = K_CAS & entry[e].req.write != entry[oldest].req.write |
+              entry[oldest].kind != K_CAS & entry[e].req.bank = entry[oldest].req.bank;
+            if blocked then
+              candidate[e] := false;
+            endif;
+          endif;
+        endif;
+        if candidate[e] & entry[e].kind = K_CAS then
+          any_cas := true;
+        endif;
+      endfor;
+      for e: entry_t do
+        if candidate[e] & (!any_cas | entry[e].kind = K_CAS) &
+           !(exists f: entry_t do
+               candidate[f] & (!any_cas | entry[f].kind = K_CAS) & older[f][e]
+             endexists) then
+          granted := true;
+          grant := e;
+        endif;
+      endfor;
+    endif;
+
+    -- Check order at the column command
+    if granted then
+      grant_kind := entry[grant].kind;
+      grant_req := entry[grant].req;
+      if grant_kind = K_CAS then
+        for f: entry_t do
+          assert !order_before[grant][f] "overlapping requests leave out of order";
+        endfor;
+      endif;
+    endif;
+
+    -- Register ready and row-hit flags with one cycle of look-ahead
+    next_entry := entry;
+    for e: entry_t do
+      if entry[e].valid then
+        if bank[entry[e].req.bank].open then
+          if bank[entry[e].req.bank].row = entry[e].req.row then
+            next_entry[e].kind := K_CAS;
+            next_entry[e].ready := bank[entry[e].req.bank].cas_wait <= 1 &
+              (entry[e].req.write & wr_wait <= 1 | !entry[e].req.write & rd_wait <= 1);
+          else
+            next_entry[e].kind := K_PRE;
+            next_entry[e].ready := bank[entry[e].req.bank].pre_wait <= 1;
+          endif;
+        else
+          next_entry[e].kind := K_ACT;
+          next_entry[e].ready := bank[entry[e].req.bank].act_wait <= 1 & act_wait <= 1;
+        endif;
+        if exists f: entry_t do entry[e].dep[f] endexists then
+          next_entry[e].ready := false;
+        endif;
+        next_entry[e].age := age_up(entry[e].age);
+      endif;
+      next_entry[e].mask := false;
+    endfor;
+
+    -- Advance the timers
+    next_bank := bank;
+    for b: bank_t do
+      next_bank[b].act_wait := decrement(bank[b].act_wait);
+      next_bank[b].cas_wait := decrement(bank[b].cas_wait);
+      next_bank[b].pre_wait := decrement(bank[b].pre_wait);
+    endfor;
+    act_wait := decrement(act_wait);
+    rd_wait := decrement(rd_wait);
+    wr_wait := decrement(wr_wait);
+
+    -- Apply the grant to the bank state in the same cycle
+    hold := false;
+    if granted then
+      alias gb: next_bank[entry[grant].req.bank] do
+      switch grant_kind
+      case K_CAS:
+        assert gb.open & gb.row = entry[grant].req.row "grant of a column command to a closed row";
+        if entry[grant].req.write then
+          gb.pre_wait := max_timer(gb.pre_wait, load_after(T_WR));
+          rd_wait := max_timer(rd_wait, load_after(T_WTR));
+          wr_wait := max_timer(wr_wait, load_after(T_CCD));
+        else
+          gb.pre_wait := max_timer(gb.pre_wait, load_after(T_RTP));
+          rd_wait := max_timer(rd_wait, load_after(T_CCD));
+          wr_wait := max_timer(wr_wait, load_after(T_RTW));
+        endif;
+      case K_ACT:
+        gb.open := true;
+        gb.row := entry[grant].req.row;
+        gb.cas_wait := max_timer(gb.cas_wait, load_after_act(T_RCD));
+        gb.pre_wait := max_timer(gb.pre_wait, load_after_act(T_RAS));
+        act_wait := max_timer(act_wait, load_after_act(T_RRD));
+        hold := true;
+      case K_PRE:
+        gb.open := false;
+        undefine gb.row;
+        gb.act_wait := max_timer(gb.act_wait, load_after(T_RP));
+      endswitch;
+      endalias;
+
+      -- Mask for one cycle the flags that this grant made stale
+      for e: entry_t do
+        if entry[e].valid then
+          if MASK_BY_KIND then
+            switch grant_kind
+            case K_CAS:
+              next_entry[e].mask := next_entry[e].kind = K_CAS |
+                entry[e].req.bank = grant_req.bank;
+            case K_ACT:
+              next_entry[e].mask := true;
+            case K_PRE:
+              next_entry[e].mask := entry[e].req.bank = grant_req.bank;
+            endswitch;
+          else
+            next_entry[e].mask := grant_kind != K_PRE |
+              entry[e].req.bank = grant_req.bank;
+          endif;
+        endif;
+      endfor;
+
+      -- Retire the entry at its column command
+      if grant_kind = K_CAS then
+        next_entry[grant].valid := false;
+        undefine next_entry[grant].req;
+        undefine next_entry[grant].age;
+        next_entry[grant].ready := false;
+        undefine next_entry[grant].kind;
+        next_entry[grant].mask := false;
+        for f: entry_t do
+          next_entry[f].dep[grant] := false;
+          next_entry[grant].dep[f] := false;
+          older[grant][f] := false;
+          older[f][grant] := false;
+          order_before[f][grant] := false;
+          order_before[grant][f] := false;
+        endfor;
+        reg_before[grant] := false;
+      endif;
+    endif;
+
+    -- Track how long the oldest entry waits past its age limit
+    if have_oldest & entry[oldest].age > AGE_LIMIT &
+       !(granted & grant = oldest & grant_kind = K_CAS) then
+      assert starve < STARVE_BOUND "oldest entry starved past its age limit";
+      starve := starve + 1;
+    else
+      starve := 0;
+    endif;
+
+    -- Allocate the request register into the lowest free entry
+    alloc := false;
+    free_now := 0;
+    for e: entry_t do
+      if !entry[e].valid then
+        free_now := free_now + 1;
+        if !alloc & reg_valid then
+          alloc := true;
+          slot := e;
+        endif;
+      endif;
+    endfor;
+    if alloc then
+      next_entry[slot].valid := true;
+      next_entry[slot].req := reg;
+      next_entry[slot].age := 1;
+      next_entry[slot].ready := false;
+      next_entry[slot].kind := K_ACT;
+      next_entry[slot].mask := false;
+      for f: entry_t do
+        next_entry[slot].dep[f] := entry[f].valid & overlap(reg, entry[f].req) &
+          !(DEP_SKIPS_GRANTED & granted & grant = f & grant_kind = K_CAS);
+        older[f][slot] := next_entry[f].valid;
+        older[slot][f] := false;
+        order_before[slot][f] := reg_before[f];
+        reg_before[f] := false;
+      endfor;
+      reg_valid := false;
+      undefine reg;
+    endif;
+    entry := next_entry;
+    bank := next_bank;
+
+    -- Accept a request at this edge
+    accept := offered & req_ready;
+    if accept then
+      assert !reg_valid "request register overwritten";
+      for f: entry_t do
+        reg_before[f] := entry[f].valid & overlap(incoming, entry[f].req);
+      endfor;
+      reg_valid := true;
+      reg := incoming;
+    endif;
+
+    -- Register req_ready for the next cycle
+    if READY_COUNTS_REGISTER then
+      if alloc then
+        free_now := free_now - 1;
+      endif;
+      req_ready := !reg_valid | free_now >= 1;
+    else
+      req_ready := free_now >= 1;
+    endif;
+
+    -- Drive the command register and the ACT-2 slot
+    if leaving.valid & leaving.kind = K_ACT then
+      act2 := true;
+      act2_bank := leaving.bank;
+    else
+      act2 := false;
+      undefine act2_bank;
+    endif;
+    if granted then
+      command.valid := true;
+      command.kind := grant_kind;
+      command.bank := grant_req.bank;
+      command.row := grant_req.row;
+      command.write := grant_req.write;
+    else
+      command.valid := false;
+      undefine command.kind;
+      undefine command.bank;
+      undefine command.row;
+      undefine command.write;
+    endif;
+    elapse_dram();
+  end;
+
+rule "cycle without a request"
+  true
+==>
+var
+  nothing: request_r;
+begin
+  undefine nothing;
+  cycle(false, nothing);
+end;
+
+ruleset b: bank_t; r: row_t; w: boolean do
+  rule "cycle with a request"
+    true
+  ==>
+  var
+    incoming: request_r;
+  begin
+    incoming.bank := b;
+    incoming.row := r;
+    incoming.write := w;
+    cycle(true, incoming);
+  end;
+end;
