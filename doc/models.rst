@@ -146,14 +146,14 @@ Results
 -------
 
 Both models pass with every decision below in place. Figures are from one
-``make model`` run on four threads, which took 6.5 minutes including the
+``make model`` run on four threads, which took 6 minutes including the
 compilation and the cases.
 
 ====== ========== ============ ========
 Model  States     Rules fired  Run time
 ====== ========== ============ ========
-fsw    301,977    1,255,916    5 s
-picker 4,006,128  36,055,152   137 s
+fsw    301,977    1,255,916    6 s
+picker 4,006,128  36,055,152   131 s
 ====== ========== ============ ========
 
 Decisions
