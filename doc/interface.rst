@@ -148,7 +148,8 @@ DFI commands
 A command occupies one ``core_clk`` cycle and raises ``dfi_cs`` of its rank.
 ``dfi_address[6:0]`` is the CA word of the rising CK edge and
 ``dfi_address[13:7]`` that of the falling edge. ACT and MRW take two
-consecutive cycles to the same rank. With ``dfi_cs`` low, ``dfi_address`` is
+consecutive cycles to the same rank, and every timing of an ACT or MRW counts
+from its second cycle (ACT-2, MRW-2). With ``dfi_cs`` low, ``dfi_address`` is
 undefined and must be ignored.
 
 ========= ===================== ===================================================
@@ -223,15 +224,16 @@ intervals. The channel may postpone up to 8 due refreshes of a rank while
 requests are waiting, and must send the oldest postponed one before a ninth
 falls due. A frequency switch first sends every postponed refresh and then
 pulls in ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of
-the switch, except from the rise of ``dfi_init_start`` until the new timings
-take effect, when no command is sent. The pull-in must cover that span. The
+the switch, except from the precharge-all until the new timings take effect,
+when no command other than MRW is sent. The pull-in must cover that span. The
 interval counters keep running through the switch, and the new ``tREFIpb`` is
 loaded when ``dfi_init_complete`` rises. The interval cut short by the switch
 counts as one refresh owed. Refresh runs only while the ``CONTROL`` register's
 refresh bit is set. Note that refresh is not required to keep ranks apart: a
 REFpb to rank 0 and one to rank 1 may follow each other.
 
-That span is bounded by the PHY wait limit of the timing table. Set
+That span is the mode-register writes (at most 36 MRW pairs) and the
+handshake, which the PHY wait limit bounds. Set
 ``REF_PULL_IN`` to at least the PHY wait limit divided by ``tREFIpb`` of the
 old set point, rounded up, and the PHY wait limit low enough that this fits in
 four bits.
@@ -265,32 +267,35 @@ Frequency switch
 The SoC clock controller raises ``fsw_req`` with ``fsw_point`` stable. The
 block synchronizes both, then:
 
-1. closes intake on all four channels (``req_ready`` falls) and waits until
+1. waits, within the PHY wait limit, for ``dfi_init_complete`` high on all
+   four channels, and reads and checks the target's eight timing words into
+   each channel's shadow copy;
+2. closes intake on all four channels (``req_ready`` falls) and waits until
    every queue is empty and every command has left;
-2. sends every postponed refresh and ``REF_PULL_IN`` more, waits until every
+3. sends every postponed refresh and ``REF_PULL_IN`` more, waits until every
    bank and channel timer has expired, and sends PREab to each rank;
-3. writes mode registers from the MR-image SRAM into the inactive FSP and
-   switches FSP-OP (see below);
-4. raises ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
+4. reads and checks every MR-image word of the target on all four channels,
+   then writes mode registers into the inactive FSP and switches FSP-OP (see
+   below);
+5. raises ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
    ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall and
    rise again on all four, and drops ``dfi_init_start``; ``core_clk`` may change
    period only while ``dfi_init_start`` is high and ``dfi_init_complete`` is low;
-   the target's timing words are read while the handshake runs, and the new
-   timings take effect at most four cycles after ``dfi_init_complete`` has
-   risen on all four channels, with no command sent in between;
-5. for each channel and rank, loads the stored delay codes into the PHY, or
+   the new timings take effect at most four cycles after ``dfi_init_complete``
+   has risen on all four channels;
+6. for each channel and rank, loads the stored delay codes into the PHY, or
    retrains where the trained-delay SRAM holds no valid result (see Training);
-6. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.
+7. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.
 
 The controller lowers ``fsw_req`` after ``fsw_ack``, and the block then lowers
 ``fsw_ack``. ``fsw_point`` may then change. A request to the set point in use
 runs the whole sequence.
 
 Mode-register writes go to each rank in turn. For each rank the block sends an
-MRW to MR16 with operand ``{4'b0, current FSP, 1'b0, target FSP}`` (bits 3:2
+MRW to MR16 with operand ``{5'b0, current FSP, 1'b0, target FSP}`` (bits 3:2
 FSP-OP, bits 1:0 FSP-WR, each a 2-bit FSP number), then every MR-image word of
 the target and rank whose valid bit is set, in address order, then an MRW to
-MR16 with operand ``{4'b0, target FSP, 1'b0, target FSP}``. The target FSP is
+MR16 with operand ``{5'b0, target FSP, 1'b0, target FSP}``. The target FSP is
 the one not in use. After a core reset FSP0 is in use.
 
 Outcomes of a switch, which the block reports with ``fsw_ack``:
@@ -298,16 +303,18 @@ Outcomes of a switch, which the block reports with ``fsw_ack``:
 =================================== ======================== ==============================================
 Failure                             Found                    Result
 =================================== ======================== ==============================================
-MR-image parity error               before the clock change  no MRW and no handshake, because every image
-                                                             word is read and checked before the first
-                                                             MRW; the old set point stays; intake
-                                                             reopens on all four
-timing-table parity error           during the handshake     intake stays closed on all four channels
+timing-table parity error           before the drain         the switch ends at once; nothing is sent
+                                                             and the old set point stays
+PHY not ready before the switch     before the drain         the switch ends at once, as above
+MR-image parity error               before the clock change  no MRW on any channel and no handshake; the
+                                                             old set point stays; intake reopens on the
+                                                             channels that had not failed before
 trained-delay parity error          after the clock change   intake stays closed on that channel
 sweep-log parity error              after the clock change   intake stays closed on that channel
 no passing window in a sweep        after the clock change   intake stays closed on that channel
-PHY wait limit run out              during the handshake     intake stays closed on all four channels
-                                    or training              (handshake) or on that channel (training)
+PHY wait limit run out              during the handshake     intake stays closed and nothing is sent on
+                                                             any channel, refresh included
+PHY wait limit run out              during training          intake stays closed on that channel
 switch before the first start       at once                  no action
 =================================== ======================== ==============================================
 
@@ -316,7 +323,9 @@ Every failure raises ``fsw_error`` with ``fsw_ack`` and sets its bit in the
 ``STATUS``. A further ``fsw_req`` is the recovery: it runs the whole sequence
 on all four channels and reopens every channel that it completes without
 error. The timings are swapped in only from a timing-table read whose parity
-was good.
+was good. After a PHY time-out in the handshake the block cannot know the
+clock's period, so the SoC clock controller must then request the set point
+at which it runs ``core_clk``.
 
 Training
 --------
@@ -361,13 +370,16 @@ A core reset alone:
 - lowers ``fsw_ack`` and ``fsw_error``, and clears every register;
 - makes the ring node answer every register access with an error response.
 
-After release intake stays closed until the start sequence, written to
-``CONTROL`` over the ring, has finished: the block reads the chosen set
+After release every channel is quiesced and intake stays closed until the
+start sequence, written to ``CONTROL`` over the ring, has finished: the block reads the chosen set
 point's timing words, holds ``dfi_reset_n`` low for ``tINIT`` cycles, raises
-it, waits ``tINIT`` cycles, runs steps 3 to 6 of a switch to that set point
+it, waits ``tINIT`` cycles, runs steps 4 to 7 of a switch to that set point
 (with FSP0 in use), and sets ``STATUS.started``. The clock must already run at
 that set point's period. Failures are reported as for a switch, in ``ERROR``
-and ``STATUS``, and not on ``fsw_ack``.
+and ``STATUS``, and not on ``fsw_ack``. A start that fails leaves
+``STATUS.started`` at 0 and intake closed, and a further start write runs it
+again. An ``fsw_req`` that arrives during the start sequence waits for its
+end.
 
 A ring reset alone clears the ring node. A register access in flight to the
 core completes there, and its response is dropped. The node takes a flit in
