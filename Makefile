@@ -141,3 +141,21 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/flow.mk
+
+# Protocol models, run outside CI
+include model/murphi/model.mk
+
+# Sign-off runs, each with its own folder
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/swale_dmc.toml
+SIGNOFF_DIR := build/signoff-runs
+.PHONY: signoff-bench signoff-early ci
+signoff-bench:
+	mkdir -p $(SIGNOFF_DIR)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+
+signoff-early: $(GLOBAL_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def
+
+# Everything CI runs, cheapest first
+ci: signoff-bench test-libs ci-flow eqcheck test-cases signoff-early

@@ -1,0 +1,76 @@
+# Sign-off configuration of swale_dmc
+
+include = "signoff/swale_dmc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/swale_dmc.v"
+def = "build/flow/global/global.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan ports in functional mode
+# scan_in and scan_out are plain synchronous ports in func, timed like the
+# other south and east ports; the specification's budget for them is that of
+# shift mode, so this entry only tightens it.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Aged slow corner
+# The build writes these copies of the kit's SS Liberty with every delay and
+# output-transition table scaled by 1.08.
+[[corner]]
+name = "SS_aged"
+lib = ["build/libs/*_aged.lib.gz"]
+
+# Macros
+# The kit's register-file and 64x28 models do not match their LEF pins, and
+# the kit's RAM models OR a write into the old word, so every macro is
+# simulated from the project's own model.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/models/fakeram7_256x34.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["rtl/models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/models/fakeram7_64x28.v"]
+
+# Asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset input passes a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fsw_req", "fsw_point"]
+reason = "the SoC clock controller runs on its own clock; fsw_point is held stable while fsw_req is high"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains stitched after a first placement"
