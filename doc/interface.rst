@@ -120,7 +120,7 @@ timer blocks it. The pipeline gives cycle 4.
 Scheduling
 ----------
 
-Each channel holds up to ``QUEUE_DEPTH`` requests (32 as built). Every cycle
+Each channel holds up to ``QUEUE_DEPTH`` requests (24 as built). Every cycle
 the channel issues at most one command. Among the requests whose next command
 is legal in that cycle, the oldest one whose next command is a column command
 on an open row wins; if there is none, the oldest one wins. The next command of

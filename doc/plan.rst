@@ -140,6 +140,10 @@ The queue depth is the top-level parameter ``QUEUE_DEPTH``. One
 usable range is 24 to 32. A deeper queue would need a second macro per channel
 and is not planned. The depth is chosen after the first synthesis to bring the
 instance count nearest 48,000, and the outline is sized from that synthesis.
+The block is built at a depth of 24, the value in the range that comes
+nearest. Its synthesis is still about 1.8 times the estimate (see the run
+records for the figures), because the logic around the entries is larger than
+the estimate assumed, and no function was removed to reduce it.
 
 Latency
 ~~~~~~~
