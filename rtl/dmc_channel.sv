@@ -344,6 +344,8 @@ module dmc_channel #(
   logic [3:0]  refresh_bank;
   logic        refresh_grant;
   logic [15:0] refresh_block;
+  logic        refresh_hold;
+  logic        refresh_flush;
   logic        flush_done;
   logic        refresh_busy;
 
@@ -358,7 +360,8 @@ module dmc_channel #(
     .refresh_pull_in  (refresh_pull_in),
     .swapped          (swapped),
     .allowed          (refresh_allowed),
-    .quiesce          (ctl_quiesce),
+    .hold             (refresh_hold),
+    .flush            (refresh_flush),
     .queue_empty      (channel_empty),
     .bank_queued      (bank_queued),
     .bank_open        (bank_open),
@@ -491,9 +494,12 @@ module dmc_channel #(
     .flush_done             (flush_done),
     .refresh_busy           (refresh_busy),
     .timers_idle            (timers_idle),
+    .swapped                (swapped),
     .chan_pre_ok            (chan_pre_ok),
     .chan_mrw_ok            (chan_mrw_ok),
     .refresh_allowed        (refresh_allowed),
+    .refresh_hold           (refresh_hold),
+    .refresh_flush          (refresh_flush),
     .ctl_mrw_start          (ctl_mrw_start),
     .ctl_point              (ctl_point),
     .ctl_fsp_current        (ctl_fsp_current),

@@ -34,9 +34,12 @@ module dmc_command (
   input  logic        flush_done,
   input  logic        refresh_busy,
   input  logic        timers_idle,
+  input  logic        swapped,
   input  logic [1:0]  chan_pre_ok,
   input  logic [1:0]  chan_mrw_ok,
   output logic        refresh_allowed,
+  output logic        refresh_hold,
+  output logic        refresh_flush,
 
   // mode-register writes
   input  logic        ctl_mrw_start,
@@ -89,10 +92,11 @@ module dmc_command (
   // quiesce: drain, flush refresh, let the timers expire, precharge both ranks
   localparam logic [2:0] RUN    = 3'd0;
   localparam logic [2:0] DRAIN  = 3'd1;
-  localparam logic [2:0] PREAB0 = 3'd2;
-  localparam logic [2:0] PREAB1 = 3'd3;
-  localparam logic [2:0] SETTLE = 3'd4;
-  localparam logic [2:0] QUIET  = 3'd5;
+  localparam logic [2:0] HOLD   = 3'd2;
+  localparam logic [2:0] PREAB0 = 3'd3;
+  localparam logic [2:0] PREAB1 = 3'd4;
+  localparam logic [2:0] SETTLE = 3'd5;
+  localparam logic [2:0] QUIET  = 3'd6;
 
   logic [2:0] quiesce_state;
   logic       preab_request;
@@ -111,7 +115,12 @@ module dmc_command (
           quiesce_state <= DRAIN;
         end
         DRAIN: begin
-          if (queue_empty && flush_done && !refresh_busy && timers_idle) begin
+          if (queue_empty && flush_done) begin
+            quiesce_state <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!refresh_busy && timers_idle) begin
             quiesce_state <= PREAB0;
           end
         end
@@ -139,6 +148,26 @@ module dmc_command (
       endcase
     end
   end
+
+  // Hold refresh from the end of the flush until the new timings are in use.
+  // The precharge-all, the mode-register writes and the PHY handshake fall
+  // inside the hold, so no refresh timer runs across the clock change. The
+  // swap at the start sequence comes before the DRAM leaves reset and does not
+  // end the hold.
+  logic bus_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bus_hold <= 1'b1;
+    end else if (!ctl_quiesce || (swapped && dfi_reset_n)) begin
+      bus_hold <= 1'b0;
+    end else if ((quiesce_state == DRAIN) && queue_empty && flush_done) begin
+      bus_hold <= 1'b1;
+    end
+  end
+
+  assign refresh_hold  = bus_hold;
+  assign refresh_flush = (quiesce_state == DRAIN);
 
   always_ff @(posedge clk) begin
     if (rst) begin

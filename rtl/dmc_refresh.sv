@@ -13,7 +13,8 @@ module dmc_refresh (
 
   // channel state
   input  logic        allowed,
-  input  logic        quiesce,
+  input  logic        hold,
+  input  logic        flush,
   input  logic        queue_empty,
   input  logic [15:0] bank_queued,
   input  logic [15:0] bank_open,
@@ -99,13 +100,13 @@ module dmc_refresh (
 
   // Flush for a frequency switch: send every postponed refresh and pull in
   // more, once the queue has drained. A refresh that falls due afterwards is
-  // still sent.
+  // owed until the hold ends.
   logic signed [5:0] floor;
 
   assign floor = flushing ? -6'(refresh_pull_in) : 6'sd0;
 
   always_ff @(posedge clk) begin
-    if (rst || !quiesce) begin
+    if (rst || !flush) begin
       flushing   <= 1'b0;
       flush_done <= 1'b0;
     end else if (!flushing && !flush_done && queue_empty) begin
@@ -130,8 +131,9 @@ module dmc_refresh (
     end
   end
 
+  // A committed refresh still completes under the hold; only new ones wait.
   assign rank_choice = start_rank[1] && (!start_rank[0] || (urgent[1] && !urgent[0]));
-  assign start       = !committed && allowed && start_rank[rank_choice];
+  assign start       = !committed && allowed && !hold && start_rank[rank_choice];
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
