@@ -43,6 +43,7 @@ module dmc_command (
 
   // mode-register writes
   input  logic        ctl_mrw_start,
+  input  logic        ctl_mrw_commit,
   input  logic [2:0]  ctl_point,
   input  logic        ctl_fsp_current,
   input  logic        ctl_fsp_target,
@@ -180,11 +181,28 @@ module dmc_command (
     end
   end
 
+  // Drop a checked image when the switch is abandoned (ctl_quiesce falls) or
+  // the DRAM is put back into reset after a failed start.
+  logic quiesce_seen;
+  logic mrw_cancel;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiesce_seen <= 1'b0;
+    end else begin
+      quiesce_seen <= ctl_quiesce;
+    end
+  end
+
+  assign mrw_cancel = (quiesce_seen && !ctl_quiesce) || !dfi_reset_n;
+
   // write the mode registers from the MR-image SRAM
   dmc_mrw u_mrw (
     .clk           (clk),
     .rst           (rst),
     .start         (ctl_mrw_start),
+    .commit        (ctl_mrw_commit),
+    .cancel        (mrw_cancel),
     .point         (ctl_point),
     .fsp_current   (ctl_fsp_current),
     .fsp_target    (ctl_fsp_target),

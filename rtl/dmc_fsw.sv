@@ -29,6 +29,7 @@ module dmc_fsw (
   output logic [3:0]   ctl_intake_open,
   output logic [3:0]   ctl_quiesce,
   output logic [3:0]   ctl_mrw_start,
+  output logic [3:0]   ctl_mrw_commit,
   output logic [11:0]  ctl_point,
   output logic [3:0]   ctl_fsp_current,
   output logic [3:0]   ctl_fsp_target,
@@ -78,6 +79,8 @@ module dmc_fsw (
     QUIESCE,
     MRW_START,
     MRW_WAIT,
+    MRW_COMMIT,
+    MRW_WRITE,
     FREQ_READ,
     FREQ_DATA,
     HANDSHAKE,
@@ -245,6 +248,18 @@ module dmc_fsw (
         end else if (mrw_failed) begin
           state_next = FINISH;
         end else begin
+          state_next = MRW_COMMIT;
+        end
+      end
+      MRW_COMMIT: begin
+        state_next = MRW_WRITE;
+      end
+      MRW_WRITE: begin
+        if (!all_seen) begin
+          state_next = MRW_WRITE;
+        end else if (mrw_failed) begin
+          state_next = FINISH;
+        end else begin
           state_next = FREQ_READ;
         end
       end
@@ -358,15 +373,15 @@ module dmc_fsw (
         point_in_use <= target;
       end
 
-      // collect the mode-register writes
-      if ((state == MRW_START) || (state == TRAIN_START)) begin
+      // collect the image checks of every channel, then the writes
+      if ((state == MRW_START) || (state == MRW_COMMIT) || (state == TRAIN_START)) begin
         seen <= 4'h0;
       end
-      if (state == MRW_WAIT) begin
+      if ((state == MRW_WAIT) || (state == MRW_WRITE)) begin
         seen       <= seen | ctl_mrw_done;
         mrw_failed <= mrw_failed || ((ctl_mrw_done & ctl_mrw_error) != 4'h0);
       end
-      if ((state == MRW_WAIT) && all_seen && !mrw_failed) begin
+      if ((state == MRW_WRITE) && all_seen && !mrw_failed) begin
         fsp_in_use <= !fsp_in_use;
       end
 
@@ -410,8 +425,7 @@ module dmc_fsw (
     end else if ((state == DRAIN) || (state == INIT_READ)) begin
       intake_open <= 4'h0;
     end else if ((state == FINISH) && mrw_failed) begin
-      intake_open    <= 4'hf;
-      channel_failed <= 4'h0;
+      intake_open <= ~channel_failed & {4{!start_run}};
     end else if (state == FINISH) begin
       intake_open    <= ~({4{all_failed}} | train_failed);
       channel_failed <= {4{all_failed}} | train_failed;
@@ -432,6 +446,8 @@ module dmc_fsw (
       end
       if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
         dram_reset_n <= 1'b1;
+      end else if ((state == FINISH) && start_run && mrw_failed) begin
+        dram_reset_n <= 1'b0;
       end
       if (state == FREQ_DATA) begin
         init_start <= 1'b1;
@@ -594,6 +610,7 @@ module dmc_fsw (
       ctl_intake_open    <= 4'h0;
       ctl_quiesce        <= 4'h0;
       ctl_mrw_start      <= 4'h0;
+      ctl_mrw_commit     <= 4'h0;
       ctl_point          <= 12'd0;
       ctl_fsp_current    <= 4'h0;
       ctl_fsp_target     <= 4'h0;
@@ -609,6 +626,7 @@ module dmc_fsw (
         ctl_intake_open[ch]          <= intake_open[ch];
         ctl_quiesce[ch]              <= quiesce;
         ctl_mrw_start[ch]            <= (state == MRW_START);
+        ctl_mrw_commit[ch]           <= (state == MRW_COMMIT);
         ctl_point[3*ch +: 3]         <= target;
         ctl_fsp_current[ch]          <= fsp_in_use;
         ctl_fsp_target[ch]           <= !fsp_in_use;

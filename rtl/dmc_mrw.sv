@@ -4,8 +4,10 @@ module dmc_mrw (
   input  logic        clk,
   input  logic        rst,
 
-  // sequencer
+  // sequencer: start checks the image words, commit writes them, cancel drops a check
   input  logic        start,
+  input  logic        commit,
+  input  logic        cancel,
   input  logic [2:0]  point,
   input  logic        fsp_current,
   input  logic        fsp_target,
@@ -48,6 +50,7 @@ module dmc_mrw (
   localparam logic [3:0] NEXT_RANK = 4'd8;
   localparam logic [3:0] SETTLE    = 4'd9;
   localparam logic [3:0] FAIL      = 4'd10;
+  localparam logic [3:0] CHECKED   = 4'd11;
 
   localparam logic [6:0] MR16 = 7'd16;
 
@@ -70,8 +73,10 @@ module dmc_mrw (
 
   assign parity_error = ^read_data;
 
-  // Every image word of both ranks is read once for parity before the first
-  // write, so that a bad word stops the switch before any FSP-OP change.
+  // Every image word of both ranks is read once for parity and reported, and
+  // the writes begin only on commit, which the sequencer sends when no channel
+  // found an error. The SRAM stays reserved in between, so the checked words
+  // are the ones written.
   assign fsm_read = (state == CHECK && !check_issued) || (state == READ);
 
   always_ff @(posedge clk) begin
@@ -121,11 +126,21 @@ module dmc_mrw (
               state         <= FAIL;
               err_mr_parity <= 1'b1;
             end else begin
-              state      <= FIRST;
-              index      <= '0;
-              mr_address <= MR16;
-              mr_operand <= {5'd0, current_q, 1'b0, target_q};
+              state <= CHECKED;
+              done  <= 1'b1;
             end
+          end
+        end
+
+        // wait for every channel's check
+        CHECKED: begin
+          if (cancel) begin
+            state <= IDLE;
+          end else if (commit) begin
+            state      <= FIRST;
+            index      <= '0;
+            mr_address <= MR16;
+            mr_operand <= {5'd0, current_q, 1'b0, target_q};
           end
         end
 

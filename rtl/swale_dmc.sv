@@ -75,6 +75,7 @@ module swale_dmc #(
   logic [3:0]   ctl_quiesce;
   logic [3:0]   ctl_quiet;
   logic [3:0]   ctl_mrw_start;
+  logic [3:0]   ctl_mrw_commit;
   logic [11:0]  ctl_point;
   logic [3:0]   ctl_fsp_current;
   logic [3:0]   ctl_fsp_target;
@@ -212,6 +213,7 @@ module swale_dmc #(
     .ctl_quiesce        (ctl_quiesce[0]),
     .ctl_quiet          (ctl_quiet[0]),
     .ctl_mrw_start      (ctl_mrw_start[0]),
+    .ctl_mrw_commit     (ctl_mrw_commit[0]),
     .ctl_point          (ctl_point[2:0]),
     .ctl_fsp_current    (ctl_fsp_current[0]),
     .ctl_fsp_target     (ctl_fsp_target[0]),
@@ -289,6 +291,7 @@ module swale_dmc #(
     .ctl_quiesce        (ctl_quiesce[1]),
     .ctl_quiet          (ctl_quiet[1]),
     .ctl_mrw_start      (ctl_mrw_start[1]),
+    .ctl_mrw_commit     (ctl_mrw_commit[1]),
     .ctl_point          (ctl_point[5:3]),
     .ctl_fsp_current    (ctl_fsp_current[1]),
     .ctl_fsp_target     (ctl_fsp_target[1]),
@@ -366,6 +369,7 @@ module swale_dmc #(
     .ctl_quiesce        (ctl_quiesce[2]),
     .ctl_quiet          (ctl_quiet[2]),
     .ctl_mrw_start      (ctl_mrw_start[2]),
+    .ctl_mrw_commit     (ctl_mrw_commit[2]),
     .ctl_point          (ctl_point[8:6]),
     .ctl_fsp_current    (ctl_fsp_current[2]),
     .ctl_fsp_target     (ctl_fsp_target[2]),
@@ -443,6 +447,7 @@ module swale_dmc #(
     .ctl_quiesce        (ctl_quiesce[3]),
     .ctl_quiet          (ctl_quiet[3]),
     .ctl_mrw_start      (ctl_mrw_start[3]),
+    .ctl_mrw_commit     (ctl_mrw_commit[3]),
     .ctl_point          (ctl_point[11:9]),
     .ctl_fsp_current    (ctl_fsp_current[3]),
     .ctl_fsp_target     (ctl_fsp_target[3]),
@@ -510,6 +515,7 @@ module swale_dmc #(
     .ctl_intake_open    (ctl_intake_open),
     .ctl_quiesce        (ctl_quiesce),
     .ctl_mrw_start      (ctl_mrw_start),
+    .ctl_mrw_commit     (ctl_mrw_commit),
     .ctl_point          (ctl_point),
     .ctl_fsp_current    (ctl_fsp_current),
     .ctl_fsp_target     (ctl_fsp_target),
