@@ -139,8 +139,10 @@ Order is kept only where it matters:
 Row hits first can starve a request. When the oldest request of a channel has
 waited longer than its age limit, the channel issues no column command in the
 other direction and, if that request is a row miss, no command for any other
-request to its bank, until it has issued. The age limit is the ``AGE_LIMIT`` register shifted
-right by the request's priority field, so priority 3 waits an eighth as long.
+request to its bank, until it has issued. The wait counts from the cycle in which the request
+became the oldest of its channel. The age limit is the ``AGE_LIMIT`` register
+shifted right by the request's priority field, so priority 3 waits an eighth
+as long.
 
 DFI commands
 ------------
@@ -368,7 +370,8 @@ A core reset alone:
 - holds ``dfi_reset_n`` low on every channel, forgets the DRAM state and every
   queued request, and returns no tag for requests accepted before it;
 - lowers ``fsw_ack`` and ``fsw_error``, and clears every register;
-- makes the ring node answer every register access with an error response.
+- makes the ring node answer every register access with an error response,
+  until at most four ``ring_clk`` cycles after the core reset ends.
 
 After release every channel is quiesced and intake stays closed until the
 start sequence, written to ``CONTROL`` over the ring, has finished: the block reads the chosen set
