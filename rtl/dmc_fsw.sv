@@ -75,14 +75,15 @@ module dmc_fsw (
     INIT_CHECK,
     INIT_RESET,
     INIT_WAIT,
+    ACCEPT,
+    TABLE_READ,
+    PHY_WAIT,
     DRAIN,
     QUIESCE,
     MRW_START,
     MRW_WAIT,
     MRW_COMMIT,
     MRW_WRITE,
-    FREQ_READ,
-    FREQ_DATA,
     HANDSHAKE,
     TRAIN_START,
     TRAIN_WAIT,
@@ -111,6 +112,8 @@ module dmc_fsw (
   logic [3:0]  seen;
   logic [3:0]  fell;
   logic        mrw_failed;
+  logic        phy_not_ready;
+  logic        early_failed;
   logic        all_failed;
   logic [3:0]  train_failed;
   logic [3:0]  fault_seen;
@@ -152,7 +155,9 @@ module dmc_fsw (
   logic        init_time_clk;
 
   logic        all_seen;
+  logic        all_ready;
   logic        all_risen;
+  logic        ready_timeout;
   logic        handshake_timeout;
   logic        handshake_done;
   logic        count_restart;
@@ -177,9 +182,12 @@ module dmc_fsw (
   // the PHY wait limit on a probe, which the ERROR register counts with the
   // handshake's.
   assign probe_timeout     = ctl_train_done & ctl_train_error & ~(fault_seen | train_fault);
+  assign all_ready         = (ctl_init_complete == 4'hf);
   assign all_risen         = ((fell & ctl_init_complete) == 4'hf);
-  assign handshake_done    = all_risen && reader_done;
+  assign handshake_done    = all_risen;
+  assign ready_timeout     = (count[14:0] == wait_limit) && !all_ready;
   assign handshake_timeout = (count[14:0] == wait_limit) && !all_risen;
+  assign early_failed      = table_bad || phy_not_ready;
   assign drain_guard       = (count >= 16'd7);
   assign tt_rerr           = ^tt_rdata;
 
@@ -193,7 +201,7 @@ module dmc_fsw (
         end else if (req_sync && !started) begin
           state_next = REJECT;
         end else if (req_sync) begin
-          state_next = DRAIN;
+          state_next = ACCEPT;
         end else if (acc_req && acc_armed) begin
           state_next = ACC_READ;
         end
@@ -229,6 +237,25 @@ module dmc_fsw (
           state_next = MRW_START;
         end
       end
+      // read and check the target's timing words, then wait for every PHY
+      // to be ready, before anything is closed
+      ACCEPT: begin
+        state_next = TABLE_READ;
+      end
+      TABLE_READ: begin
+        if (reader_done && table_bad) begin
+          state_next = FINISH;
+        end else if (reader_done) begin
+          state_next = PHY_WAIT;
+        end
+      end
+      PHY_WAIT: begin
+        if (all_ready) begin
+          state_next = DRAIN;
+        end else if (ready_timeout) begin
+          state_next = FINISH;
+        end
+      end
       DRAIN: begin
         if (drain_guard && (st_queue_empty == 4'hf)) begin
           state_next = QUIESCE;
@@ -260,19 +287,11 @@ module dmc_fsw (
         end else if (mrw_failed) begin
           state_next = FINISH;
         end else begin
-          state_next = FREQ_READ;
+          state_next = HANDSHAKE;
         end
       end
-      FREQ_READ: begin
-        state_next = FREQ_DATA;
-      end
-      FREQ_DATA: begin
-        state_next = HANDSHAKE;
-      end
       HANDSHAKE: begin
-        if (handshake_done && table_bad) begin
-          state_next = FINISH;
-        end else if (handshake_done) begin
+        if (handshake_done) begin
           state_next = TRAIN_START;
         end else if (handshake_timeout) begin
           state_next = FINISH;
@@ -337,6 +356,7 @@ module dmc_fsw (
       target       <= 3'd0;
       point_in_use <= 3'd0;
       fsp_in_use   <= 1'b0;
+      phy_not_ready <= 1'b0;
       seen         <= 4'h0;
       fell         <= 4'h0;
       mrw_failed   <= 1'b0;
@@ -360,9 +380,14 @@ module dmc_fsw (
         train_failed <= 4'h0;
       end
 
-      // take the point, stable while the request is high
-      if (state == DRAIN) begin
-        target <= point_sync;
+      // Take the point a cycle after the request, so that both have passed
+      // their synchronizers; it is stable while the request is high.
+      if (state == ACCEPT) begin
+        target        <= point_sync;
+        phy_not_ready <= 1'b0;
+      end
+      if ((state == PHY_WAIT) && ready_timeout) begin
+        phy_not_ready <= 1'b1;
       end
 
       // check the start-up timing words
@@ -386,15 +411,13 @@ module dmc_fsw (
       end
 
       // follow the PHY handshake
-      if (state == FREQ_DATA) begin
+      if (state != HANDSHAKE) begin
         fell <= 4'h0;
-      end
-      if (state == HANDSHAKE) begin
+      end else begin
         fell <= fell | ~ctl_init_complete;
       end
       if ((state == HANDSHAKE) && handshake_done) begin
         point_in_use <= target;
-        all_failed   <= table_bad;
       end else if ((state == HANDSHAKE) && handshake_timeout) begin
         all_failed <= 1'b1;
       end
@@ -424,6 +447,8 @@ module dmc_fsw (
       channel_failed <= 4'h0;
     end else if ((state == DRAIN) || (state == INIT_READ)) begin
       intake_open <= 4'h0;
+    end else if ((state == FINISH) && early_failed && !start_run) begin
+      intake_open <= intake_open;
     end else if ((state == FINISH) && mrw_failed) begin
       intake_open <= ~channel_failed & {4{!start_run}};
     end else if (state == FINISH) begin
@@ -441,7 +466,7 @@ module dmc_fsw (
     end else begin
       if ((state == DRAIN) && (state_next == QUIESCE)) begin
         quiesce <= 1'b1;
-      end else if (state == FINISH) begin
+      end else if ((state == FINISH) && !early_failed) begin
         quiesce <= 1'b0;
       end
       if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
@@ -449,7 +474,7 @@ module dmc_fsw (
       end else if ((state == FINISH) && start_run && mrw_failed) begin
         dram_reset_n <= 1'b0;
       end
-      if (state == FREQ_DATA) begin
+      if ((state_next == HANDSHAKE) && (state != HANDSHAKE)) begin
         init_start <= 1'b1;
       end else if ((state == HANDSHAKE) && (state_next != HANDSHAKE)) begin
         init_start <= 1'b0;
@@ -460,10 +485,10 @@ module dmc_fsw (
   // Swap straight from the decision, so that the channels take the new
   // timings as soon after dfi_init_complete as the pipeline allows.
   assign swap_next = ((state == INIT_CHECK) && !table_bad)
-                  || ((state == HANDSHAKE) && handshake_done && !table_bad);
+                  || ((state == HANDSHAKE) && handshake_done);
 
-  // hold the target frequency code and PHY wait limit
-  assign frequency_load = rst || (state == FREQ_DATA);
+  // hold the target frequency code and PHY wait limit from the table read
+  assign frequency_load = rst || (reader_valid && (reader_index == 3'd5));
 
   dmc_icg u_frequency_gate (
     .clk         (clk),
@@ -501,7 +526,7 @@ module dmc_fsw (
   end
 
   // read the target's eight timing words and broadcast them
-  assign reader_start = ((state_next == INIT_READ) || (state_next == HANDSHAKE)) && (state_next != state);
+  assign reader_start = ((state_next == INIT_READ) || (state_next == TABLE_READ)) && (state_next != state);
   assign reader_done  = !reader_busy && !reader_valid;
 
   always_ff @(posedge clk) begin
@@ -527,9 +552,6 @@ module dmc_fsw (
       if (reader_valid && tt_rerr) begin
         table_bad <= 1'b1;
       end
-      if ((state == FREQ_DATA) && tt_rerr) begin
-        table_bad <= 1'b1;
-      end
     end
   end
 
@@ -542,9 +564,6 @@ module dmc_fsw (
       tt_enable       = 1'b1;
       tt_write_enable = acc_write;
       tt_addr         = acc_addr;
-    end else if (state == FREQ_READ) begin
-      tt_enable = 1'b1;
-      tt_addr   = {target, 3'd5};
     end else if (reader_busy) begin
       tt_enable = 1'b1;
     end
@@ -671,13 +690,16 @@ module dmc_fsw (
         fsw_error <= 1'b1;
       end else if ((state == FINISH) && !start_run) begin
         fsw_ack   <= 1'b1;
-        fsw_error <= mrw_failed || all_failed || (train_failed != 4'h0);
+        fsw_error <= early_failed || mrw_failed || all_failed || (train_failed != 4'h0);
       end else if ((state == ACK_WAIT) && !req_sync) begin
         fsw_ack   <= 1'b0;
         fsw_error <= 1'b0;
       end
-      if (((state == INIT_CHECK) || (state == HANDSHAKE)) && (state_next == FINISH) && table_bad) begin
+      if (((state == INIT_CHECK) || (state == TABLE_READ)) && (state_next == FINISH) && table_bad) begin
         err_tt_parity <= 1'b1;
+      end
+      if ((state == PHY_WAIT) && ready_timeout) begin
+        err_phy_wait <= 1'b1;
       end
       if ((state == HANDSHAKE) && handshake_timeout && !handshake_done) begin
         err_phy_wait <= 1'b1;
