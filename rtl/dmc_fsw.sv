@@ -78,6 +78,8 @@ module dmc_fsw (
     ACCEPT,
     TABLE_READ,
     PHY_WAIT,
+    RELOAD,
+    RELEASE,
     DRAIN,
     QUIESCE,
     MRW_START,
@@ -113,6 +115,7 @@ module dmc_fsw (
   logic [3:0]  fell;
   logic        mrw_failed;
   logic        phy_not_ready;
+  logic        timings_unknown;
   logic        early_failed;
   logic        all_failed;
   logic [3:0]  train_failed;
@@ -250,10 +253,24 @@ module dmc_fsw (
         end
       end
       PHY_WAIT: begin
-        if (all_ready) begin
+        if (all_ready && timings_unknown) begin
+          state_next = RELOAD;
+        end else if (all_ready) begin
           state_next = DRAIN;
         end else if (ready_timeout) begin
           state_next = FINISH;
+        end
+      end
+
+      // After a PHY time-out in the handshake the channels stayed quiesced
+      // with timings of unknown match to the clock. Swap in the requested
+      // point's timings, let the channels leave quiet, then run the switch.
+      RELOAD: begin
+        state_next = RELEASE;
+      end
+      RELEASE: begin
+        if (ctl_quiet == 4'h0) begin
+          state_next = DRAIN;
         end
       end
       DRAIN: begin
@@ -357,6 +374,7 @@ module dmc_fsw (
       point_in_use <= 3'd0;
       fsp_in_use   <= 1'b0;
       phy_not_ready <= 1'b0;
+      timings_unknown <= 1'b0;
       seen         <= 4'h0;
       fell         <= 4'h0;
       mrw_failed   <= 1'b0;
@@ -416,10 +434,12 @@ module dmc_fsw (
       end else begin
         fell <= fell | ~ctl_init_complete;
       end
-      if ((state == HANDSHAKE) && handshake_done) begin
-        point_in_use <= target;
+      if (((state == HANDSHAKE) && handshake_done) || (state == RELOAD)) begin
+        point_in_use    <= target;
+        timings_unknown <= 1'b0;
       end else if ((state == HANDSHAKE) && handshake_timeout) begin
-        all_failed <= 1'b1;
+        all_failed      <= 1'b1;
+        timings_unknown <= 1'b1;
       end
 
       // collect the training results
@@ -466,7 +486,9 @@ module dmc_fsw (
     end else begin
       if ((state == DRAIN) && (state_next == QUIESCE)) begin
         quiesce <= 1'b1;
-      end else if ((state == FINISH) && !early_failed) begin
+      end else if (state == RELOAD) begin
+        quiesce <= 1'b0;
+      end else if ((state == FINISH) && !early_failed && !timings_unknown) begin
         quiesce <= 1'b0;
       end
       if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
@@ -485,7 +507,8 @@ module dmc_fsw (
   // Swap straight from the decision, so that the channels take the new
   // timings as soon after dfi_init_complete as the pipeline allows.
   assign swap_next = ((state == INIT_CHECK) && !table_bad)
-                  || ((state == HANDSHAKE) && handshake_done);
+                  || ((state == HANDSHAKE) && handshake_done)
+                  || (state == RELOAD);
 
   // hold the target frequency code and PHY wait limit from the table read
   assign frequency_load = rst || (reader_valid && (reader_index == 3'd5));
