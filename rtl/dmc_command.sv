@@ -107,8 +107,11 @@ module dmc_command (
   logic [6:0] mr_address;
   logic [7:0] mr_operand;
 
+  // A channel is quiet from reset; it begins a flush on a rising ctl_quiesce only.
   always_ff @(posedge clk) begin
-    if (rst || !ctl_quiesce) begin
+    if (rst) begin
+      quiesce_state <= QUIET;
+    end else if (!ctl_quiesce) begin
       quiesce_state <= RUN;
     end else begin
       case (quiesce_state)
@@ -173,7 +176,7 @@ module dmc_command (
   always_ff @(posedge clk) begin
     if (rst) begin
       preab_request <= 1'b0;
-      ctl_quiet     <= 1'b0;
+      ctl_quiet     <= 1'b1;
     end else begin
       preab_request <= ctl_quiesce && !grant
                     && (((quiesce_state == PREAB0) && chan_pre_ok[0]) || ((quiesce_state == PREAB1) && chan_pre_ok[1]));
@@ -183,18 +186,9 @@ module dmc_command (
 
   // Drop a checked image when the switch is abandoned (ctl_quiesce falls) or
   // the DRAM is put back into reset after a failed start.
-  logic quiesce_seen;
   logic mrw_cancel;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quiesce_seen <= 1'b0;
-    end else begin
-      quiesce_seen <= ctl_quiesce;
-    end
-  end
-
-  assign mrw_cancel = (quiesce_seen && !ctl_quiesce) || !dfi_reset_n;
+  assign mrw_cancel = !ctl_quiesce || !dfi_reset_n;
 
   // write the mode registers from the MR-image SRAM
   dmc_mrw u_mrw (

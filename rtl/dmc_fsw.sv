@@ -71,8 +71,6 @@ module dmc_fsw (
     ACC_READ,
     ACC_DATA,
     REJECT,
-    INIT_READ,
-    INIT_CHECK,
     INIT_RESET,
     INIT_WAIT,
     ACCEPT,
@@ -116,6 +114,7 @@ module dmc_fsw (
   logic        mrw_failed;
   logic        phy_not_ready;
   logic        timings_unknown;
+  logic        clock_changed;
   logic        early_failed;
   logic        all_failed;
   logic [3:0]  train_failed;
@@ -200,7 +199,7 @@ module dmc_fsw (
     case (state)
       IDLE: begin
         if (start_pending) begin
-          state_next = INIT_READ;
+          state_next = TABLE_READ;
         end else if (req_sync && !started) begin
           state_next = REJECT;
         end else if (req_sync) begin
@@ -217,18 +216,6 @@ module dmc_fsw (
       end
       REJECT: begin
         state_next = ACK_WAIT;
-      end
-      INIT_READ: begin
-        if (reader_done) begin
-          state_next = INIT_CHECK;
-        end
-      end
-      INIT_CHECK: begin
-        if (table_bad) begin
-          state_next = FINISH;
-        end else begin
-          state_next = INIT_RESET;
-        end
       end
       INIT_RESET: begin
         if (count == init_time) begin
@@ -253,7 +240,7 @@ module dmc_fsw (
         end
       end
       PHY_WAIT: begin
-        if (all_ready && timings_unknown) begin
+        if (all_ready && (start_run || timings_unknown)) begin
           state_next = RELOAD;
         end else if (all_ready) begin
           state_next = DRAIN;
@@ -262,11 +249,16 @@ module dmc_fsw (
         end
       end
 
+      // The start sequence swaps its timings in before the DRAM leaves reset.
       // After a PHY time-out in the handshake the channels stayed quiesced
-      // with timings of unknown match to the clock. Swap in the requested
+      // with timings of unknown match to the clock: swap in the requested
       // point's timings, let the channels leave quiet, then run the switch.
       RELOAD: begin
-        state_next = RELEASE;
+        if (start_run) begin
+          state_next = INIT_RESET;
+        end else begin
+          state_next = RELEASE;
+        end
       end
       RELEASE: begin
         if (ctl_quiet == 4'h0) begin
@@ -353,14 +345,15 @@ module dmc_fsw (
     end
   end
 
-  // hold a start request until the sequencer is free
+  // hold a start request until the sequencer is free; once started, or while
+  // a start runs, a start write is ignored
   always_ff @(posedge clk) begin
     if (rst) begin
       start_pending <= 1'b0;
+    end else if ((state == IDLE) && start_pending) begin
+      start_pending <= 1'b0;
     end else if (start_req && !started && !start_run) begin
       start_pending <= 1'b1;
-    end else if (state == IDLE) begin
-      start_pending <= 1'b0;
     end
   end
 
@@ -375,6 +368,7 @@ module dmc_fsw (
       fsp_in_use   <= 1'b0;
       phy_not_ready <= 1'b0;
       timings_unknown <= 1'b0;
+      clock_changed <= 1'b0;
       seen         <= 4'h0;
       fell         <= 4'h0;
       mrw_failed   <= 1'b0;
@@ -385,35 +379,28 @@ module dmc_fsw (
       state <= state_next;
 
       // accept a start or a switch
+      if ((state == IDLE) && (start_pending || (req_sync && started))) begin
+        start_run     <= start_pending;
+        mrw_failed    <= 1'b0;
+        phy_not_ready <= 1'b0;
+        clock_changed <= 1'b0;
+        all_failed    <= 1'b0;
+        train_failed  <= 4'h0;
+      end
+
+      // a start begins with FSP0 in use
       if ((state == IDLE) && start_pending) begin
-        start_run    <= 1'b1;
-        target       <= start_point;
-        mrw_failed   <= 1'b0;
-        all_failed   <= 1'b0;
-        train_failed <= 4'h0;
-      end else if ((state == IDLE) && req_sync && started) begin
-        start_run    <= 1'b0;
-        mrw_failed   <= 1'b0;
-        all_failed   <= 1'b0;
-        train_failed <= 4'h0;
+        target     <= start_point;
+        fsp_in_use <= 1'b0;
       end
 
       // Take the point a cycle after the request, so that both have passed
       // their synchronizers; it is stable while the request is high.
       if (state == ACCEPT) begin
-        target        <= point_sync;
-        phy_not_ready <= 1'b0;
+        target <= point_sync;
       end
       if ((state == PHY_WAIT) && ready_timeout) begin
         phy_not_ready <= 1'b1;
-      end
-
-      // check the start-up timing words
-      if ((state == INIT_CHECK) && table_bad) begin
-        all_failed <= 1'b1;
-      end
-      if ((state == INIT_CHECK) && !table_bad) begin
-        point_in_use <= target;
       end
 
       // collect the image checks of every channel, then the writes
@@ -437,6 +424,9 @@ module dmc_fsw (
       if (((state == HANDSHAKE) && handshake_done) || (state == RELOAD)) begin
         point_in_use    <= target;
         timings_unknown <= 1'b0;
+      end
+      if ((state == HANDSHAKE) && handshake_done) begin
+        clock_changed <= 1'b1;
       end else if ((state == HANDSHAKE) && handshake_timeout) begin
         all_failed      <= 1'b1;
         timings_unknown <= 1'b1;
@@ -452,9 +442,10 @@ module dmc_fsw (
         fault_seen   <= fault_seen | train_fault;
       end
 
-      // close the sequence
+      // A start counts as done once its handshake has completed; a failure
+      // in training is then recovered by a switch.
       if ((state == FINISH) && start_run) begin
-        started   <= dram_reset_n;
+        started   <= clock_changed;
         start_run <= 1'b0;
       end
     end
@@ -465,14 +456,14 @@ module dmc_fsw (
     if (rst) begin
       intake_open    <= 4'h0;
       channel_failed <= 4'h0;
-    end else if ((state == DRAIN) || (state == INIT_READ)) begin
+    end else if (state == DRAIN) begin
       intake_open <= 4'h0;
-    end else if ((state == FINISH) && early_failed && !start_run) begin
+    end else if ((state == FINISH) && early_failed) begin
       intake_open <= intake_open;
     end else if ((state == FINISH) && mrw_failed) begin
       intake_open <= ~channel_failed & {4{!start_run}};
     end else if (state == FINISH) begin
-      intake_open    <= ~({4{all_failed}} | train_failed);
+      intake_open    <= ~({4{all_failed}} | train_failed) & {4{clock_changed}};
       channel_failed <= {4{all_failed}} | train_failed;
     end
   end
@@ -480,20 +471,27 @@ module dmc_fsw (
   // drive the frequency change and DRAM reset
   always_ff @(posedge clk) begin
     if (rst) begin
-      quiesce      <= 1'b0;
+      quiesce      <= 1'b1;
       init_start   <= 1'b0;
       dram_reset_n <= 1'b0;
     end else begin
+      // Every channel is quiesced from reset until a start has changed the
+      // clock, and after a time-out in the handshake until the recovery.
       if ((state == DRAIN) && (state_next == QUIESCE)) begin
         quiesce <= 1'b1;
-      end else if (state == RELOAD) begin
+      end else if ((state == RELOAD) && !start_run) begin
         quiesce <= 1'b0;
-      end else if ((state == FINISH) && !early_failed && !timings_unknown) begin
+      end else if ((state == FINISH) && (clock_changed || (mrw_failed && !start_run))) begin
         quiesce <= 1'b0;
       end
-      if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
+
+      // A start holds the DRAM in reset from its beginning, and puts it back
+      // into reset if it fails.
+      if ((state == IDLE) && start_pending) begin
+        dram_reset_n <= 1'b0;
+      end else if ((state == INIT_RESET) && (state_next == INIT_WAIT)) begin
         dram_reset_n <= 1'b1;
-      end else if ((state == FINISH) && start_run && mrw_failed) begin
+      end else if ((state == FINISH) && start_run && !clock_changed) begin
         dram_reset_n <= 1'b0;
       end
       if ((state_next == HANDSHAKE) && (state != HANDSHAKE)) begin
@@ -506,9 +504,7 @@ module dmc_fsw (
 
   // Swap straight from the decision, so that the channels take the new
   // timings as soon after dfi_init_complete as the pipeline allows.
-  assign swap_next = ((state == INIT_CHECK) && !table_bad)
-                  || ((state == HANDSHAKE) && handshake_done)
-                  || (state == RELOAD);
+  assign swap_next = ((state == HANDSHAKE) && handshake_done) || (state == RELOAD);
 
   // hold the target frequency code and PHY wait limit from the table read
   assign frequency_load = rst || (reader_valid && (reader_index == 3'd5));
@@ -549,7 +545,7 @@ module dmc_fsw (
   end
 
   // read the target's eight timing words and broadcast them
-  assign reader_start = ((state_next == INIT_READ) || (state_next == TABLE_READ)) && (state_next != state);
+  assign reader_start = (state_next == TABLE_READ) && (state != TABLE_READ);
   assign reader_done  = !reader_busy && !reader_valid;
 
   always_ff @(posedge clk) begin
@@ -650,7 +646,7 @@ module dmc_fsw (
   always_ff @(posedge clk) begin
     if (rst) begin
       ctl_intake_open    <= 4'h0;
-      ctl_quiesce        <= 4'h0;
+      ctl_quiesce        <= 4'hf;
       ctl_mrw_start      <= 4'h0;
       ctl_mrw_commit     <= 4'h0;
       ctl_point          <= 12'd0;
@@ -718,7 +714,7 @@ module dmc_fsw (
         fsw_ack   <= 1'b0;
         fsw_error <= 1'b0;
       end
-      if (((state == INIT_CHECK) || (state == TABLE_READ)) && (state_next == FINISH) && table_bad) begin
+      if ((state == TABLE_READ) && (state_next == FINISH) && table_bad) begin
         err_tt_parity <= 1'b1;
       end
       if ((state == PHY_WAIT) && ready_timeout) begin
