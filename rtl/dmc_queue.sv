@@ -407,16 +407,29 @@ module dmc_queue #(
   end
 
   // write port: allocation first, then register writes; injection inverts the parity of either
+  logic inject;
+  logic inject_used;
+
   assign write_enable = alloc_valid || access_write;
   assign write_addr   = alloc_valid ? alloc_index : acc_addr;
   assign write_word   = alloc_valid ? {17'd0, alloc_desc[45:36], alloc_desc[17:0]} : {14'd0, acc_wdata};
-  assign write_parity = (^write_word) ^ inj_desc;
+  assign write_parity = (^write_word) ^ inject;
+
+  // Inject into the first write after arming only. The register bit clears
+  // two cycles after that write, and allocations may come every cycle.
+  assign inject = inj_desc && !inject_used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inj_desc_done <= 1'b0;
+      inject_used   <= 1'b0;
     end else begin
-      inj_desc_done <= write_enable && inj_desc;
+      inj_desc_done <= write_enable && inject;
+      if (write_enable && inject) begin
+        inject_used <= 1'b1;
+      end else if (!inj_desc) begin
+        inject_used <= 1'b0;
+      end
     end
   end
 
