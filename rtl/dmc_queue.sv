@@ -67,7 +67,7 @@ module dmc_queue #(
 
   localparam int D = QUEUE_DEPTH;
 
-  // descriptor fields of the allocated request
+  // descriptor fields of the allocated request; the bank index is {bank group, bank}
   logic        new_rank;
   logic [3:0]  new_bank;
   logic [17:0] new_row;
@@ -79,7 +79,7 @@ module dmc_queue #(
 
   assign new_write          = alloc_desc[12];
   assign new_rank           = alloc_desc[13];
-  assign new_bank           = alloc_desc[17:14];
+  assign new_bank           = {alloc_desc[15:14], alloc_desc[17:16]};
   assign new_row            = alloc_desc[35:18];
   assign new_column         = alloc_desc[41:36];
   assign new_bl32           = alloc_desc[42];
