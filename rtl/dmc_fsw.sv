@@ -71,13 +71,13 @@ module dmc_fsw (
     ACC_READ,
     ACC_DATA,
     REJECT,
-    INIT_RESET,
-    INIT_WAIT,
     ACCEPT,
     TABLE_READ,
     PHY_WAIT,
     RELOAD,
     RELEASE,
+    INIT_RESET,
+    INIT_WAIT,
     DRAIN,
     QUIESCE,
     MRW_START,
@@ -217,16 +217,7 @@ module dmc_fsw (
       REJECT: begin
         state_next = ACK_WAIT;
       end
-      INIT_RESET: begin
-        if (count == init_time) begin
-          state_next = INIT_WAIT;
-        end
-      end
-      INIT_WAIT: begin
-        if (count == init_time) begin
-          state_next = MRW_START;
-        end
-      end
+
       // read and check the target's timing words, then wait for every PHY
       // to be ready, before anything is closed
       ACCEPT: begin
@@ -250,9 +241,10 @@ module dmc_fsw (
       end
 
       // The start sequence swaps its timings in before the DRAM leaves reset.
-      // After a PHY time-out in the handshake the channels stayed quiesced
-      // with timings of unknown match to the clock: swap in the requested
-      // point's timings, let the channels leave quiet, then run the switch.
+      // After a PHY time-out in the handshake the channels stayed quiesced,
+      // and their timings may not match the clock. The recovery swaps in the
+      // requested point's timings and lets the channels leave quiet before
+      // the switch runs.
       RELOAD: begin
         if (start_run) begin
           state_next = INIT_RESET;
@@ -265,6 +257,19 @@ module dmc_fsw (
           state_next = DRAIN;
         end
       end
+
+      // hold the DRAM in reset for tINIT, then wait tINIT more
+      INIT_RESET: begin
+        if (count == init_time) begin
+          state_next = INIT_WAIT;
+        end
+      end
+      INIT_WAIT: begin
+        if (count == init_time) begin
+          state_next = MRW_START;
+        end
+      end
+
       DRAIN: begin
         if (drain_guard && (st_queue_empty == 4'hf)) begin
           state_next = QUIESCE;
