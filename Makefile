@@ -22,12 +22,13 @@ SYNTH_DIR := $(FLOW_DIR)/synth
 FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 GLOBAL_DIR := $(FLOW_DIR)/global
 PLACE_DIR := $(FLOW_DIR)/place
+CTS_DIR := $(FLOW_DIR)/cts
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place ci-flow check-floorplan \
-	test-libs test-cases clean-flow FORCE
+.PHONY: all libs synth floorplan global place cts \
+	ci-flow check-floorplan test-libs test-cases clean-flow FORCE
 all: place
 
 # Content stamps
@@ -107,6 +108,17 @@ $(PLACE_DB): $(call stamps,$(GLOBAL_DB) flow/setup.tcl flow/place.tcl flow/pictu
 	PICTURE_DEF=$(PLACE_DIR)/place.def PICTURE=$(PLACE_DIR)/swale_dmc.png \
 	    $(call run_picture,$(PLACE_DIR)/picture.log)
 place: $(PLACE_DB)
+
+# Clock trees, then setup and hold repair at every corner
+SETTINGS_cts := threads=$(THREADS)
+CTS_DB := $(CTS_DIR)/cts.odb
+$(CTS_DB): $(call stamps,$(PLACE_DB) flow/corners.tcl flow/cts.tcl flow/stage_reports.tcl \
+		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/cts.settings
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	STAGE_DIR=$(CTS_DIR) PLACE_DB=$(PLACE_DB) SDC=$(FUNC_SDC) \
+	    $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	$(call check_layout_log,$(CTS_DIR)/cts.log)
+cts: $(CTS_DB)
 
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def

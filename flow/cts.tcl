@@ -1,0 +1,260 @@
+# Clock trees of swale_dmc
+
+source flow/corners.tcl
+set out_dir $::env(STAGE_DIR)
+file mkdir $out_dir/reports
+
+read_db $::env(PLACE_DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDF* ICG* DHL* DLL*}
+
+set block [ord::get_db_block]
+set clock_net [$block findNet core_clk]
+
+# Take the SRAM clock pins off core_clk
+# Left on, the tree builder clocks the SRAMs on a tree of their own, well
+# ahead of the registers. They are hung on the register tree once it stands.
+set macro_pins {}
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } else {
+        lappend sinks $iterm
+    }
+}
+foreach iterm $macro_pins {
+    $iterm disconnect
+}
+puts "took [llength $macro_pins] SRAM clock pins off core_clk, [llength $sinks] sinks stay"
+
+# Place the trunk up the centre column
+# The root buffer stands at the clock pin on the south edge and drives the
+# trunk north to the branch buffer, level with the centroid of the sinks.
+# The branch net takes every sink, and the tree builder grows from it.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$trunk_master getWidth]) / 2}]
+set sum_y 0
+foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+}
+set row_height [$trunk_master getHeight]
+set branch_y [expr {$row_height * round(double($sum_y) / [llength $sinks] / $row_height)}]
+set root_y [[$block getCoreArea] yMin]
+
+foreach name {clock_trunk clock_branch} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+}
+foreach {name y input output} [list clock_root $root_y core_clk clock_trunk \
+        clock_branch $branch_y clock_trunk clock_branch] {
+    set inst [odb::dbInst_create $block $trunk_master $name]
+    $inst setLocation $trunk_x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect [$block findNet $input]
+    [$inst findITerm Y] connect [$block findNet $output]
+}
+set branch_net [$block findNet clock_branch]
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $branch_net
+}
+global_connect
+puts [format "trunk at x %.2f um from y %.2f to %.2f um" \
+    [ord::dbu_to_microns [expr {$trunk_x + [$trunk_master getWidth] / 2}]] \
+    [ord::dbu_to_microns $root_y] [ord::dbu_to_microns $branch_y]]
+
+# Size the clock gates up
+# The RTL's ICGx1 drives the root buffer of its gated tree with 72 ps of
+# slew at SS_aged, over the 60 ps limit. ICGx3 has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        lappend gates $inst
+    }
+}
+
+# Buffer each gate's output beside the gate
+# The root of a gated tree stands among its registers, which can lie 20 um
+# from the gate, and over global routes that wire broke 60 ps again.
+set gate_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set gated_nets {}
+foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set name clock_gate_[llength $gated_nets]
+    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $net
+    lappend gated_nets $name
+}
+global_connect
+
+# Build the trees behind the clock gates first
+# Built in the same pass as the rest, gated branches are not balanced
+# against the others. Built first, their delays are known to the next pass.
+# A queue entry's registers spread over most of its slice, and the tree of
+# such a gate drove 66 um of wire unless repeaters stand every 40 um.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30 \
+    -distance_between_buffers 40
+
+# Build the tree below the branch buffer, and ring_clk's own
+clock_tree_synthesis -clk_nets {clock_branch ring_clk} -buf_list $clock_buffers -max_skew 30 \
+    -no_tree_balance
+report_cts -out_file $out_dir/reports/cts.txt
+
+# Classify the clock nets below a source
+# A net whose loads are all tree buffers lies above the leaf buffers. The
+# walk stops at clock gates, registers and macros.
+proc tree_cell {iterm} {
+    return [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+}
+proc upper_clock_nets {net} {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    set upper {}
+    set leaf 0
+    foreach iterm $loads {
+        if {![tree_cell $iterm]} {
+            set leaf 1
+            continue
+        }
+        lappend upper {*}[upper_clock_nets [[[$iterm getInst] findITerm Y] getNet]]
+    }
+    if {!$leaf} {
+        lappend upper $net
+    }
+    return $upper
+}
+proc leaf_buffers {net} {
+    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
+    set found {}
+    set leaf 0
+    foreach iterm $loads {
+        if {[tree_cell $iterm]} {
+            lappend found {*}[leaf_buffers [[[$iterm getInst] findITerm Y] getNet]]
+        } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+        }
+    }
+    if {$leaf} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend found [$iterm getInst]
+            }
+        }
+    }
+    return $found
+}
+
+# Hang each SRAM clock pin on the register tree
+# Each pin gets a buffer of its own beside a leaf buffer near by, fed from
+# the leaf's net, so that the SRAM is clocked with the registers around it.
+# Of the leaves within reach, the one nearest the median leaf latency is
+# taken. A clock pin loads 25 fF, which would slow the leaf net itself, and
+# two of them one buffer.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaves [leaf_buffers $branch_net]
+set latency {}
+foreach leaf $leaves {
+    dict set latency $leaf [get_property [get_pins [$leaf getName]/Y] arrival_max]
+}
+set median [lindex [lsort -real [dict values $latency]] [expr {[llength $leaves] / 2}]]
+set reach [expr {round(20 * [$block getDbUnitsPerMicron])}]
+set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_buffers {}
+foreach iterm $macro_pins {
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set ranked {}
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        lappend ranked [list $leaf $distance [expr {abs([dict get $latency $leaf] - $median)}]]
+    }
+    set ranked [lsort -integer -index 1 $ranked]
+    set near [lmap entry $ranked {if {[lindex $entry 1] > $reach} continue; set entry}]
+    if {[llength $near]} {
+        set ranked [lsort -real -index 2 $near]
+    }
+    lassign [lindex $ranked 0] chosen distance
+    set feed [[$chosen findITerm A] getNet]
+    set name clock_sram_[llength $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_master $name]
+    $buffer setLocation {*}[$chosen getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend macro_buffers $buffer
+    puts [format "%s/%s hangs on the net of %s, %.1f um away, %.1f ps off the median leaf" \
+        [$macro getName] [[$iterm getMTerm] getName] [$chosen getName] [ord::dbu_to_microns $distance] \
+        [expr {[dict get $latency $chosen] - $median}]]
+}
+global_connect
+
+# Keep the upper tree on M6 and M7
+set upper_nets [concat [upper_clock_nets $clock_net] [upper_clock_nets [$block findNet ring_clk]]]
+foreach net $upper_nets {
+    set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
+puts "[llength $upper_nets] clock nets above the leaf buffers kept on M6 and M7"
+
+# Legalize the new buffers
+detailed_placement
+check_placement -verbose
+
+# Time the built trees
+# The constraints are read again, so that the port budgets count from the
+# mean clock arrival at the port registers.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes SS_aged > $out_dir/reports/clocks_before_repair.txt
+
+# Repair slew and load, then setup at SS_aged
+repair_design
+repair_timing -setup
+
+# Pad hold with RVT buffers and delay cells
+# The fresh FF libraries bind hold. Most misses are scan connections
+# between neighbouring flops, and the fakeram inputs ask 50 ps. These cells
+# are freed for this repair alone, and the slew repair that follows sizes
+# those that drive long wires.
+set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+repair_design
+set_dont_use $hold_cells
+
+# Legalize and check
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $out_dir/cts.odb
+write_def $out_dir/cts.def
+
+source flow/stage_reports.tcl
