@@ -23,11 +23,12 @@ FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
 GLOBAL_DIR := $(FLOW_DIR)/global
 PLACE_DIR := $(FLOW_DIR)/place
 CTS_DIR := $(FLOW_DIR)/cts
+GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place cts \
+.PHONY: all libs synth floorplan global place cts global_route \
 	ci-flow check-floorplan test-libs test-cases clean-flow FORCE
 all: place
 
@@ -119,6 +120,19 @@ $(CTS_DB): $(call stamps,$(PLACE_DB) flow/corners.tcl flow/cts.tcl flow/stage_re
 	    $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
 	$(call check_layout_log,$(CTS_DIR)/cts.log)
 cts: $(CTS_DB)
+
+# Global routing and repair on its wires
+SETTINGS_global_route := threads=$(THREADS)
+GLOBAL_ROUTE_DB := $(GLOBAL_ROUTE_DIR)/global_route.odb
+$(GLOBAL_ROUTE_DB): $(call stamps,$(CTS_DB) flow/corners.tcl flow/global_route.tcl flow/stage_reports.tcl \
+		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/global_route.settings
+	rm -rf $(GLOBAL_ROUTE_DIR) && mkdir -p $(GLOBAL_ROUTE_DIR)
+	STAGE_DIR=$(GLOBAL_ROUTE_DIR) CTS_DB=$(CTS_DB) SDC=$(FUNC_SDC) \
+	    $(call run_layout,flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log)
+	$(call check_layout_log,$(GLOBAL_ROUTE_DIR)/global_route.log)
+	PICTURE_DEF=$(GLOBAL_ROUTE_DIR)/global_route.def PICTURE=$(GLOBAL_ROUTE_DIR)/swale_dmc.png \
+	    $(call run_picture,$(GLOBAL_ROUTE_DIR)/picture.log)
+global_route: $(GLOBAL_ROUTE_DB)
 
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def
