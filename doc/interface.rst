@@ -466,7 +466,7 @@ SRAM             Read by                            Outcome of a parity error
 ================ ================================== ===================================
 descriptor       the column command                 the tag returns with ``tag_error``
 MR image         a switch, before the clock change  see Frequency switch
-timing table     a switch, during the handshake     see Frequency switch
+timing table     a switch, before the drain         see Frequency switch
 trained delays   a switch, after the clock change   see Frequency switch
 sweep log        centring after a sweep             see Frequency switch
 any, over ring   ``SRAM_RDATA``                     bit 31 of the read data
