@@ -191,6 +191,11 @@ counted as owed and sent when ``ctl_quiesce`` falls, because the
 mode-register writer, the PHY and training own the bus until then, and
 because a refresh sent between them would leave ``tRFCpb`` running across the
 clock change. The ``REF_PULL_IN`` refreshes sent in the flush cover it.
+The RTL keeps the part of this rule that the model checks, no refresh from
+the flush until the new timings take effect, and resumes refresh at the swap
+rather than at the fall of ``ctl_quiesce``, because training can take many
+refresh intervals. The model does not time refresh, so this choice rests on
+the testbench's refresh checks across a switch.
 
 **Quiesced from reset** (``fsw_start_quiesce``). ``ctl_quiesce`` and
 ``ctl_quiet`` reset high, so the start sequence finds every channel quiet and
@@ -222,7 +227,9 @@ controller, after any ``fsw_error``, requests the set point at which
 **Start sequence outcomes.** A start write is taken only while
 ``STATUS.started`` is 0 and the sequencer is idle, and is ignored otherwise.
 An ``fsw_req`` before ``STATUS.started`` is answered at once with
-``fsw_error``, also while the start sequence runs. A start that fails before
+``fsw_error``. The RTL and the interface document differ from the model on
+one point: an ``fsw_req`` that arrives while the start sequence runs waits
+for its end and then runs as a switch. The model does not cover that case. A start that fails before
 its handshake has completed (timing-table or MR-image parity, PHY wait limit)
 leaves ``STATUS.started`` at 0 and every channel closed and quiesced, because
 the DRAM may still hold its reset values (``fsw_start_mrw_reopens``). Another
