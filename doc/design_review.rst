@@ -176,3 +176,48 @@ Testbench runs are named as in the specification, section Verification.
        row and its rank. An ACT to the other rank first closes the bank. Each
        timer counts from the later of the two ranks' commands.
      - run ``mixed`` (two-rank traffic) under the protocol checker
+   * - M1
+     - The model check of the switch found that a channel whose MR-image
+       check passed wrote its images and switched FSP-OP while another
+       channel's check failed, so the abandoned switch left that channel's
+       DRAM on the new FSP at the old clock.
+     - high
+     - Every channel checks all of its images first, and the writes begin
+       only when all four report no error.
+     - fsw model case ``fsw_mrw_no_barrier``, run ``switch_fail``
+   * - M2
+     - A timing-table parity error found during the handshake comes after
+       the clock may have changed, and refresh then runs on the old set
+       point's timings.
+     - high
+     - The target's timing words are read and checked before the drain. A
+       parity error ends the switch with nothing sent.
+     - fsw model case ``fsw_tt_read_in_handshake``, run ``switch_fail``
+   * - M3
+     - A refresh sent between the precharge-all and the handshake leaves
+       tRFCpb running across the clock change.
+     - medium
+     - No command but MRW from the precharge-all until the new timings take
+       effect. REF_PULL_IN covers the span.
+     - fsw model case ``fsw_refresh_after_quiet``, runs ``switch`` and
+       ``switch_fail`` under the protocol checker
+   * - M4
+     - A PHY left busy by a reset or a time-out completes its old frequency
+       change as the new one, and after a time-out in the handshake the
+       clock's period is unknown.
+     - medium
+     - The switch waits for ``dfi_init_complete`` high before it closes
+       intake. After a time-out in the handshake every channel stays
+       quiesced, and the SoC must request the set point that ``core_clk``
+       runs at.
+     - fsw model cases ``fsw_init_start_phy_busy`` and
+       ``fsw_stale_recovery``, run ``switch_fail``
+   * - Size
+     - The first synthesis gave 109,299 cells at a queue depth of 32 against
+       the plan's 48,000, which the outline and the utilization target rest
+       on.
+     - medium
+     - The queue is built 24 entries deep, the value in the accepted range
+       nearest the estimate (88,046 cells). No function was removed. The
+       outline is sized from that synthesis.
+     - runs r01 to r03
