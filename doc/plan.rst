@@ -447,6 +447,12 @@ thousand instances but only about 0.5 points of utilization. The outline is
 sized again from the synthesis at the chosen queue depth and frozen with the
 RTL.
 
+At a depth of 24 the synthesis has 12,143 um² of standard cells, so the core
+is (12,143 + 3,648) / 0.52, about 30,400 um² before taps, and the floorplan
+script makes it 259.3 x 129.6 um (33,600 um², 51.5% with taps) in a die of
+263.4 x 133.9 um (run r03). The slices grow to 58.8 um and the centre column
+stays 24 um. These figures follow the synthesis until the RTL is frozen.
+
 Slices and centre column
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
