@@ -50,5 +50,15 @@ without the 3,647.9 um2 of macros.
      - not routed
      - 136,205
      - 17,147
+   * - r04
+     - placement
+     - 7ae6197, 6f0e86d
+     - +195.7
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 136,169
+     - 17,343
 
-Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst``.
+Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 and r04).

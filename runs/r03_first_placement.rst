@@ -1,5 +1,5 @@
-r03: first placement at full size
-=================================
+r03 and r04: first placements at full size
+==========================================
 
 The first placement of the block at depth 24 (RTL b76a660, flow df8e883) met
 setup at SS_aged in ``func`` with 178.6 ps to spare and no negative slack,
@@ -36,3 +36,9 @@ and the utilization from 51.5% to 62.4%. The outline is sized from the
 synthesis area, so the utilization that sign-off measures on the final layout
 will be above 52% unless the core is sized for these buffers. Not run yet:
 clock trees, hold, routing and sign-off.
+
+r04 repeated the placement on the RTL after the fixes that the testbench and
+the protocol models called for (RTL 7ae6197). Synthesis gave 88,760 cells and
+16,235 registers, and placement met setup with 195.7 ps to spare (TNS 0),
+136,169 instances, 1.4% SLVT and 62% utilization, and the grant loop had 210.2
+ps to spare. The picture above is from r04.
