@@ -36,7 +36,7 @@ define run_equivalence
 endef
 
 # Equivalence of the CI flow's last netlist with the RTL
-.PHONY: eqcheck
-eqcheck: $(GLOBAL_DB)
+.PHONY: equivalence
+equivalence: $(GLOBAL_DB)
 	rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(EQUIVALENCE_NETLIST),$(SYNTH_DIR)/stages)
