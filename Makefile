@@ -24,12 +24,14 @@ GLOBAL_DIR := $(FLOW_DIR)/global
 PLACE_DIR := $(FLOW_DIR)/place
 CTS_DIR := $(FLOW_DIR)/cts
 GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
+ROUTE_DIR := $(FLOW_DIR)/route
+FINISH_DIR := $(FLOW_DIR)/finish
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place cts global_route \
-	ci-flow check-floorplan test-libs test-cases clean-flow FORCE
+.PHONY: all libs synth floorplan global place cts global_route route finish ci-flow check-floorplan \
+	test-libs test-cases clean-flow FORCE
 all: place
 
 # Content stamps
@@ -133,6 +135,32 @@ $(GLOBAL_ROUTE_DB): $(call stamps,$(CTS_DB) flow/corners.tcl flow/global_route.t
 	PICTURE_DEF=$(GLOBAL_ROUTE_DIR)/global_route.def PICTURE=$(GLOBAL_ROUTE_DIR)/swale_dmc.png \
 	    $(call run_picture,$(GLOBAL_ROUTE_DIR)/picture.log)
 global_route: $(GLOBAL_ROUTE_DB)
+
+# Detailed routing, antennas and repair on extracted wires
+SETTINGS_route := threads=$(THREADS)
+ROUTE_DB := $(ROUTE_DIR)/route.odb
+$(ROUTE_DB): $(call stamps,$(GLOBAL_ROUTE_DB) flow/corners.tcl flow/route.tcl flow/stage_reports.tcl \
+		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/route.settings
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) \
+	    $(call run_layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	$(call check_layout_log,$(ROUTE_DIR)/route.log)
+route: $(ROUTE_DB)
+
+# Fill, checks, and the final database, DEF and netlist
+SETTINGS_finish := threads=$(THREADS)
+FINAL_DB := $(FINISH_DIR)/swale_dmc.odb
+FINAL_DEF := $(FINISH_DIR)/swale_dmc.def
+$(FINAL_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/finish.tcl flow/stage_reports.tcl \
+		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/finish.settings
+	rm -rf $(FINISH_DIR) && mkdir -p $(FINISH_DIR)
+	STAGE_DIR=$(FINISH_DIR) ROUTE_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) \
+	    $(call run_layout,flow/finish.tcl,$(FINISH_DIR)/finish.log)
+	$(call check_layout_log,$(FINISH_DIR)/finish.log)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINISH_DIR)/swale_dmc.png \
+	    $(call run_picture,$(FINISH_DIR)/picture.log)
+$(FINAL_DEF): $(FINAL_DB)
+finish: $(FINAL_DB)
 
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def
