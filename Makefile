@@ -24,14 +24,15 @@ GLOBAL_DIR := $(FLOW_DIR)/global
 PLACE_DIR := $(FLOW_DIR)/place
 CTS_DIR := $(FLOW_DIR)/cts
 GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
+GDS_DIR := $(FLOW_DIR)/gds
 ROUTE_DIR := $(FLOW_DIR)/route
 FINISH_DIR := $(FLOW_DIR)/finish
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place cts global_route route finish ci-flow check-floorplan \
-	test-libs test-cases clean-flow FORCE
+.PHONY: all libs synth floorplan global place cts global_route route finish gds ci-flow \
+	check-floorplan test-libs test-cases clean-flow FORCE
 all: place
 
 # Content stamps
@@ -161,6 +162,13 @@ $(FINAL_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/finish.tcl flow/sta
 	    $(call run_picture,$(FINISH_DIR)/picture.log)
 $(FINAL_DEF): $(FINAL_DB)
 finish: $(FINAL_DB)
+
+# GDS, the final DEF merged with the cells' layouts
+GDS := $(GDS_DIR)/swale_dmc.gds
+$(GDS): $(call stamps,$(FINAL_DEF) flow/merge_gds.py)
+	rm -rf $(GDS_DIR) && mkdir -p $(GDS_DIR)
+	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(GDS_DIR)/merge.log 2>&1
+gds: $(GDS)
 
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def
