@@ -87,11 +87,14 @@ module dmc_refresh (
   end
 
   // Refresh the banks of a rank in a fixed order, so that each bank is
-  // refreshed once in every sixteen intervals whatever the traffic.
+  // refreshed once in every sixteen intervals whatever the traffic. Rank 1
+  // starts half a turn after rank 0, because both ranks share one bank machine
+  // per bank and its tRFCpb can exceed tREFIpb. Ranks that refreshed the same
+  // bank in turn would each wait out the other's tRFCpb.
   for (genvar r = 0; r < 2; r++) begin : g_order
     always_ff @(posedge clk) begin
       if (rst) begin
-        next_bank[r] <= '0;
+        next_bank[r] <= 4'(8 * r);
       end else if (sent[r]) begin
         next_bank[r] <= next_bank[r] + 4'd1;
       end
@@ -117,22 +120,32 @@ module dmc_refresh (
     end
   end
 
-  // Send a due refresh at once while its bank has no queued entry, and
-  // postpone it while requests wait there, until the postponement limit nears.
+  // Send a due refresh while its bank has no queued entry, and postpone it
+  // while requests wait there, until the postponement limit nears.
+  logic [1:0] ready;
   logic [1:0] start_rank;
   logic       rank_choice;
   logic       start;
 
+  // Commit a refresh that is not yet urgent only once its rank and bank
+  // timers allow it. The unit holds one target at a time, and a target left
+  // waiting on tPBR2PBR or on tRFCpb of the bank machine that both ranks share
+  // would keep the other rank from refreshing in the meantime.
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       want[r]       = running && (due[r] > floor);
       urgent[r]     = want[r] && (due[r] >= 6'sd8);
-      start_rank[r] = want[r] && (urgent[r] || queue_empty || flushing || !bank_queued[next_bank[r]]);
+      ready[r]      = chan_ref_ok[r] && (bank_open[next_bank[r]] || bank_act_ok[next_bank[r]]);
+      start_rank[r] = want[r] && (urgent[r]
+                   || (ready[r] && (queue_empty || flushing || !bank_queued[next_bank[r]])));
     end
   end
 
+  // prefer the urgent rank, then the ready one
+  assign rank_choice = start_rank[1] && (!start_rank[0] || (urgent[1] && !urgent[0])
+                    || ((urgent[1] == urgent[0]) && ready[1] && !ready[0]));
+
   // A committed refresh still completes under the hold; only new ones wait.
-  assign rank_choice = start_rank[1] && (!start_rank[0] || (urgent[1] && !urgent[0]));
   assign start       = !committed && allowed && !hold && start_rank[rank_choice];
 
   always_ff @(posedge clk) begin
