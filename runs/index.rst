@@ -60,5 +60,15 @@ without the 3,647.9 um2 of macros.
      - not routed
      - 136,169
      - 17,343
+   * - r05
+     - placement
+     - e7057af, d3a69f4
+     - +170.5
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 136,752
+     - 17,376
 
-Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 and r04).
+Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05).

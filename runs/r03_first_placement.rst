@@ -1,5 +1,5 @@
-r03 and r04: first placements at full size
-==========================================
+r03 to r05: first placements at full size
+=========================================
 
 The first placement of the block at depth 24 (RTL b76a660, flow df8e883) met
 setup at SS_aged in ``func`` with 178.6 ps to spare and no negative slack,
@@ -41,4 +41,10 @@ r04 repeated the placement on the RTL after the fixes that the testbench and
 the protocol models called for (RTL 7ae6197). Synthesis gave 88,760 cells and
 16,235 registers, and placement met setup with 195.7 ps to spare (TNS 0),
 136,169 instances, 1.4% SLVT and 62% utilization, and the grant loop had 210.2
-ps to spare. The picture above is from r04.
+ps to spare.
+
+r05 placed the RTL with the refresh fix that lets the two ranks' refreshes
+interleave (RTL e7057af). Synthesis gave 88,313 cells, and placement met setup
+with 170.5 ps to spare (TNS 0), with 136,752 instances, 1.3% SLVT and 63%
+utilization. Its worst path is now in the picker's grant loop. The picture
+above is from r05.
