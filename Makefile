@@ -212,7 +212,7 @@ SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/swale_dmc.toml
 SIGNOFF_DIR := build/signoff-runs
 .PHONY: signoff-bench signoff-early ci
-signoff-bench:
+signoff-bench: $(AGED_LIBS)
 	mkdir -p $(SIGNOFF_DIR)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
 
@@ -220,4 +220,4 @@ signoff-early: $(GLOBAL_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def
 
 # Everything CI runs, cheapest first
-ci: signoff-bench test-libs ci-flow eqcheck test-cases signoff-early
+ci: signoff-bench test-libs ci-flow equivalence test-cases signoff-early
