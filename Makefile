@@ -189,7 +189,9 @@ EQUIVALENCE_NETLIST := $(GLOBAL_DIR)/swale_dmc.v
 test-cases: $(AGED_LIBS) $(GLOBAL_DB)
 	mkdir -p $(FLOW_DIR)/cases
 	tclsh tests/cases/bad_aged_lib.tcl $(FLOW_DIR)/cases
-	! tclsh tests/test_aged_libs.tcl $(FLOW_DIR)/cases/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122_aged.lib.gz
+	! tclsh tests/test_aged_libs.tcl $(FLOW_DIR)/cases/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122_aged.lib.gz \
+	    > $(FLOW_DIR)/cases/aged_libs.log
+	grep -E '^FAIL' $(FLOW_DIR)/cases/aged_libs.log
 	tclsh tests/cases/bad_floorplan_def.tcl $(GLOBAL_DIR)/global.def $(FLOW_DIR)/cases/unflipped.def
 	! tclsh scripts/check_floorplan.tcl $(FLOW_DIR)/cases/unflipped.def $(FLOORPLAN_DIR)/floorplan.def \
 	    $(FLOORPLAN_DIR)/floorplan.txt $(GLOBAL_DIR)/chains.txt
@@ -214,10 +216,11 @@ SIGNOFF_DIR := build/signoff-runs
 .PHONY: signoff-bench signoff-early ci
 signoff-bench: $(AGED_LIBS)
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
 
 signoff-early: $(GLOBAL_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def
 
 # Everything CI runs, cheapest first
 ci: signoff-bench test-libs ci-flow equivalence test-cases signoff-early
+	@echo "ci: $(words $^) passed, 0 failed"
