@@ -24,15 +24,15 @@ GLOBAL_DIR := $(FLOW_DIR)/global
 PLACE_DIR := $(FLOW_DIR)/place
 CTS_DIR := $(FLOW_DIR)/cts
 GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
-GDS_DIR := $(FLOW_DIR)/gds
 ROUTE_DIR := $(FLOW_DIR)/route
 FINISH_DIR := $(FLOW_DIR)/finish
+GDS_DIR := $(FLOW_DIR)/gds
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place cts global_route route finish gds ci-flow \
-	check-floorplan test-libs test-cases clean-flow FORCE
+.PHONY: all libs synth floorplan global place cts global_route route finish gds check-clocks \
+	test-clock-checks ci-flow check-floorplan test-libs test-cases clean-flow FORCE
 all: place
 
 # Content stamps
@@ -169,6 +169,30 @@ $(GDS): $(call stamps,$(FINAL_DEF) flow/merge_gds.py)
 	rm -rf $(GDS_DIR) && mkdir -p $(GDS_DIR)
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(GDS_DIR)/merge.log 2>&1
 gds: $(GDS)
+
+# Clock layers and clock transitions of the final layout, one corner at a time
+CLOCK_CORNERS := SS_aged TT FF
+check-clocks: $(FINAL_DB)
+	tclsh scripts/clock_layers.tcl $(FINAL_DEF) $(FINISH_DIR)/reports/clock_layers.txt
+	for corner in $(CLOCK_CORNERS); do \
+	    CORNERS=$$corner STAGE_DIR=$(FINISH_DIR) CHECK_DB=$(FINAL_DB) SDC=$(FUNC_SDC) \
+	        $(call run_layout,scripts/clock_slew.tcl,$(FINISH_DIR)/clock_slew_$$corner.log); \
+	    status=$$?; grep -E '^clock slew check:' $(FINISH_DIR)/clock_slew_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
+# Clock checks that must fail on their bad inputs
+test-clock-checks: $(FINAL_DB)
+	mkdir -p $(FLOW_DIR)/cases
+	tclsh tests/cases/clock_on_low_layer.tcl $(FINAL_DEF) $(FLOW_DIR)/cases/low_trunk.def
+	! tclsh scripts/clock_layers.tcl $(FLOW_DIR)/cases/low_trunk.def $(FLOW_DIR)/cases/clock_layers.txt \
+	    > $(FLOW_DIR)/cases/clock_layers.log
+	grep -E '^FAIL: core_clk net clock_trunk' $(FLOW_DIR)/cases/clock_layers.log
+	ROUTED_DB=$(FINAL_DB) WEAK_DB=$(FLOW_DIR)/cases/weak_root.odb \
+	    $(call run_layout,tests/cases/weak_clock_buffer.tcl,$(FLOW_DIR)/cases/weak_root.log)
+	! CORNERS=SS_aged STAGE_DIR=$(FLOW_DIR)/cases CHECK_DB=$(FLOW_DIR)/cases/weak_root.odb SDC=$(FUNC_SDC) \
+	    $(call run_layout,scripts/clock_slew.tcl,$(FLOW_DIR)/cases/clock_slew.log)
+	grep -E '^clock slew check: FAIL' $(FLOW_DIR)/cases/clock_slew.log
 
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def

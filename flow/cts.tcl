@@ -12,6 +12,26 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFF* SDF* ICG* DHL* DLL*}
 set block [ord::get_db_block]
 set clock_net [$block findNet core_clk]
 
+# Put a buffer back on each port that lost it
+# Placement's repair rebuilt some input cones right up to their ports, and
+# every switching port must meet a buffer, not logic. Later repairs keep
+# port buffers from here on.
+set_opt_config -keep_port_buffers 1
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk ring_clk}} continue
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    set buffered [expr {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]}]
+    if {!$buffered} {
+        set port [get_ports [string map {[ \\[ ] \\]} [$bterm getName]]]
+        insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx4_ASAP7_75t_L \
+            -buffer_name port_buffer -net_name port_net
+        incr rebuffered
+    }
+}
+puts "buffered $rebuffered ports again"
+
 # Take the SRAM clock pins off core_clk
 # Left on, the tree builder clocks the SRAMs on a tree of their own, well
 # ahead of the registers. They are hung on the register tree once it stands.
@@ -45,12 +65,14 @@ set row_height [$trunk_master getHeight]
 set branch_y [expr {$row_height * round(double($sum_y) / [llength $sinks] / $row_height)}]
 set root_y [[$block getCoreArea] yMin]
 
+# Name buffers apart from nets: a parasitics file reads NAME:N as a pin of
+# the instance NAME, so a net named like an instance loses its wires.
 foreach name {clock_trunk clock_branch} {
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
 }
-foreach {name y input output} [list clock_root $root_y core_clk clock_trunk \
-        clock_branch $branch_y clock_trunk clock_branch] {
+foreach {name y input output} [list clock_root_buffer $root_y core_clk clock_trunk \
+        clock_branch_buffer $branch_y clock_trunk clock_branch] {
     set inst [odb::dbInst_create $block $trunk_master $name]
     $inst setLocation $trunk_x $y
     $inst setPlacementStatus PLACED
@@ -86,11 +108,11 @@ set gate_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set gated_nets {}
 foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
-    set name clock_gate_[llength $gated_nets]
-    set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+    set index [llength $gated_nets]
+    set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$index]
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clock_gated_$index]
     $net setSigType CLOCK
     foreach iterm [$gated getITerms] {
         if {[$iterm isInputSignal]} {
@@ -100,19 +122,20 @@ foreach gate $gates {
     }
     [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
-    lappend gated_nets $name
+    lappend gated_nets clock_gated_$index
 }
 global_connect
 
 # Build the trees behind the clock gates first
 # Built in the same pass as the rest, gated branches are not balanced
 # against the others. Built first, their delays are known to the next pass.
-# A queue entry's registers spread over most of its slice, and the tree of
-# such a gate drove 66 um of wire unless repeaters stand every 40 um.
+# A queue entry's registers spread over most of its slice. With 40 um
+# between tree cells, one such root drove eight leaves 34 um away and
+# reached 60 ps after routing, so no cell stands over 25 um from its driver.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30 \
-    -distance_between_buffers 40
+    -distance_between_buffers 25
 
 # Build the tree below the branch buffer, and ring_clk's own
 clock_tree_synthesis -clk_nets {clock_branch ring_clk} -buf_list $clock_buffers -max_skew 30 \
@@ -197,11 +220,11 @@ foreach iterm $macro_pins {
     }
     lassign [lindex $ranked 0] chosen distance
     set feed [[$chosen findITerm A] getNet]
-    set name clock_sram_[llength $macro_buffers]
-    set buffer [odb::dbInst_create $block $macro_master $name]
+    set index [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block $macro_master clock_sram_buffer_$index]
     $buffer setLocation {*}[$chosen getLocation]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block clock_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -234,7 +257,13 @@ estimate_parasitics -placement
 report_clock_latency -scenes SS_aged > $out_dir/reports/clocks_before_repair.txt
 
 # Repair slew and load, then setup at SS_aged
+# The timer carries no transition on nets that case analysis holds, so the
+# scan_en and test_mode trees are repaired with their case analysis lifted.
+# Sign-off times their slews all the same, and no path from them is timed.
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 repair_design
+set_case_analysis 0 $mode_ports
 repair_timing -setup
 
 # Pad hold with RVT buffers and delay cells
@@ -246,7 +275,9 @@ set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp6
     HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+unset_case_analysis $mode_ports
 repair_design
+set_case_analysis 0 $mode_ports
 set_dont_use $hold_cells
 
 # Legalize and check

@@ -19,12 +19,19 @@ global_route -verbose -congestion_report_file $out_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on the global routes, rerouting only what the repairs touch
+# The scan_en and test_mode trees are repaired with their case analysis
+# lifted, as in the clock tree stage.
 global_route -start_incremental
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 repair_design
+set_case_analysis 0 $mode_ports
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
+unset_case_analysis $mode_ports
 repair_design
+set_case_analysis 0 $mode_ports
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

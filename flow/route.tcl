@@ -29,22 +29,28 @@ write_db $out_dir/route.odb
 write_def $out_dir/route.def
 
 # Repair timing and limits on extracted wires where they fail
-# Hold cells are freed as in the earlier stages, and the router runs again
-# on what the repairs changed.
+# Hold cells are freed and the case analysis of the scan_en and test_mode
+# trees lifted as in the earlier stages. The router runs again on what the
+# repairs changed.
 extract_parasitics -for_timing -ext_model_file $rules
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
+set mode_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $mode_ports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/limits_routed.txt
+set_case_analysis 0 $mode_ports
 set limits [open $out_dir/reports/limits_routed.txt]
 set over [regexp -all {VIOLATED} [read $limits]]
 close $limits
 puts [format "routed: setup %.1f ps, hold %.1f ps, %d pins over a limit" $setup_slack $hold_slack $over]
-if {$setup_slack < 0 || $hold_slack < 0 || $over} {
+if {$setup_slack < 0 || $hold_slack < 5 || $over} {
     set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
         HB4xp67_ASAP7_75t_R}
     unset_dont_use $hold_cells
-    repair_routed_timing -hold_margin 5 -extract_args [list -ext_model_file $rules] \
+    unset_case_analysis $mode_ports
+    repair_routed_timing -hold_margin 10 -extract_args [list -ext_model_file $rules] \
         -route_args [list -output_drc $out_dir/reports/route_drc.rpt]
+    set_case_analysis 0 $mode_ports
     set_dont_use $hold_cells
     detailed_route -output_drc $out_dir/reports/route_drc.rpt
     write_db $out_dir/route.odb
