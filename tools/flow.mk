@@ -4,6 +4,7 @@ SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
 LAYOUT_VIEWER := openroad
+SIMULATOR := poppy
 
 # Synthesis, from a Tcl script that takes its settings from the environment
 run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1
@@ -13,6 +14,12 @@ run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
 # Pictures, by a viewer that reads the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(1) 2>&1
+
+# Gate-level simulation in four states, from the file list and into the log
+# of a check's folder. Specify blocks are left out, so cells have no delay
+# and no timing checks, and a run that hangs is stopped.
+run_simulation = timeout 1200 $(SIMULATOR) sim -f $(1)/files.f --top $(2) -nospecify --seed 1 --threads 1 $(3) \
+	> $(1)/simulation.log 2>&1
 
 # Constraints that named nothing
 # Synthesis reports them as SDC-002, layout as the timer's STA warnings.
