@@ -225,6 +225,86 @@ test-cases: $(AGED_LIBS) $(GLOBAL_DB)
 	grep -E '^FAIL' $(FLOW_DIR)/cases/flow_checks.log
 	$(call layout_log_names_nothing,$(FLOW_DIR)/cases/flow_checks.log)
 
+# Own checks of the final layout
+# Each prints one line "NAME check: PASS ..." or "NAME check: FAIL ...". The
+# inputs are this checkout's and may be given on the command line.
+CHECK_NETLIST ?= $(FINISH_DIR)/swale_dmc.v
+CHECK_LAYOUT ?= $(FINAL_DEF)
+CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/floorplan.def
+CHECKS_DIR := $(FLOW_DIR)/checks
+.PHONY: check-scan-shift check-reset check-utilization check-slvt check-m7 own-checks test-own-checks
+
+# Take a simulation's verdict from its log; a run that left none fails
+check_verdict = status=$$?; grep -E '^$(1) check: ' $(2) || echo "$(1) check: FAIL, no verdict in $(2)"; \
+	[ $$status -eq 0 ] && grep -qE '^$(1) check: PASS' $(2)
+
+check-scan-shift:
+	rm -rf $(CHECKS_DIR)/scan_shift && mkdir -p $(CHECKS_DIR)/scan_shift
+	python3 scripts/sim_netlist.py $(CHECK_NETLIST) tests/scan_shift_tb.sv $(CHECKS_DIR)/scan_shift $(CHECK_CHAINS) \
+	    || { echo "scan shift check: FAIL, no netlist or chain list to simulate"; exit 1; }
+	$(call run_simulation,$(CHECKS_DIR)/scan_shift,scan_shift_tb,+chains=$(CHECKS_DIR)/scan_shift/chains.mem); \
+	    $(call check_verdict,scan shift,$(CHECKS_DIR)/scan_shift/simulation.log)
+
+check-reset:
+	rm -rf $(CHECKS_DIR)/reset && mkdir -p $(CHECKS_DIR)/reset
+	python3 scripts/sim_netlist.py $(CHECK_NETLIST) tests/reset_tb.sv $(CHECKS_DIR)/reset \
+	    || { echo "four-state reset check: FAIL, no netlist to simulate"; exit 1; }
+	$(call run_simulation,$(CHECKS_DIR)/reset,reset_tb,); \
+	    $(call check_verdict,four-state reset,$(CHECKS_DIR)/reset/simulation.log)
+
+check-utilization:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/utilization.py $(CHECK_LAYOUT) | tee $(CHECKS_DIR)/utilization.log
+
+check-slvt:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/slvt_share.py $(CHECK_LAYOUT) | tee $(CHECKS_DIR)/slvt_share.log
+
+check-m7:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/m7_reservation.py $(CHECK_LAYOUT) | tee $(CHECKS_DIR)/m7_reservation.log
+
+# Run every own check and every bad-input case, then fail if any failed
+OWN_CHECKS := check-scan-shift check-reset check-utilization check-slvt check-m7 check-clocks
+OWN_CASES := test-own-checks test-clock-checks
+own-checks:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for target in $(OWN_CHECKS) $(OWN_CASES); do \
+	    echo "running $$target"; \
+	    if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
+	        echo "$$target: passed"; \
+	    else \
+	        echo "$$target: FAILED, see $(CHECKS_DIR)/$$target.log"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	grep -hE '^[A-Za-z0-9 -]+ (check|report): ' $(foreach target,$(OWN_CHECKS),$(CHECKS_DIR)/$(target).log); \
+	echo "own checks: $(words $(OWN_CHECKS) $(OWN_CASES)) run, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Own checks that must fail on their bad inputs
+CASES_DIR := $(FLOW_DIR)/cases
+test-own-checks:
+	rm -rf $(CASES_DIR)/own && mkdir -p $(CASES_DIR)/own/scan_shift $(CASES_DIR)/own/reset
+	python3 tests/cases/broken_chain.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CASES_DIR)/own/broken_chain.v
+	python3 scripts/sim_netlist.py $(CASES_DIR)/own/broken_chain.v tests/scan_shift_tb.sv \
+	    $(CASES_DIR)/own/scan_shift $(CHECK_CHAINS)
+	! $(call run_simulation,$(CASES_DIR)/own/scan_shift,scan_shift_tb,+chains=$(CASES_DIR)/own/scan_shift/chains.mem)
+	grep -E '^scan shift check: FAIL' $(CASES_DIR)/own/scan_shift/simulation.log
+	python3 tests/cases/reset_tied_off.py $(CHECK_NETLIST) $(CASES_DIR)/own/reset_tied_off.v
+	python3 scripts/sim_netlist.py $(CASES_DIR)/own/reset_tied_off.v tests/reset_tb.sv $(CASES_DIR)/own/reset
+	! $(call run_simulation,$(CASES_DIR)/own/reset,reset_tb,)
+	grep -E '^four-state reset check: FAIL' $(CASES_DIR)/own/reset/simulation.log
+	python3 tests/cases/fewer_rows.py $(CHECK_FLOORPLAN_DEF) $(CASES_DIR)/own/fewer_rows.def
+	! python3 scripts/utilization.py $(CASES_DIR)/own/fewer_rows.def > $(CASES_DIR)/own/utilization.log
+	grep -E '^utilization check: FAIL' $(CASES_DIR)/own/utilization.log
+	python3 tests/cases/slvt_swap.py $(CHECK_LAYOUT) $(CASES_DIR)/own/slvt_swap.def
+	! python3 scripts/slvt_share.py $(CASES_DIR)/own/slvt_swap.def > $(CASES_DIR)/own/slvt_share.log
+	grep -E '^SLVT share check: FAIL' $(CASES_DIR)/own/slvt_share.log
+	python3 tests/cases/wire_in_band.py $(CHECK_LAYOUT) $(CASES_DIR)/own/wire_in_band.def
+	! python3 scripts/m7_reservation.py $(CASES_DIR)/own/wire_in_band.def > $(CASES_DIR)/own/m7_reservation.log
+	grep -E '^M7 reservation check: FAIL' $(CASES_DIR)/own/m7_reservation.log
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
@@ -244,6 +324,25 @@ signoff-bench: $(AGED_LIBS)
 
 signoff-early: $(GLOBAL_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def
+
+# Sign-off of the whole block: the build to GDS, the whole command and every
+# own check, outside CI. A run of this size needs four cores to fit in
+# memory. SKIP_SIGNOFF_RUN=1 leaves the command out while the checks are
+# worked on, and the verdict is then no sign-off.
+SIGNOFF_RUN_DIR := build/signoff/full
+.PHONY: signoff
+signoff: $(GDS)
+	@mkdir -p $(SIGNOFF_RUN_DIR) && rm -f $(SIGNOFF_RUN_DIR).log; \
+	if [ "$(SKIP_SIGNOFF_RUN)" != 1 ]; then \
+	    $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(SIGNOFF_RUN_DIR).log; \
+	fi; \
+	$(MAKE) --no-print-directory own-checks; checks=$$?; \
+	verdict=$$(grep -hE '^SIGNOFF [A-Z]+' $(SIGNOFF_RUN_DIR).log 2>/dev/null | tail -1); \
+	echo "signoff run: $${verdict:-not run}"; \
+	case "$$checks $$verdict" in \
+	    "0 SIGNOFF PASS"*) echo "signoff: PASS";; \
+	    *) echo "signoff: FAIL"; exit 1;; \
+	esac
 
 # Everything CI runs, cheapest first
 ci: signoff-bench test-libs ci-flow equivalence test-cases signoff-early
