@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/swale_dmc.v"
-def = "build/flow/global/global.def"
+def = "build/flow/finish/swale_dmc.def"
+gds = "build/flow/gds/swale_dmc.gds"
 
 [[mode]]
 name = "func"
