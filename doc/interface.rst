@@ -113,9 +113,9 @@ Latency
 -------
 
 Counted from the edge at which a request is accepted, its first DFI command
-(ACT, or RD/WR on an open row) leaves at the latest in the eighth cycle, when
-the channel holds no other request, no refresh is due and no bank or channel
-timer blocks it. The pipeline gives cycle 4.
+(ACT, PREpb or RD/WR, as Scheduling gives it) leaves at the latest in the
+eighth cycle, when the channel holds no other request, no refresh is due and
+no bank or channel timer blocks it. The pipeline gives cycle 4.
 
 Scheduling
 ----------
@@ -123,10 +123,27 @@ Scheduling
 Each channel holds up to ``QUEUE_DEPTH`` requests (24 as built). Every cycle
 the channel issues at most one command. Among the requests whose next command
 is legal in that cycle, the oldest one whose next command is a column command
-on an open row wins; if there is none, the oldest one wins. The next command of
-a request is ACT if its bank is closed, PRE if its bank is open on another row,
-and RD or WR if its row is open. A refresh that is due takes the command slot
-ahead of requests, as described under Refresh.
+on an open row wins. If there is none, the oldest one wins. A refresh that is
+due takes the command slot ahead of requests, as described under Refresh.
+
+The two ranks of a channel share one bank state per bank address (bank group
+and bank). It holds at most one open row and the rank that opened it, so of
+the two banks with the same address at most one is open at any time. The next
+command of a request follows from that shared state:
+
+====================================================== ======================
+Shared state of the request's bank address             Next command
+====================================================== ======================
+closed                                                 ACT to the request's rank
+open on the request's rank and row                     RD or WR
+open on the request's rank, another row                PREpb to that rank
+open on the other rank, any row                        PREpb to the other rank
+====================================================== ======================
+
+A request is therefore a row hit only when both its rank and its row match.
+For example, after a read to rank 0, bank group 0, bank 3, row 5 has opened
+that row, a read to rank 1 at the same bank address and row 5 is a row miss,
+and its commands are PREpb to rank 0, ACT to rank 1 and RD.
 
 Order is kept only where it matters:
 
@@ -138,11 +155,19 @@ Order is kept only where it matters:
 
 Row hits first can starve a request. When the oldest request of a channel has
 waited longer than its age limit, the channel issues no column command in the
-other direction and, if that request is a row miss, no command for any other
-request to its bank, until it has issued. The wait counts from the cycle in which the request
-became the oldest of its channel. The age limit is the ``AGE_LIMIT`` register
-shifted right by the request's priority field, so priority 3 waits an eighth
-as long.
+other direction and none to the other rank until that request has issued. If
+that request is a row miss, the channel also issues no command for any other
+request to its bank address, on either rank. The wait counts from the cycle in
+which the request became the oldest of its channel. The age limit is the
+``AGE_LIMIT`` register shifted right by the request's priority field, so
+priority 3 waits an eighth as long.
+
+The rank rule is needed because every column command to one rank restarts the
+rank-to-rank gap (``tRRD_RANK`` or ``tWWD_RANK``) of the other. Row hits to
+rank 0 granted every ``tCCD_S`` would otherwise keep a row-hit read to rank 1
+waiting for as long as they arrive. With the rule, the oldest request issues
+at the latest when the constraints that held it at its age limit have run
+out, and no new command can renew them.
 
 DFI commands
 ------------
@@ -233,6 +258,11 @@ loaded when ``dfi_init_complete`` rises. The interval cut short by the switch
 counts as one refresh owed. Refresh runs only while the ``CONTROL`` register's
 refresh bit is set. Note that refresh is not required to keep ranks apart: a
 REFpb to rank 0 and one to rank 1 may follow each other.
+
+A REFpb to either rank needs its bank address closed in the shared bank state
+(see Scheduling). If the address is open on either rank, the channel first
+sends PREpb to the rank that holds it, so a REFpb to rank 1 can be preceded by
+a PREpb to rank 0.
 
 That span is the mode-register writes (at most 36 MRW pairs) and the
 handshake, which the PHY wait limit bounds. Set

@@ -610,14 +610,19 @@ workload    back-to-back 32-byte reads on every port, rotating over the      ``F
             bank groups and walking each row, per-bank refresh on, 2,000     least 85, also the power
             cycles of warm-up and 20,000 measured                            workload
 latency     uncontended row misses, row hits, BL32 and auto-precharge hits,  ``FIGURE idle_latency_cycles``,
-            writes                                                           at most 8
+            writes, one row on both ranks in turn, a read to one rank        at most 8, first command from
+            behind a stream of row hits to the other                         the shared bank state, the
+                                                                             oldest request within the age
+                                                                             bound
 reset       each reset alone at random phases in mid-traffic, an access in   port checkers, refusal until
             the first cycle after each reset ends                            the start sequence ends
 fsw         switches under traffic with a period change and refresh          protocol held across the
             postponed to the limit, then back-to-back switches               change
 fsw_fail    each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
             by a recovery switch                                             ``STATUS``
-parity      injection into every SRAM and at the request port                specified outcomes
+parity      injection into every SRAM and at the request port, refused       specified outcomes, each
+            requests among back-to-back reads                                refused tag in the first free
+                                                                             tag slot
 order       overlapping BL16 and BL32 reads and writes in both orders        acceptance order where required
 mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
             behind hits, two-rank traffic
