@@ -83,6 +83,7 @@ module dmc_picker #(
   logic [D-1:0] oldest_q;
   logic         age_on;
   logic         age_write;
+  logic         age_rank;
   logic [3:0]   age_bank;
   logic         age_miss;
 
@@ -107,7 +108,9 @@ module dmc_picker #(
 
   // Ready flags for the next cycle's grant. Past the age limit a row miss also
   // holds back every other entry of its bank, because the other rank's entries
-  // share the bank machine and could otherwise keep reopening it.
+  // share the bank machine and could otherwise keep reopening it. Column
+  // commands to the other rank are held too, since each one restarts the
+  // rank-to-rank gap that the oldest entry waits for.
   logic [D-1:0] ready_next;
   logic [D-1:0] cas_next;
   logic [D-1:0] act_next;
@@ -127,7 +130,8 @@ module dmc_picker #(
       bank      = entry_bank[4*i +: 4];
       open      = bank_open[bank];
       hit       = open && (bank_rank[bank] == entry_rank[i]) && entry_row_match[i];
-      age_block = age_on && ((entry_write[i] != age_write) || (age_miss && (bank == age_bank)));
+      age_block = age_on && ((entry_write[i] != age_write) || (entry_rank[i] != age_rank)
+                          || (age_miss && (bank == age_bank)));
       age_hold  = age_on && age_miss && (bank == age_bank) && !oldest_q[i];
       cas_legal = hit && bank_cas[bank] && chan_cas_ok[{entry_write[i], entry_rank[i], bank[3:2]}] && !age_block;
       pre_legal = !hit && bank_pre[bank];
@@ -171,6 +175,7 @@ module dmc_picker #(
   logic [12:0] oldest_stamp;
   logic [1:0]  oldest_priority;
   logic        oldest_write;
+  logic        oldest_rank;
   logic [3:0]  oldest_bank;
   logic [12:0] wait_cycles;
   logic [12:0] limit;
@@ -190,11 +195,13 @@ module dmc_picker #(
     oldest_stamp    = '0;
     oldest_priority = '0;
     oldest_write    = 1'b0;
+    oldest_rank     = 1'b0;
     oldest_bank     = '0;
     for (int i = 0; i < D; i++) begin
       oldest_stamp    = oldest_stamp | (entry_stamp[13*i +: 13] & {13{oldest_q[i]}});
       oldest_priority = oldest_priority | (entry_priority[2*i +: 2] & {2{oldest_q[i]}});
       oldest_write    = oldest_write | (entry_write[i] && oldest_q[i]);
+      oldest_rank     = oldest_rank | (entry_rank[i] && oldest_q[i]);
       oldest_bank     = oldest_bank | (entry_bank[4*i +: 4] & {4{oldest_q[i]}});
     end
   end
@@ -219,6 +226,7 @@ module dmc_picker #(
       settled   <= 1'b0;
       age_on    <= 1'b0;
       age_write <= 1'b0;
+      age_rank  <= 1'b0;
       age_bank  <= '0;
     end else begin
       oldest_q  <= oldest;
@@ -227,6 +235,7 @@ module dmc_picker #(
       settled   <= (oldest == oldest_q);
       age_on    <= (oldest == oldest_q) && (|oldest_q) && (age_on || (settled && (wait_cycles > limit_q)));
       age_write <= oldest_write;
+      age_rank  <= oldest_rank;
       age_bank  <= oldest_bank;
     end
   end
