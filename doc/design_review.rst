@@ -3,8 +3,9 @@ Swale-DMC design review
 
 Before design work began, the plan was reviewed by reading it against the
 requirements. Each finding was worked through as a concrete case, and the plan
-was changed as the table says. The last two rows record changes made later,
-with their reasons. A high severity means data loss, a protocol violation or a
+was changed as the table says. The rows from Tag on record changes made
+later, with their reasons, and rows S2, S4 and S5 cases found by reading the
+plan against the specification. A high severity means data loss, a protocol violation or a
 missed target without the fix, and a medium one a violation or a failed check
 in narrower cases. Notes record points that did not fail but needed a
 decision or a measurement.
@@ -221,3 +222,44 @@ Testbench runs are named as in the specification, section Verification.
        nearest the estimate (88,046 cells). No function was removed. The
        outline is sized from that synthesis.
      - runs r01 to r03
+   * - S2
+     - A read to rank 0, bank group 0, bank 3, row 5 opens that row. A read
+       to rank 1 at the same bank address and row matches the open row, and
+       granted as a hit its RD reaches a closed bank. The Scheduling section
+       named only the row, so the testbench expected ACT where the shared
+       machine sends PREpb to rank 0 first.
+     - high
+     - The Scheduling section states the shared bank state: a rank mismatch
+       is a row miss, the rank that holds the row is precharged before the
+       other rank's ACT, and a REFpb to either rank needs the address closed
+       (section Refresh). The RTL already compared the rank. The protocol
+       checker flags an ACT or REFpb while the same address is open on the
+       other rank, and the latency check takes the expected first command
+       and its rank from the shared state.
+     - run ``latency`` (the same row on both ranks in both orders, and every
+       bank of both ranks), the protocol checker in every run
+   * - S4
+     - The oldest request is a row-hit read to rank 1, and row-hit reads to
+       rank 0 over the four bank groups leave every ``tCCD_S``. Each one
+       restarts ``tRRD_RANK``, so the read to rank 1 is never ready, and the
+       age limit held back only the other direction and the bank of a miss.
+       It waited 742 cycles as the oldest against a limit of 256.
+     - high
+     - Past the age limit the picker also holds column commands to the other
+       rank. The oldest entry's rank is registered with its direction and
+       bank, so the new term is taken from flops and stays out of the grant
+       loop. The Scheduling section states the rule.
+     - run ``latency`` (400 hits to rank 0 and one read to rank 1, bound
+       limit + 6 + ``tRRD_RANK`` + ``tCCD_S`` = 267 cycles, 230 measured),
+       the scoreboard's age check in every run
+   * - S5
+     - A refused request's tag and a column command's tag can need the one
+       tag port in the same cycle.
+     - note
+     - None in the RTL. Column tags take the port first, and the refused tag
+       the first free slot at least two cycles after acceptance, with
+       ``req_ready`` low until then, as the Request descriptor section
+       already says. Under reads every ``tCCD_S`` a free slot comes every
+       other cycle.
+     - run ``parity`` (24 refused descriptors per channel among back-to-back
+       reads), the tag scoreboard

@@ -282,4 +282,6 @@ whether the other entries of its bank are held. The model holds every command
 of those entries, as the Scheduling section now states, and gives the same
 states as a hold of their column commands alone, because with one rank the
 difference never matters. The two-rank case that the stricter hold cures is
-not modelled.
+not modelled, and neither is the hold of column commands to the other rank
+past the age limit, which is the same rule as the model's with one rank. Both
+rest on the testbench's ``latency`` and ``mixed`` runs.
