@@ -452,6 +452,16 @@ descriptor SRAM. Data narrower than 31 bits is taken from the low bits of
 ``SRAM_WDATA``. A ring access to an SRAM that the channel is using waits until
 the channel releases it, which may take until the end of a switch.
 
+The sequencer and the training engine always take an SRAM ahead of a waiting
+ring access, so ring traffic never delays a switch, a start sequence or
+training. A waiting access is taken as soon as the SRAM is released, before
+the sequencer can use it again. The MR-image SRAM is held from the image check
+to the last MRW of a switch, and the trained-delay SRAM and the sweep log
+while training runs. An access to one of these three is therefore taken at
+the latest in the cycle in which ``fsw_ack`` rises, and is answered from then
+on as quickly as an access to an idle SRAM. An access to the timing table
+waits while the sequencer runs, and is taken once ``fsw_req`` has fallen.
+
 The MR-image SRAM has 16 words for each set point and rank, at address
 ``32*point + 16*rank + word``: operand (7:0), mode-register address (14:8),
 valid (15), parity (33).
