@@ -221,3 +221,18 @@ Testbench runs are named as in the specification, section Verification.
        nearest the estimate (88,046 cells). No function was removed. The
        outline is sized from that synthesis.
      - runs r01 to r03
+   * - S6
+     - Set point 5 has been trained, and a soft error then flips one bit of
+       a stored leveling code. The next switch to point 5 finds the valid
+       bits set, loads instead of sweeping, reads the bad parity and fails
+       with intake closed on that channel. Every recovery switch reads the
+       same word and fails again, although the requirement is to retrain
+       where no stored result is valid.
+     - high
+     - A word with bad parity counts as not valid. Its rank is swept again
+       in the same switch and the sweep writes good words back. The
+       trained-delay bit of ``ERROR`` is still set, but ``fsw_error`` rises
+       only if the sweep fails. A bad word of registers 4 to 7 is not
+       loaded.
+     - run ``switch_fail``: bad words on two ranks of one channel, the next
+       switch to that point, and a bad word whose sweep finds no window

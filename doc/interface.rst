@@ -311,7 +311,8 @@ PHY not ready before the switch     before the drain         the switch ends at 
 MR-image parity error               before the clock change  no MRW on any channel and no handshake; the
                                                              old set point stays; intake reopens on the
                                                              channels that had not failed before
-trained-delay parity error          after the clock change   intake stays closed on that channel
+trained-delay parity error          after the clock change   not a failure in itself: the rank is swept
+                                                             again in the same switch (see Training)
 sweep-log parity error              after the clock change   intake stays closed on that channel
 no passing window in a sweep        after the clock change   intake stays closed on that channel
 PHY wait limit run out              during the handshake     intake stays closed and nothing is sent on
@@ -321,7 +322,9 @@ switch before the first start       at once                  no action
 =================================== ======================== ==============================================
 
 Every failure raises ``fsw_error`` with ``fsw_ack`` and sets its bit in the
-``ERROR`` register. A channel whose intake stays closed is listed in
+``ERROR`` register. A trained-delay parity error also sets its bit in
+``ERROR``, but it raises ``fsw_error`` only through the failure of the sweep
+that replaces the bad word. A channel whose intake stays closed is listed in
 ``STATUS``. A further ``fsw_req`` is the recovery: it runs the whole sequence
 on all four channels and reopens every channel that it completes without
 error. The timings are swapped in only from a timing-table read whose parity
@@ -343,9 +346,10 @@ The trained-delay SRAM has 16 words for each set point and rank, at address
 of the last sweep of register ``k``, first passing code in bits 6:0 and last
 in bits 13:7. Bit 31 is parity.
 
-For each rank, if words 0, 2, 4 and 6 are all valid, the block loads every
-register whose word is valid, one ``phy_dly_load`` pulse each. Otherwise it
-sweeps WCK leveling and then duty-cycle adjust. A sweep has 64 steps with
+A word is valid only if its valid bit is set and its parity is good. For each
+rank, if words 0, 2, 4 and 6 are all valid, the block loads every register
+whose word is valid, one ``phy_dly_load`` pulse each. Otherwise it sweeps WCK
+leveling and then duty-cycle adjust. A sweep has 64 steps with
 code ``2*step``. Each step loads the code into both lanes' registers, pulses
 ``phy_probe_req`` and waits for ``phy_probe_done``, and writes the step's
 result into the sweep log (address ``step``: code in bits 6:0, lane 0 and 1
@@ -354,6 +358,11 @@ log back and takes, for each lane, the first and last passing codes. The
 centre, ``(first + last) / 2`` rounded down, is loaded into the lane's register
 and written back with its valid bit and window. Registers 4 to 7 are then
 loaded from their stored words where valid.
+
+A parity error in words 0, 2, 4 or 6 therefore makes the block sweep that
+rank, and the sweep writes those words back with good parity, so the next
+switch to the set point loads them. A word of registers 4 to 7 with bad parity
+is not loaded, and it stays in the SRAM until it is written over the ring.
 
 Resets
 ------

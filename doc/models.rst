@@ -35,8 +35,10 @@ model also covers every ordering that the register stages allow.
 The environment may at any point take one core reset, write the start bit,
 offer requests to an open channel, let a refresh fall due, and inject up to
 two faults: a timing-table parity error, an MR-image parity error on any
-channel, a training failure (no window, trained-delay or sweep-log
-parity, or a PHY time-out in training) and the PHY wait limit running out.
+channel, a training failure (no window, sweep-log parity, or a PHY time-out
+in training) and the PHY wait limit running out. A trained-delay parity error
+is not a fault of its own there, because it only sends a rank to a sweep,
+and the model's training already passes or fails.
 ``core_clk`` changes period only while every channel has ``dfi_init_start``
 high and its PHY busy, which is the window the interface allows.
 

@@ -344,9 +344,11 @@ A parity error in an MR-image word is found before the clock change.
 ``dmc_command`` stops before the last MR16 write and reports
 ``ctl_mrw_error``, and the sequencer abandons the switch at the old set point,
 reopens intake on all four channels and raises ``fsw_ack`` with
-``fsw_error``. A failure after the clock change (a trained-delay or sweep-log
-parity error, a sweep with no passing window, or the PHY wait limit run out
-during training) leaves intake closed on the failed channel. A timing-table
+``fsw_error``. A failure after the clock change (a sweep-log parity error, a
+sweep with no passing window, or the PHY wait limit run out during training)
+leaves intake closed on the failed channel. A trained-delay word with bad
+parity is not a failure. It counts as not valid, so ``dmc_train`` sweeps that
+rank again in the same switch and writes good words back. A timing-table
 parity error, or the PHY wait limit run out during the handshake, leaves
 intake closed on all four, and ``tt_swap`` is never sent from a word whose
 parity was bad. In every case ``fsw_ack`` marks the end of the switch, and a
