@@ -180,9 +180,10 @@ module dmc_fsw (
 
   assign all_seen          = (seen == 4'hf);
 
-  // A training that fails without a parity or window error has run out of
-  // the PHY wait limit on a probe, which the ERROR register counts with the
-  // handshake's.
+  // A training that fails without a sweep-log parity or window error has run
+  // out of the PHY wait limit on a probe, which the ERROR register counts with
+  // the handshake's. A trained-delay parity error only sends its rank to a
+  // sweep, so it does not count here.
   assign probe_timeout     = ctl_train_done & ctl_train_error & ~(fault_seen | train_fault);
   assign all_ready         = (ctl_init_complete == 4'hf);
   assign all_risen         = ((fell & ctl_init_complete) == 4'hf);

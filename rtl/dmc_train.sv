@@ -108,6 +108,7 @@ module dmc_train (
   logic        delay_inject;
   logic        log_inject;
   logic        delay_rerr;
+  logic        delay_word_valid;
   logic        log_rerr;
   logic [6:0]  sweep_code;
   logic [6:0]  centre0;
@@ -122,7 +123,7 @@ module dmc_train (
   logic [6:0]  code_next;
   logic        probe_next;
   logic        done_next;
-  logic        fail_delay_parity;
+  logic        bad_delay_word;
   logic        fail_log_parity;
   logic        fail_window;
   logic        fail_wait;
@@ -143,6 +144,7 @@ module dmc_train (
   end
 
   assign delay_rerr   = ^delay_rdata;
+  assign delay_word_valid = delay_rdata[7] && !delay_rerr;
   assign log_rerr     = ^log_rdata;
   assign sweep_code   = {step, 1'b0};
   assign centre0      = (first0 >> 1) + (last0 >> 1) + {6'd0, first0[0] & last0[0]};
@@ -176,12 +178,11 @@ module dmc_train (
       CHECK_READ: begin
         state_next = CHECK_DATA;
       end
+      // A word with bad parity counts as not valid, so its rank is swept again.
       CHECK_DATA: begin
-        if (delay_rerr) begin
-          state_next = FINISH;
-        end else if (index != 3'd3) begin
+        if (index != 3'd3) begin
           state_next = CHECK_READ;
-        end else if (all_valid && delay_rdata[7]) begin
+        end else if (all_valid && delay_word_valid) begin
           state_next = LOAD_READ;
         end else begin
           state_next = SWEEP_LANE0;
@@ -191,9 +192,7 @@ module dmc_train (
         state_next = LOAD_DATA;
       end
       LOAD_DATA: begin
-        if (delay_rerr) begin
-          state_next = FINISH;
-        end else if (index == 3'd7) begin
+        if (index == 3'd7) begin
           state_next = NEXT_RANK;
         end else begin
           state_next = LOAD_READ;
@@ -273,8 +272,8 @@ module dmc_train (
     endcase
   end
 
-  // flag failures found in this cycle
-  assign fail_delay_parity = ((state == CHECK_DATA) || (state == LOAD_DATA)) && delay_rerr;
+  // flag faults found in this cycle
+  assign bad_delay_word    = ((state == CHECK_DATA) || (state == LOAD_DATA)) && delay_rerr;
   assign fail_log_parity   = (state == BACK_DATA) && log_rerr;
   assign fail_window       = (state == CENTRE_CHECK) && !(found0 && found1);
   assign fail_wait         = (state == SWEEP_WAIT) && !probe_done_q && (wait_count == cfg_phy_wait);
@@ -317,12 +316,12 @@ module dmc_train (
 
       // check the trained words for validity
       if (state == CHECK_DATA) begin
-        if (!delay_rdata[7]) begin
+        if (!delay_word_valid) begin
           all_valid <= 1'b0;
         end
         if (index != 3'd3) begin
           index <= index + 3'd1;
-        end else if (all_valid && delay_rdata[7]) begin
+        end else if (all_valid && delay_word_valid) begin
           index <= 3'd0;
         end else begin
           index <= 3'd4;
@@ -362,7 +361,7 @@ module dmc_train (
         all_valid <= 1'b1;
       end
 
-      if (fail_delay_parity || fail_log_parity || fail_window || fail_wait) begin
+      if (fail_log_parity || fail_window || fail_wait) begin
         failed <= 1'b1;
       end
     end
@@ -405,7 +404,7 @@ module dmc_train (
     code_next   = sweep_code;
     case (state)
       LOAD_DATA: begin
-        load_next   = !delay_rerr && delay_rdata[7];
+        load_next   = delay_word_valid;
         select_next = {rank, index};
         code_next   = delay_rdata[6:0];
       end
@@ -449,7 +448,7 @@ module dmc_train (
       phy_dly_load     <= load_next;
       phy_probe_req    <= probe_next;
       ctl_train_done   <= done_next;
-      err_delay_parity <= fail_delay_parity;
+      err_delay_parity <= bad_delay_word;
       err_log_parity   <= fail_log_parity;
       err_train        <= fail_window;
       if (done_next) begin

@@ -511,7 +511,7 @@ module swale_dmc #(
     .ctl_init_complete  (ctl_init_complete),
     .ctl_train_done     (ctl_train_done),
     .ctl_train_error    (ctl_train_error),
-    .train_fault        (err_train | err_delay_parity | err_log_parity),
+    .train_fault        (err_train | err_log_parity),
     .ctl_intake_open    (ctl_intake_open),
     .ctl_quiesce        (ctl_quiesce),
     .ctl_mrw_start      (ctl_mrw_start),
