@@ -66,11 +66,18 @@ clock phase from you. The ring master and every ring node must run on the
 same ``ring_clk`` and share ``ring_rst_n``, so that no flit is in flight
 across a ring reset.
 
-The clock controller may change the period of ``core_clk`` only while
-``dfi_init_start`` is high and ``dfi_init_complete`` is low, and must not
-produce a pulse shorter than those of the 800 MHz clock while it does.
-``fsw_req`` and ``fsw_point`` form a four-phase handshake with ``fsw_ack``,
-and the block synchronizes them. ``fsw_ack`` and ``fsw_error`` leave from
+Your clock controller takes part in two four-phase handshakes with the
+block. ``fsw_req`` and ``fsw_point`` ask for a switch, which ``fsw_ack`` and
+``fsw_error`` end. Inside it, ``fsw_clk_req`` tells the controller that it may
+now change the period of ``core_clk``, and the controller raises
+``fsw_clk_ack`` once the new clock runs stable. It must change the period at
+no other time, and must not produce a pulse shorter than those of the
+800 MHz clock while it does. The block raises ``fsw_clk_req`` only while
+``dfi_init_start`` is high and ``dfi_init_complete`` is low on every channel,
+so the controller needs no view of the DFI. The interface document, section
+Clock change, gives the order of the four edges and the outcome of a PHY
+time-out. The block synchronizes ``fsw_req``, ``fsw_point`` and
+``fsw_clk_ack``. ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` leave from
 registers in ``core_clk``, so you must synchronize them on your side.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is

@@ -7,8 +7,8 @@ can be seen at its ports and registers. You can verify the block from it alone,
 together with the timing values that your testbench writes into the timing
 table.
 
-All ports except the ring, the resets and the frequency-switch request are
-synchronous to the rising edge of ``core_clk``. Multi-channel ports are packed
+All ports except the ring, the resets and the inputs from the SoC clock
+controller are synchronous to the rising edge of ``core_clk``. Multi-channel ports are packed
 vectors with channel 0 in the low bits, so channel ``n`` of ``dfi_address``
 is ``dfi_address[14*n +: 14]``. Request port ``n`` feeds channel ``n`` and
 returns its tags on tag port ``n``.
@@ -52,6 +52,8 @@ fsw_req            in     1     frequency-switch request, asynchronous
 fsw_point          in     3     target set point, stable while ``fsw_req`` is high
 fsw_ack            out    1     switch finished
 fsw_error          out    1     the switch failed, valid while ``fsw_ack`` is high
+fsw_clk_req        out    1     ``core_clk`` may change period, registered
+fsw_clk_ack        in     1     ``core_clk`` runs stable at the new period, asynchronous
 scan_en            in     1     scan shift enable
 test_mode          in     1     test mode, also the clock gates' test enable
 scan_in            in     32    scan chain inputs
@@ -229,13 +231,13 @@ pulls in ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of
 the switch, except from the precharge-all until the new timings take effect,
 when no command other than MRW is sent. The pull-in must cover that span. The
 interval counters keep running through the switch, and the new ``tREFIpb`` is
-loaded when ``dfi_init_complete`` rises. The interval cut short by the switch
+loaded when the new timings take effect. The interval cut short by the switch
 counts as one refresh owed. Refresh runs only while the ``CONTROL`` register's
 refresh bit is set. Note that refresh is not required to keep ranks apart: a
 REFpb to rank 0 and one to rank 1 may follow each other.
 
 That span is the mode-register writes (at most 36 MRW pairs) and the
-handshake, which the PHY wait limit bounds. Set
+handshake, clock change included, which the PHY wait limit bounds. Set
 ``REF_PULL_IN`` to at least the PHY wait limit divided by ``tREFIpb`` of the
 old set point, rounded up, and the PHY wait limit low enough that this fits in
 four bits.
@@ -260,8 +262,10 @@ Word Fields (bits)
 7    reserved
 ==== ================================================================================
 
-The PHY wait limit bounds, in cycles, the wait for ``dfi_init_complete`` and
-for each ``phy_probe_done``. When it runs out the switch fails.
+The PHY wait limit bounds, in cycles, the wait for ``dfi_init_complete`` before
+the drain, the handshake of step 5 from the rise of ``dfi_init_start`` until
+the block drops it (the clock change included), and each wait for
+``phy_probe_done``. When it runs out the switch fails.
 
 Frequency switch
 ----------------
@@ -280,11 +284,13 @@ block synchronizes both, then:
    then writes mode registers into the inactive FSP and switches FSP-OP (see
    below);
 5. raises ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
-   ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall and
-   rise again on all four, and drops ``dfi_init_start``; ``core_clk`` may change
-   period only while ``dfi_init_start`` is high and ``dfi_init_complete`` is low;
-   the new timings take effect at most four cycles after ``dfi_init_complete``
-   has risen on all four channels;
+   ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall on
+   all four, and has the clock controller change ``core_clk`` (see Clock
+   change); once ``fsw_clk_ack`` and ``dfi_init_complete`` are high on all four,
+   it drops ``dfi_init_start`` and ``fsw_clk_req`` together, and waits for
+   ``fsw_clk_ack`` to fall; the new timings take effect at most four cycles
+   after the later of ``fsw_clk_ack`` rising and ``dfi_init_complete`` rising
+   on the last channel;
 6. for each channel and rank, loads the stored delay codes into the PHY, or
    retrains where the trained-delay SRAM holds no valid result (see Training);
 7. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.
@@ -325,9 +331,48 @@ Every failure raises ``fsw_error`` with ``fsw_ack`` and sets its bit in the
 ``STATUS``. A further ``fsw_req`` is the recovery: it runs the whole sequence
 on all four channels and reopens every channel that it completes without
 error. The timings are swapped in only from a timing-table read whose parity
-was good. After a PHY time-out in the handshake the block cannot know the
-clock's period, so the SoC clock controller must then request the set point
-at which it runs ``core_clk``.
+was good. After a PHY time-out in the handshake the block does not know
+whether the clock has changed, so the SoC clock controller must then request
+the set point at which it runs ``core_clk`` (see Clock change).
+
+Clock change
+~~~~~~~~~~~~
+
+The clock controller changes ``core_clk`` only inside a second four-phase
+handshake, on ``fsw_clk_req`` and ``fsw_clk_ack``, which the block opens in
+step 5:
+
+1. The block raises ``fsw_clk_req`` once ``dfi_init_complete`` has been seen
+   low on all four channels after the rise of ``dfi_init_start``, and only
+   while ``fsw_clk_ack`` is low. ``fsw_clk_req`` leaves a register in
+   ``core_clk`` and is stable while the clock changes.
+2. The controller may now change the period of ``core_clk``, to that of the
+   set point it requested on ``fsw_point``. It raises ``fsw_clk_ack`` once the
+   new clock runs stable, and must not change the period again until the next
+   rise of ``fsw_clk_req``. The controller must also raise ``fsw_clk_ack`` if
+   it leaves the period unchanged.
+3. The block synchronizes ``fsw_clk_ack`` in two stages. Once it is high and
+   ``dfi_init_complete`` is high on all four channels, the block lowers
+   ``fsw_clk_req`` and drops ``dfi_init_start``.
+4. The controller lowers ``fsw_clk_ack`` after ``fsw_clk_req`` has fallen. The
+   block goes on to step 6 only after it has seen ``fsw_clk_ack`` low.
+
+No pulse of ``core_clk`` may be shorter than those of the 800 MHz clock while
+its period changes. ``fsw_clk_req`` rises at most once in a switch, never in
+the start sequence and never after a failure found before the handshake. The
+controller should finish the change well inside the PHY wait limit, because
+that limit counts the whole handshake. The PHY must keep
+``dfi_init_complete`` low until it runs at the new clock. The block does not
+rely on this and waits for ``fsw_clk_ack`` as well.
+
+When the PHY wait limit runs out in the handshake before ``fsw_clk_req`` has
+risen, the block drops ``dfi_init_start`` at once. If ``fsw_clk_req`` is high,
+the block keeps it and ``dfi_init_start`` high until ``fsw_clk_ack`` rises and
+then drops both, so that a change the controller has begun still falls inside
+the DFI handshake. The block ends the switch once ``fsw_clk_req`` and
+``fsw_clk_ack`` are both low. ``core_clk`` then runs at the target's period if
+the controller saw ``fsw_clk_req`` in that switch, and at the old one
+otherwise.
 
 Training
 --------
@@ -369,7 +414,9 @@ A core reset alone:
   other output changes, so that no port shows a half-reset value;
 - holds ``dfi_reset_n`` low on every channel, forgets the DRAM state and every
   queued request, and returns no tag for requests accepted before it;
-- lowers ``fsw_ack`` and ``fsw_error``, and clears every register;
+- lowers ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req``, and clears every
+  register; the controller still raises and lowers ``fsw_clk_ack`` for a
+  change it has begun, and the next switch waits for it to be low;
 - makes the ring node answer every register access with an error response,
   until at most four ``ring_clk`` cycles after the core reset ends.
 
@@ -378,7 +425,8 @@ start sequence, written to ``CONTROL`` over the ring, has finished: the block re
 point's timing words, holds ``dfi_reset_n`` low for ``tINIT`` cycles, raises
 it, waits ``tINIT`` cycles, runs steps 4 to 7 of a switch to that set point
 (with FSP0 in use), and sets ``STATUS.started``. The clock must already run at
-that set point's period. Failures are reported as for a switch, in ``ERROR``
+that set point's period, so step 5 raises no ``fsw_clk_req`` and waits for no
+``fsw_clk_ack``. Failures are reported as for a switch, in ``ERROR``
 and ``STATUS``, and not on ``fsw_ack``. A start that fails leaves
 ``STATUS.started`` at 0 and intake closed, and a further start write runs it
 again. An ``fsw_req`` that arrives during the start sequence waits for its

@@ -24,7 +24,8 @@ Frequency-switch model
 ``model/murphi/fsw.m`` contains the SoC clock controller, the sequencer, two
 channels with two ranks each, one PHY per channel and the ``core_clk``
 period. There are two set points. The clock controller runs the four-phase
-handshake on ``fsw_req``, ``fsw_point``, ``fsw_ack`` and ``fsw_error``. The
+handshake on ``fsw_req``, ``fsw_point``, ``fsw_ack`` and ``fsw_error``, and
+inside it the one on ``fsw_clk_req`` and ``fsw_clk_ack``. The
 sequencer drives the channel signals of the unit boundary (``ctl_intake_open``,
 ``ctl_quiesce``, ``ctl_mrw_start`` with the FSP fields, ``ctl_train_start``,
 ``ctl_dfi_init_start``, ``tt_write`` and ``tt_swap``) and the channels answer
@@ -37,8 +38,10 @@ offer requests to an open channel, let a refresh fall due, and inject up to
 two faults: a timing-table parity error, an MR-image parity error on any
 channel, a training failure (no window, trained-delay or sweep-log
 parity, or a PHY time-out in training) and the PHY wait limit running out.
-``core_clk`` changes period only while every channel has ``dfi_init_start``
-high and its PHY busy, which is the window the interface allows.
+The controller changes ``core_clk`` only when it sees ``fsw_clk_req``, and
+sees no internal state of the block. An assertion checks that every channel
+then has ``dfi_init_start`` high and its PHY busy, which is the window the
+interface allows.
 
 The model records, for each rank, the FSP it operates in and the set point
 whose mode registers each FSP holds, for each channel the set point of its
@@ -146,14 +149,13 @@ Results
 -------
 
 Both models pass with every decision below in place. Figures are from one
-``make model`` run on four threads, which took 6 minutes including the
-compilation and the cases.
+``make model`` run on three threads (``MODEL_THREADS=3``).
 
 ====== ========== ============ ========
 Model  States     Rules fired  Run time
 ====== ========== ============ ========
-fsw    301,977    1,255,916    6 s
-picker 4,006,128  36,055,152   131 s
+fsw    450,877    1,919,868    9 s
+picker 4,006,128  36,055,152   157 s
 ====== ========== ============ ========
 
 Decisions
@@ -184,6 +186,22 @@ reads the target's timing words before it closes intake. A parity error
 there ends the switch at once with ``fsw_error``, nothing sent and intake
 left open, as for an MR-image error. The swap itself stays in the cycle after
 ``dfi_init_complete`` has risen on all four channels.
+
+**Clock change in its own handshake** (``fsw_clock_without_handshake``). A
+clock controller that sees only ``fsw_req`` and ``fsw_ack`` can change
+``core_clk`` at any time between them, and the channels then drain and
+precharge with the old set point's timings at the new clock. The block
+raises ``fsw_clk_req`` once every PHY has dropped ``dfi_init_complete``, the
+controller changes the clock only then and answers with ``fsw_clk_ack``, and
+the block drops ``dfi_init_start`` and swaps the timings only after that
+answer. The start sequence raises no ``fsw_clk_req``.
+
+**Time-out holds dfi_init_start** (``fsw_timeout_drops_init_start``). When the
+PHY wait limit runs out while ``fsw_clk_req`` waits for its answer, dropping
+``dfi_init_start`` at once lets the controller change the clock outside the
+DFI handshake. The block keeps ``dfi_init_start`` and ``fsw_clk_req`` high
+until ``fsw_clk_ack`` rises, then drops both, and ends the switch once
+``fsw_clk_ack`` has fallen.
 
 **Refresh owed after the flush** (``fsw_refresh_after_quiet``). A refresh
 that falls due after the channel has begun its flush is not sent. It is

@@ -41,7 +41,9 @@ response comes back the same way. The core reset state is synchronized into
 ``fsw_req`` passes a two-flop synchronizer, and ``fsw_point`` is sampled once
 ``fsw_req`` is seen high, because the controller holds it stable until then.
 ``core_clk`` may change its period only inside the DFI frequency-change
-handshake.
+handshake. The sequencer opens that window to the clock controller with a
+registered ``fsw_clk_req``, and the controller's ``fsw_clk_ack`` passes a
+two-flop synchronizer.
 
 Each domain has its own active-low reset input (``core_rst_n``,
 ``ring_rst_n``). It passes through a plain two-flop synchronizer in its own
@@ -518,9 +520,9 @@ south       ``dfi_*``, ``phy_*``                     176    44 between each chan
                                                             A and B (23.71 um)
 south       ``core_clk``                             1      centre of the edge
 west        ``ring_*``                               100    66 um north of the walls   0.66 um
-east        ``core_rst_n``, ``fsw_*``, ``scan_en``,  73     66 um north of the walls   0.90 um
+east        ``core_rst_n``, ``fsw_*``, ``scan_en``,  75     66 um north of the walls   0.88 um
             ``test_mode``, ``scan_in``, ``scan_out``
-total                                                670
+total                                                672
 =========== ======================================== ====== ========================== ===========
 
 Every pitch is more than ten routing tracks of M4 or M5 (48 nm), so pin access

@@ -23,6 +23,15 @@ const
   -- request that follows a failed switch.
   RECOVERY_AT_CLOCK: true;
 
+  -- The clock controller changes core_clk only between fsw_clk_req and its
+  -- fsw_clk_ack. Without it, the controller sees only fsw_req and fsw_ack and
+  -- may change the clock at any time in between.
+  CLOCK_HANDSHAKE: true;
+
+  -- A PHY time-out in the handshake keeps dfi_init_start high while
+  -- fsw_clk_req waits for its acknowledge.
+  TIMEOUT_HOLDS_INIT_START: true;
+
   -- mode registers as they come out of a DRAM reset
   IMAGE_DEFAULT: POINTS;
 
@@ -40,6 +49,7 @@ type
   shadow_t: 0..POINTS;
 
   cc_phase_t: enum { CC_IDLE, CC_WAIT, CC_DROP };
+  cc_clock_t: enum { CK_IDLE, CK_CHANGED, CK_ACKED };
 
   seq_phase_t: enum {
     SQ_RESET,
@@ -53,6 +63,7 @@ type
     SQ_MRW_WRITE,
     SQ_INIT,
     SQ_HANDSHAKE,
+    SQ_CLOCK_RELEASE,
     SQ_TRAIN,
     SQ_RESUME,
     SQ_ACK
@@ -107,6 +118,8 @@ var
   fsw_req: boolean;
   fsw_point: point_t;
   clock: point_t;
+  cc_clock: cc_clock_t;
+  fsw_clk_ack: boolean;
 
   -- sequencer
   seq_phase: seq_phase_t;
@@ -118,6 +131,9 @@ var
   run_error: boolean;
   fsw_ack: boolean;
   fsw_error: boolean;
+  fsw_clk_req: boolean;
+  clock_asked: boolean;
+  handshake_failed: boolean;
   failed: array [channel_t] of boolean;
 
   -- channels, DRAM ranks and PHYs
@@ -198,6 +214,9 @@ begin
   run_error := false;
   fsw_ack := false;
   fsw_error := false;
+  fsw_clk_req := false;
+  clock_asked := false;
+  handshake_failed := false;
   drop_init_start();
   for c: channel_t do
     failed[c] := false;
@@ -299,6 +318,16 @@ begin
   seq_phase := SQ_HANDSHAKE;
 end;
 
+-- Start training on every channel
+procedure start_training();
+begin
+  for c: channel_t do
+    assert !ch[c].train_go & !ch[c].train_done "ctl_train_start while a pulse is pending";
+    ch[c].train_go := true;
+  endfor;
+  seq_phase := SQ_TRAIN;
+end;
+
 startstate
 begin
   cc_phase := CC_IDLE;
@@ -306,6 +335,8 @@ begin
   fsw_req := false;
   undefine fsw_point;
   clock := 0;
+  cc_clock := CK_IDLE;
+  fsw_clk_ack := false;
   for c: channel_t do
     phy[c].state := PHY_IDLE;
     undefine phy[c].target;
@@ -346,12 +377,40 @@ begin
   cc_phase := CC_IDLE;
 end;
 
-rule "core_clk changes period"
-  seq_phase = SQ_HANDSHAKE & target != clock &
-  forall c: channel_t do ch[c].init_start & phy[c].state = PHY_BUSY endforall
+rule "controller changes core_clk on fsw_clk_req"
+  cc_clock = CK_IDLE & fsw_clk_req
 ==>
 begin
-  clock := target;
+  assert cc_phase = CC_WAIT "fsw_clk_req outside a switch request";
+  if CLOCK_HANDSHAKE & clock != fsw_point then
+    assert forall c: channel_t do ch[c].init_start & phy[c].state = PHY_BUSY endforall
+      "core_clk changes outside the DFI handshake";
+    clock := fsw_point;
+  endif;
+  cc_clock := CK_CHANGED;
+end;
+
+rule "controller changes core_clk without a handshake"
+  !CLOCK_HANDSHAKE & cc_phase = CC_WAIT & clock != fsw_point
+==>
+begin
+  clock := fsw_point;
+end;
+
+rule "controller raises fsw_clk_ack"
+  cc_clock = CK_CHANGED
+==>
+begin
+  fsw_clk_ack := true;
+  cc_clock := CK_ACKED;
+end;
+
+rule "controller lowers fsw_clk_ack"
+  cc_clock = CK_ACKED & !fsw_clk_req
+==>
+begin
+  fsw_clk_ack := false;
+  cc_clock := CK_IDLE;
 end;
 
 -- Core reset and the start write
@@ -416,6 +475,8 @@ rule "switch begins"
 begin
   target := fsw_point;
   run_error := false;
+  clock_asked := false;
+  handshake_failed := false;
   seq_phase := SQ_TT_READ;
 end;
 
@@ -584,26 +645,61 @@ begin
   raise_init_start();
 end;
 
+rule "sequencer raises fsw_clk_req"
+  seq_phase = SQ_HANDSHAKE & !starting & !clock_asked & !fsw_clk_ack &
+  forall c: channel_t do phy[c].state != PHY_IDLE endforall
+==>
+begin
+  fsw_clk_req := true;
+  clock_asked := true;
+end;
+
 rule "handshake completes"
   seq_phase = SQ_HANDSHAKE &
+  (starting | fsw_clk_req & fsw_clk_ack) &
   forall c: channel_t do phy[c].state = PHY_DONE endforall
 ==>
 begin
   drop_init_start();
+  fsw_clk_req := false;
   fsp_in_use := target_fsp();
   if forall c: channel_t do ch[c].shadow != SHADOW_BAD endforall then
     swap_timings();
-    for c: channel_t do
-      assert !ch[c].train_go & !ch[c].train_done "ctl_train_start while a pulse is pending";
-      ch[c].train_go := true;
-    endfor;
-    seq_phase := SQ_TRAIN;
+    if starting then
+      start_training();
+    else
+      seq_phase := SQ_CLOCK_RELEASE;
+    endif;
   else
     run_error := true;
+    handshake_failed := true;
     for c: channel_t do
       failed[c] := true;
     endfor;
+    if starting then
+      end_run();
+    else
+      seq_phase := SQ_CLOCK_RELEASE;
+    endif;
+  endif;
+end;
+
+rule "sequencer lowers fsw_clk_req after a time-out"
+  seq_phase = SQ_CLOCK_RELEASE & fsw_clk_req & fsw_clk_ack
+==>
+begin
+  drop_init_start();
+  fsw_clk_req := false;
+end;
+
+rule "clock handshake closes"
+  seq_phase = SQ_CLOCK_RELEASE & !fsw_clk_req & !fsw_clk_ack
+==>
+begin
+  if handshake_failed then
     end_run();
+  else
+    start_training();
   endif;
 end;
 
@@ -627,13 +723,20 @@ rule "PHY wait limit runs out in the handshake"
 ==>
 begin
   faults_left := faults_left - 1;
-  drop_init_start();
+  if !fsw_clk_req | !TIMEOUT_HOLDS_INIT_START then
+    drop_init_start();
+  endif;
   stale := true;
   run_error := true;
+  handshake_failed := true;
   for c: channel_t do
     failed[c] := true;
   endfor;
-  end_run();
+  if starting then
+    end_run();
+  else
+    seq_phase := SQ_CLOCK_RELEASE;
+  endif;
 end;
 
 rule "training returns"
