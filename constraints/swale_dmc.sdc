@@ -34,8 +34,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Asynchronous inputs
-set async_inputs [get_ports {core_rst_n ring_rst_n fsw_req fsw_point*}]
-# The two resets and the clock controller's handshake change at any time and
+set async_inputs [get_ports {core_rst_n ring_rst_n fsw_req fsw_point* fsw_clk_ack}]
+# The two resets and the clock controller's handshakes change at any time and
 # enter only through two-flop synchronizers. Their wire to the first stage is
 # kept within one core_clk period so that the synchronizer keeps its settling time.
 set_max_delay 1250 -ignore_clock_latency -from $async_inputs
@@ -43,9 +43,9 @@ set_max_delay 1250 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Asynchronous outputs
-set async_outputs [get_ports {fsw_ack fsw_error}]
-# fsw_ack and fsw_error are registered and read by the clock controller
-# through its own synchronizer, so only their wire delay is bounded.
+set async_outputs [get_ports {fsw_ack fsw_error fsw_clk_req}]
+# fsw_ack, fsw_error and fsw_clk_req are registered and read by the clock
+# controller through its own synchronizer, so only their wire delay is bounded.
 set_max_delay 1250 -ignore_clock_latency -to $async_outputs
 # The receiver samples them on its own clock, so no hold check applies.
 set_false_path -hold -to $async_outputs

@@ -10,6 +10,8 @@ module dmc_fsw (
   input  logic [2:0]   fsw_point,
   output logic         fsw_ack,
   output logic         fsw_error,
+  output logic         fsw_clk_req,
+  input  logic         fsw_clk_ack,
 
   // start sequence from the CONTROL register
   input  logic         start_req,
@@ -85,6 +87,7 @@ module dmc_fsw (
     MRW_COMMIT,
     MRW_WRITE,
     HANDSHAKE,
+    CLOCK_RELEASE,
     TRAIN_START,
     TRAIN_WAIT,
     FINISH,
@@ -97,6 +100,7 @@ module dmc_fsw (
   // synchronized request
   logic        req_sync;
   logic [2:0]  point_sync;
+  logic        clk_ack_sync;
 
   // sequence state
   logic        start_pending;
@@ -157,6 +161,8 @@ module dmc_fsw (
   logic        init_time_clk;
 
   logic        all_seen;
+  logic        all_fell;
+  logic        clock_ready;
   logic        all_ready;
   logic        all_risen;
   logic        ready_timeout;
@@ -178,6 +184,12 @@ module dmc_fsw (
     .sync_out (point_sync)
   );
 
+  dmc_sync #(.WIDTH(1)) u_clk_ack_sync (
+    .clk      (clk),
+    .async_in (fsw_clk_ack),
+    .sync_out (clk_ack_sync)
+  );
+
   assign all_seen          = (seen == 4'hf);
 
   // A training that fails without a parity or window error has run out of
@@ -186,9 +198,11 @@ module dmc_fsw (
   assign probe_timeout     = ctl_train_done & ctl_train_error & ~(fault_seen | train_fault);
   assign all_ready         = (ctl_init_complete == 4'hf);
   assign all_risen         = ((fell & ctl_init_complete) == 4'hf);
-  assign handshake_done    = all_risen;
+  assign all_fell          = (fell == 4'hf);
+  assign clock_ready       = start_run || (fsw_clk_req && clk_ack_sync);
+  assign handshake_done    = all_risen && clock_ready;
   assign ready_timeout     = (count[14:0] == wait_limit) && !all_ready;
-  assign handshake_timeout = (count[14:0] == wait_limit) && !all_risen;
+  assign handshake_timeout = (count[14:0] == wait_limit) && !handshake_done;
   assign early_failed      = table_bad || phy_not_ready;
   assign drain_guard       = (count >= 16'd7);
   assign tt_rerr           = ^tt_rdata;
@@ -304,11 +318,23 @@ module dmc_fsw (
           state_next = HANDSHAKE;
         end
       end
+      // The wait limit counts the whole handshake, clock change included.
+      // A switch always passes through CLOCK_RELEASE so that the clock
+      // controller's handshake is closed before anything else happens.
       HANDSHAKE: begin
-        if (handshake_done) begin
+        if (handshake_done && start_run) begin
           state_next = TRAIN_START;
-        end else if (handshake_timeout) begin
+        end else if (handshake_timeout && start_run) begin
           state_next = FINISH;
+        end else if (handshake_done || handshake_timeout) begin
+          state_next = CLOCK_RELEASE;
+        end
+      end
+      CLOCK_RELEASE: begin
+        if (!fsw_clk_req && !clk_ack_sync && all_failed) begin
+          state_next = FINISH;
+        end else if (!fsw_clk_req && !clk_ack_sync) begin
+          state_next = TRAIN_START;
         end
       end
       TRAIN_START: begin
@@ -479,6 +505,7 @@ module dmc_fsw (
       quiesce      <= 1'b1;
       init_start   <= 1'b0;
       dram_reset_n <= 1'b0;
+      fsw_clk_req  <= 1'b0;
     end else begin
       // Every channel is quiesced from reset until a start has changed the
       // clock, and after a time-out in the handshake until the recovery.
@@ -499,10 +526,24 @@ module dmc_fsw (
       end else if ((state == FINISH) && start_run && !clock_changed) begin
         dram_reset_n <= 1'b0;
       end
+      // After a time-out with the clock request up, dfi_init_start stays
+      // high until the controller answers, so that a change it has begun
+      // still happens inside the DFI handshake.
       if ((state_next == HANDSHAKE) && (state != HANDSHAKE)) begin
         init_start <= 1'b1;
-      end else if ((state == HANDSHAKE) && (state_next != HANDSHAKE)) begin
+      end else if ((state == HANDSHAKE) && (state_next != HANDSHAKE) && (handshake_done || !fsw_clk_req)) begin
         init_start <= 1'b0;
+      end else if ((state == CLOCK_RELEASE) && clk_ack_sync) begin
+        init_start <= 1'b0;
+      end
+
+      // ask for the clock change once every PHY has dropped dfi_init_complete
+      if ((state == HANDSHAKE) && (state_next == HANDSHAKE) && !start_run && all_fell && !clk_ack_sync) begin
+        fsw_clk_req <= 1'b1;
+      end else if ((state == HANDSHAKE) && handshake_done) begin
+        fsw_clk_req <= 1'b0;
+      end else if ((state == CLOCK_RELEASE) && clk_ack_sync) begin
+        fsw_clk_req <= 1'b0;
       end
     end
   end

@@ -49,6 +49,8 @@ module swale_dmc #(
   input  logic [2:0]   fsw_point,
   output logic         fsw_ack,
   output logic         fsw_error,
+  output logic         fsw_clk_req,
+  input  logic         fsw_clk_ack,
 
   // scan
   input  logic         scan_en,
@@ -502,6 +504,8 @@ module swale_dmc #(
     .fsw_point          (fsw_point),
     .fsw_ack            (fsw_ack),
     .fsw_error          (fsw_error),
+    .fsw_clk_req        (fsw_clk_req),
+    .fsw_clk_ack        (fsw_clk_ack),
     .start_req          (start_req),
     .start_point        (start_point),
     .st_queue_empty     (st_queue_empty),

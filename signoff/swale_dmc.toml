@@ -68,6 +68,11 @@ scheme = "synchroniser"
 from = ["fsw_req", "fsw_point"]
 reason = "the SoC clock controller runs on its own clock; fsw_point is held stable while fsw_req is high"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["fsw_clk_ack"]
+reason = "the SoC clock controller raises it once the new core_clk is stable and lowers it after fsw_clk_req falls; it passes a two-flop synchronizer"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
