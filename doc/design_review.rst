@@ -221,3 +221,28 @@ Testbench runs are named as in the specification, section Verification.
        nearest the estimate (88,046 cells). No function was removed. The
        outline is sized from that synthesis.
      - runs r01 to r03
+   * - S1
+     - The clock controller sees only ``fsw_req`` and ``fsw_ack``. A change
+       of ``core_clk`` after ``fsw_req`` lets the drain and precharge run on
+       old cycle counts at the new clock, and one after ``fsw_ack`` comes
+       after the handshake and training. The block cannot tell when the new
+       clock is stable before it drops ``dfi_init_start``.
+     - high
+     - A second four-phase handshake. ``fsw_clk_req`` rises once every PHY
+       has dropped ``dfi_init_complete``, and ``fsw_clk_ack``, synchronized
+       in two stages, rises when the new clock is stable. ``dfi_init_start``
+       and ``fsw_clk_req`` fall together after the answer, and a PHY time-out
+       holds both until an open request is answered.
+     - runs ``switch`` and ``switch_fail``, with a clock controller that sees
+       only the ``fsw_*`` ports and a check that the period changes only
+       inside the DFI handshake; fsw model cases
+       ``fsw_clock_without_handshake`` and ``fsw_timeout_drops_init_start``
+   * - S3
+     - A bad timing word on a switch from 400 MHz to 800 MHz must not let the
+       clock change while the 400 MHz cycle counts are active.
+     - high
+     - None in the RTL, which reads and checks the table before the drain and
+       ends the switch there. The interface now states that ``fsw_clk_req``
+       never rises after such a failure.
+     - run ``switch_fail``, with one bad word of set point 5 on a switch up
+       from 2,500 ps, traffic at the old period, then a good switch
