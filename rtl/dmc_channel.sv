@@ -163,11 +163,9 @@ module dmc_channel #(
   logic [D-1:0]     entry_bl32;
   logic [D-1:0]     entry_auto_precharge;
   logic [2*D-1:0]   entry_priority;
-  logic [13*D-1:0]  entry_stamp;
   logic [D-1:0]     entry_row_match;
   logic [D-1:0]     entry_blocked;
   logic [D*D-1:0]   older;
-  logic [12:0]      time_now;
   logic [15:0]      bank_queued;
   logic             queue_empty;
   logic             tag_read_valid;
@@ -209,11 +207,9 @@ module dmc_channel #(
     .entry_bl32           (entry_bl32),
     .entry_auto_precharge (entry_auto_precharge),
     .entry_priority       (entry_priority),
-    .entry_stamp          (entry_stamp),
     .entry_row_match      (entry_row_match),
     .entry_blocked        (entry_blocked),
     .older                (older),
-    .time_now             (time_now),
     .bank_queued          (bank_queued),
     .empty                (queue_empty),
     .granted_row          (granted_row),
@@ -407,11 +403,9 @@ module dmc_channel #(
     .entry_bl32             (entry_bl32),
     .entry_auto_precharge   (entry_auto_precharge),
     .entry_priority         (entry_priority),
-    .entry_stamp            (entry_stamp),
     .entry_row_match        (entry_row_match),
     .entry_blocked          (entry_blocked),
     .older                  (older),
-    .time_now               (time_now),
     .bank_open              (bank_open),
     .bank_rank              (bank_rank),
     .bank_busy              (bank_busy),

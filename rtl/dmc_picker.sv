@@ -14,11 +14,9 @@ module dmc_picker #(
   input  logic [QUEUE_DEPTH-1:0]             entry_bl32,
   input  logic [QUEUE_DEPTH-1:0]             entry_auto_precharge,
   input  logic [2*QUEUE_DEPTH-1:0]           entry_priority,
-  input  logic [13*QUEUE_DEPTH-1:0]          entry_stamp,
   input  logic [QUEUE_DEPTH-1:0]             entry_row_match,
   input  logic [QUEUE_DEPTH-1:0]             entry_blocked,
   input  logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] older,
-  input  logic [12:0]                        time_now,
 
   // bank machines
   input  logic [15:0]                        bank_open,
@@ -172,12 +170,10 @@ module dmc_picker #(
   end
 
   // find the oldest entry for the age limit
-  logic [12:0] oldest_stamp;
   logic [1:0]  oldest_priority;
   logic        oldest_write;
   logic        oldest_rank;
   logic [3:0]  oldest_bank;
-  logic [12:0] wait_cycles;
   logic [12:0] limit;
 
   always_comb begin
@@ -192,13 +188,11 @@ module dmc_picker #(
   end
 
   always_comb begin
-    oldest_stamp    = '0;
     oldest_priority = '0;
     oldest_write    = 1'b0;
     oldest_rank     = 1'b0;
     oldest_bank     = '0;
     for (int i = 0; i < D; i++) begin
-      oldest_stamp    = oldest_stamp | (entry_stamp[13*i +: 13] & {13{oldest_q[i]}});
       oldest_priority = oldest_priority | (entry_priority[2*i +: 2] & {2{oldest_q[i]}});
       oldest_write    = oldest_write | (entry_write[i] && oldest_q[i]);
       oldest_rank     = oldest_rank | (entry_rank[i] && oldest_q[i]);
@@ -209,19 +203,17 @@ module dmc_picker #(
   assign limit    = {1'b0, cfg_age_limit} >> oldest_priority;
   assign age_miss = !(|(oldest_q & cas_q));
 
-  // Register the oldest entry's stamp and limit before the compare. A change
-  // of the oldest entry clears the state, and the limit stays passed until the
-  // next change, so a long wait cannot wrap.
-  logic [12:0] stamp_q;
+  // Count the oldest entry's wait from the cycle it became the oldest. A
+  // change of the oldest entry clears the count, and the limit stays passed
+  // until the next change, so the count saturates rather than wraps.
+  logic [12:0] wait_cycles;
   logic [12:0] limit_q;
   logic        settled;
-
-  assign wait_cycles = time_now - stamp_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       oldest_q  <= '0;
-      stamp_q   <= '0;
+      wait_cycles <= '0;
       limit_q   <= '0;
       settled   <= 1'b0;
       age_on    <= 1'b0;
@@ -230,7 +222,7 @@ module dmc_picker #(
       age_bank  <= '0;
     end else begin
       oldest_q  <= oldest;
-      stamp_q   <= oldest_stamp;
+      wait_cycles <= (oldest != oldest_q) ? 13'd0 : wait_cycles + 13'(wait_cycles != '1);
       limit_q   <= limit;
       settled   <= (oldest == oldest_q);
       age_on    <= (oldest == oldest_q) && (|oldest_q) && (age_on || (settled && (wait_cycles > limit_q)));

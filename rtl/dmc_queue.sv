@@ -35,11 +35,9 @@ module dmc_queue #(
   output logic [QUEUE_DEPTH-1:0]             entry_bl32,
   output logic [QUEUE_DEPTH-1:0]             entry_auto_precharge,
   output logic [2*QUEUE_DEPTH-1:0]           entry_priority,
-  output logic [13*QUEUE_DEPTH-1:0]          entry_stamp,
   output logic [QUEUE_DEPTH-1:0]             entry_row_match,
   output logic [QUEUE_DEPTH-1:0]             entry_blocked,
   output logic [QUEUE_DEPTH*QUEUE_DEPTH-1:0] older,
-  output logic [12:0]                        time_now,
   output logic [15:0]                        bank_queued,
   output logic                               empty,
 
@@ -95,7 +93,6 @@ module dmc_queue #(
   logic        bl32_q [D];
   logic        auto_precharge_q [D];
   logic [1:0]  priority_q [D];
-  logic [12:0] stamp_q [D];
 
   logic [D-1:0] valid;
   logic [D-1:0] row_match;
@@ -151,15 +148,6 @@ module dmc_queue #(
       valid <= '0;
     end else begin
       valid <= alloc | (valid & ~(grant & {D{grant_cas}}));
-    end
-  end
-
-  // count the time base for the age limit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      time_now <= '0;
-    end else begin
-      time_now <= time_now + 13'd1;
     end
   end
 
@@ -223,7 +211,6 @@ module dmc_queue #(
     logic        bl32;
     logic        auto_precharge;
     logic [1:0]  priority_level;
-    logic [12:0] stamp;
 
     always_ff @(posedge entry_clk) begin
       rank           <= new_rank;
@@ -234,7 +221,6 @@ module dmc_queue #(
       bl32           <= new_bl32;
       auto_precharge <= new_auto_precharge;
       priority_level <= new_priority;
-      stamp          <= time_now;
     end
 
     assign rank_q[i]           = rank;
@@ -245,7 +231,6 @@ module dmc_queue #(
     assign bl32_q[i]           = bl32;
     assign auto_precharge_q[i] = auto_precharge;
     assign priority_q[i]       = priority_level;
-    assign stamp_q[i]          = stamp;
 
     // follow activates to the entry's bank
     always_ff @(posedge clk) begin
@@ -272,7 +257,6 @@ module dmc_queue #(
     assign entry_bl32[i]                = bl32_q[i];
     assign entry_auto_precharge[i]      = auto_precharge_q[i];
     assign entry_priority[2*i +: 2]     = priority_q[i];
-    assign entry_stamp[13*i +: 13]      = stamp_q[i];
     assign entry_row_match[i]           = row_match[i];
   end
 
