@@ -55,7 +55,7 @@ Testbench runs are named as in the specification, section Verification.
      - Postponed refreshes and REF_PULL_IN more are sent before the
        precharge-all. The counters keep running, the interval cut short counts
        as owed, and the new interval loads at ``dfi_init_complete``.
-     - run ``fsw``, with refresh postponed to the limit and back-to-back
+     - run ``switch``, with refresh postponed to the limit and back-to-back
        switches, checked in nanoseconds
    * - R5
      - Reads to rank 0 and rank 1 two cycles apart meet tCCD_S but leave no
@@ -78,7 +78,7 @@ Testbench runs are named as in the specification, section Verification.
      - ``dfi_reset_n`` held low on every channel during a core reset. Intake
        stays closed after release until a start sequence begun over the ring
        has finished, and earlier requests return no tag.
-     - run ``reset``, with a request refused in the first cycle after release
+     - run ``core_reset``, with a request refused in the first cycle after release
        and served after the start sequence
    * - R7
      - ``fsw_ack`` followed the reopening of intake, so a failure after the
@@ -86,9 +86,9 @@ Testbench runs are named as in the specification, section Verification.
      - high
      - ``fsw_ack`` marks the end of the switch, with ``fsw_error``. An
        MR-image parity error abandons the switch at the old set point. A later
-       failure keeps intake closed on that channel, or on all four for the
-       timing table, until a further ``fsw_req``.
-     - run ``fsw_fail``, each failure followed by a recovery switch
+       failure keeps intake closed on that channel, or on all four after a
+       PHY time-out in the handshake, until a further ``fsw_req``.
+     - run ``switch_fail``, each failure followed by a recovery switch
    * - R8
      - At ``QUEUE_DEPTH`` 40, entries 32 to 39 alias words 0 to 7 of the
        32x46 macro with no error.
@@ -105,18 +105,19 @@ Testbench runs are named as in the specification, section Verification.
      - Assertion and release on a clock edge through a plain synchronizer, a
        timed distribution tree, and ``req_ready``, ``tag_valid``, ``dfi_cs``
        and ``dfi_wck_en`` gated one cycle ahead.
-     - run ``reset``, each reset at random phases, with port checkers
+     - runs ``core_reset`` and ``ring_reset``, each reset at random phases,
+       with port checkers
    * - Note
      - With two FSPs a two-bit ``dfi_freq_fsp`` would carry a constant bit.
      - note
      - One bit per channel.
-     - run ``fsw``, and the sign-off structure check
+     - run ``switch``, and the sign-off structure check
    * - Note
      - A flit in the first ring cycle after ``ring_rst_n`` rises must be
        taken.
      - note
      - Specified, and the node is ready in that cycle.
-     - run ``reset``
+     - run ``ring_reset``
    * - Note
      - A request with a parity error in its tag bytes has no trusted tag to
        return.
@@ -222,6 +223,22 @@ Testbench runs are named as in the specification, section Verification.
        nearest the estimate (88,046 cells). No function was removed. The
        outline is sized from that synthesis.
      - runs r01 to r03
+   * - S1
+     - The clock controller sees only ``fsw_req`` and ``fsw_ack``. A change
+       of ``core_clk`` after ``fsw_req`` lets the drain and precharge run on
+       old cycle counts at the new clock, and one after ``fsw_ack`` comes
+       after the handshake and training. The block cannot tell when the new
+       clock is stable before it drops ``dfi_init_start``.
+     - high
+     - A second four-phase handshake. ``fsw_clk_req`` rises once every PHY
+       has dropped ``dfi_init_complete``, and ``fsw_clk_ack``, synchronized
+       in two stages, rises when the new clock is stable. ``dfi_init_start``
+       and ``fsw_clk_req`` fall together after the answer, and a PHY time-out
+       holds both until an open request is answered.
+     - runs ``switch`` and ``switch_fail``, with a clock controller that sees
+       only the ``fsw_*`` ports and a check that the period changes only
+       inside the DFI handshake; fsw model cases
+       ``fsw_clock_without_handshake`` and ``fsw_timeout_drops_init_start``
    * - S2
      - A read to rank 0, bank group 0, bank 3, row 5 opens that row. A read
        to rank 1 at the same bank address and row matches the open row, and
@@ -238,6 +255,15 @@ Testbench runs are named as in the specification, section Verification.
        and its rank from the shared state.
      - run ``latency`` (the same row on both ranks in both orders, and every
        bank of both ranks), the protocol checker in every run
+   * - S3
+     - A bad timing word on a switch from 400 MHz to 800 MHz must not let the
+       clock change while the 400 MHz cycle counts are active.
+     - high
+     - None in the RTL, which reads and checks the table before the drain and
+       ends the switch there. The interface now states that ``fsw_clk_req``
+       never rises after such a failure.
+     - run ``switch_fail``, with one bad word of set point 5 on a switch up
+       from 2,500 ps, traffic at the old period, then a good switch
    * - S4
      - The oldest request is a row-hit read to rank 1, and row-hit reads to
        rank 0 over the four bank groups leave every ``tCCD_S``. Each one
@@ -278,28 +304,3 @@ Testbench runs are named as in the specification, section Verification.
        loaded.
      - run ``switch_fail``: bad words on two ranks of one channel, the next
        switch to that point, and a bad word whose sweep finds no window
-   * - S1
-     - The clock controller sees only ``fsw_req`` and ``fsw_ack``. A change
-       of ``core_clk`` after ``fsw_req`` lets the drain and precharge run on
-       old cycle counts at the new clock, and one after ``fsw_ack`` comes
-       after the handshake and training. The block cannot tell when the new
-       clock is stable before it drops ``dfi_init_start``.
-     - high
-     - A second four-phase handshake. ``fsw_clk_req`` rises once every PHY
-       has dropped ``dfi_init_complete``, and ``fsw_clk_ack``, synchronized
-       in two stages, rises when the new clock is stable. ``dfi_init_start``
-       and ``fsw_clk_req`` fall together after the answer, and a PHY time-out
-       holds both until an open request is answered.
-     - runs ``switch`` and ``switch_fail``, with a clock controller that sees
-       only the ``fsw_*`` ports and a check that the period changes only
-       inside the DFI handshake; fsw model cases
-       ``fsw_clock_without_handshake`` and ``fsw_timeout_drops_init_start``
-   * - S3
-     - A bad timing word on a switch from 400 MHz to 800 MHz must not let the
-       clock change while the 400 MHz cycle counts are active.
-     - high
-     - None in the RTL, which reads and checks the table before the drain and
-       ends the switch there. The interface now states that ``fsw_clk_req``
-       never rises after such a failure.
-     - run ``switch_fail``, with one bad word of set point 5 on a switch up
-       from 2,500 ps, traffic at the old period, then a good switch

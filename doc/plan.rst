@@ -351,9 +351,10 @@ sweep with no passing window, or the PHY wait limit run out during training)
 leaves intake closed on the failed channel. A trained-delay word with bad
 parity is not a failure. It counts as not valid, so ``dmc_train`` sweeps that
 rank again in the same switch and writes good words back. A timing-table
-parity error, or the PHY wait limit run out during the handshake, leaves
-intake closed on all four, and ``tt_swap`` is never sent from a word whose
-parity was bad. In every case ``fsw_ack`` marks the end of the switch, and a
+parity error is found before the drain and ends the switch at once at the old
+set point, with nothing sent, and ``tt_swap`` is never sent from a word whose
+parity was bad. The PHY wait limit run out during the handshake leaves intake
+closed on all four. In every case ``fsw_ack`` marks the end of the switch, and a
 further ``fsw_req`` is the recovery. It runs the whole sequence on all four
 channels and reopens every channel that completes without error. The
 interface document, section Frequency switch, lists every outcome.
@@ -618,11 +619,13 @@ latency     uncontended row misses, row hits, BL32 and auto-precharge hits,  ``F
             behind a stream of row hits to the other                         the shared bank state, the
                                                                              oldest request within the age
                                                                              bound
-reset       each reset alone at random phases in mid-traffic, an access in   port checkers, refusal until
-            the first cycle after each reset ends                            the start sequence ends
-fsw         switches under traffic with a period change and refresh          protocol held across the
+core_reset  the core reset alone at random phases in mid-traffic, an         port checkers, refusal until
+            access in the first cycle after it ends                          the start sequence ends
+ring_reset  the ring reset alone at random phases in mid-traffic, an         port checkers, the first flit
+            access in the first ring cycle after it ends                     after release taken
+switch      switches under traffic with a period change and refresh          protocol held across the
             postponed to the limit, then back-to-back switches               change
-fsw_fail    each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
+switch_fail each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
             by a recovery switch                                             ``STATUS``
 parity      injection into every SRAM and at the request port, refused       specified outcomes, each
             requests among back-to-back reads                                refused tag in the first free
