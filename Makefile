@@ -5,7 +5,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS := 8
-UTILIZATION := 52
+# Outline frozen with the RTL
+# The core holds the routed layout of the frozen RTL at the specification's
+# 52% utilization (make check-utilization gave 289.0 x 144.5 um for it), on
+# the row and site grid with room for the buffers that a larger core adds.
+CORE_WIDTH := 290.520
+CORE_HEIGHT := 145.260
 PLACE_DENSITY := 0.60
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -79,12 +84,12 @@ $(SYNTH_NETLIST): $(call stamps,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constra
 synth: $(SYNTH_NETLIST)
 
 # Floorplan, taps, power grid and scan flops
-SETTINGS_floorplan := threads=$(THREADS) utilization=$(UTILIZATION)
+SETTINGS_floorplan := threads=$(THREADS) core=$(CORE_WIDTH)x$(CORE_HEIGHT)
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/floorplan.odb
 $(FLOORPLAN_DB): $(call stamps,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl \
 		flow/scan_swap.tcl $(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/floorplan.settings
 	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
-	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) UTILIZATION=$(UTILIZATION) \
+	STAGE_DIR=$(FLOORPLAN_DIR) NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) \
 	    $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
 	$(call check_layout_log,$(FLOORPLAN_DIR)/floorplan.log)
 floorplan: $(FLOORPLAN_DB)
@@ -320,7 +325,7 @@ SIGNOFF_DIR := build/signoff-runs
 .PHONY: signoff-bench signoff-early ci
 signoff-bench: $(AGED_LIBS)
 	mkdir -p $(SIGNOFF_DIR)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_DIR)/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
 signoff-early: $(GLOBAL_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def

@@ -57,22 +57,22 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
 set tap_area [expr {[microns [$tap_master getWidth]] * $row_height}]
 set tap_distance 25.0
 
-# Size the core at the target utilization, two wide by one high
-set utilization [expr {$::env(UTILIZATION) / 100.0}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set pass 0} {$pass < 3} {incr pass} {
-    set core_width [expr {sqrt(2.0 * $core_area)}]
-    set taps [expr {$core_width / $row_height / 2.0 * ($core_width / $tap_distance + 2)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+# Take the outline frozen with the RTL, two wide by one high
+# It holds the routed layout at the specification's utilization, so the
+# synthesized netlist fills less of it than that.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {abs($core_width - 2.0 * $core_height) > $site_width} {
+    error "the core is $core_width x $core_height um, not two wide by one high"
 }
-set core_height [expr {2 * $row_height * ceil(sqrt($core_area / 2.0) / (2 * $row_height))}]
-set core_width [expr {$site_width * ceil(2.0 * $core_height / $site_width)}]
+set taps [expr {$core_height / $row_height * ($core_width / $tap_distance + 2)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
 set margin_x [expr {$site_width * ceil(2.0 / $site_width)}]
 set margin_y [expr {$row_height * ceil(2.0 / $row_height)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros" \
-    $core_width $core_height $cell_area $macro_area]
+puts [format "core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros, %.2f%% utilized" \
+    $core_width $core_height $cell_area $macro_area $utilization]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]] \
@@ -250,7 +250,7 @@ puts $plan "wall_height_um $wall_height"
 puts $plan "band_period_um $band_period"
 puts $plan "band_width_um $band_width"
 puts $plan "band_offset_um $band_offset"
-puts $plan "utilization_target_pct $::env(UTILIZATION)"
+puts $plan "floorplan_utilization_pct [format %.2f $utilization]"
 puts $plan "signal_layers $signal_layers"
 close $plan
 
