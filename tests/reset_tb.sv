@@ -7,7 +7,7 @@ module reset_tb;
   localparam int RESET_CYCLES = 64;
   localparam int SETTLE_CYCLES = 32;
   localparam int IDLE_CYCLES = 400;
-  localparam int PORTS = 11;
+  localparam int PORTS = 12;
 
   logic core_clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -36,6 +36,7 @@ module reset_tb;
   wire [3:0] phy_probe_req;
   wire       ring_out_valid;
   wire       fsw_ack;
+  wire       fsw_clk_req;
 
   // Hold the inputs idle, with the PHY ready as after its own reset
   swale_dmc dut (
@@ -75,11 +76,14 @@ module reset_tb;
     .fsw_req           (1'b0),
     .fsw_point         (3'h0),
     .fsw_ack           (fsw_ack),
-    .fsw_error         ()
+    .fsw_error         (),
+    .fsw_clk_req       (fsw_clk_req),
+    .fsw_clk_ack       (1'b0)
   );
 
   string names [PORTS] = '{"req_ready", "tag_valid", "dfi_cs", "dfi_reset_n", "dfi_wck_en", "dfi_wck_toggle",
-                           "dfi_init_start", "phy_dly_load", "phy_probe_req", "ring_out_valid", "fsw_ack"};
+                           "dfi_init_start", "phy_dly_load", "phy_probe_req", "ring_out_valid", "fsw_ack",
+                           "fsw_clk_req"};
   int unknown [PORTS];
   int first_unknown [PORTS];
 
@@ -95,7 +99,8 @@ module reset_tb;
       7: return {4'h0, phy_dly_load};
       8: return {4'h0, phy_probe_req};
       9: return {7'h0, ring_out_valid};
-      default: return {7'h0, fsw_ack};
+      10: return {7'h0, fsw_ack};
+      default: return {7'h0, fsw_clk_req};
     endcase
   endfunction
 

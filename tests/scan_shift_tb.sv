@@ -54,7 +54,9 @@ module scan_shift_tb;
     .fsw_req           (1'b0),
     .fsw_point         (3'h0),
     .fsw_ack           (),
-    .fsw_error         ()
+    .fsw_error         (),
+    .fsw_clk_req       (),
+    .fsw_clk_ack       (1'b0)
   );
 
   logic [31:0] lengths [CHAINS];
