@@ -74,6 +74,30 @@ scheme = "synchroniser"
 from = ["fsw_clk_ack"]
 reason = "the SoC clock controller raises it once the new core_clk is stable and lowers it after fsw_clk_req falls; it passes a two-flop synchronizer"
 
+# Register ring handshake between ring_clk and core_clk
+# The ring node and the registers run a four-phase handshake. Each side holds
+# its fields while its strobe is high and takes the other side's fields on
+# the synchronized strobe.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req_valid", "u_regs.ring_ack_valid"]
+reason = "request and acknowledge of the ring node's four-phase handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_addr", "u_ring.req_wdata", "u_ring.req_write"]
+reason = "held in ring_clk while the request is high; the registers take them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.ring_rsp_error", "u_regs.ring_rsp_rdata"]
+reason = "loaded in core_clk before the acknowledge rises and held until the request falls; the ring node takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_unit[5]"]
+reason = "the core reset as released in core_clk passes a two-flop synchronizer in the ring node, which answers every access with an error while the core is in reset"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
