@@ -175,6 +175,57 @@ $(GDS): $(call stamps,$(FINAL_DEF) flow/merge_gds.py)
 	klayout -zz -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(GDS_DIR)/merge.log 2>&1
 gds: $(GDS)
 
+# Hand-off views of the routed block
+# Each corner is timed in a session of its own with only its libraries
+# loaded, because a model written with several loaded takes the slow corner's
+# clock-to-output delay. The models come from a copy of the functional
+# constraints without set_driving_cell, so that no driver of the clock port
+# is counted into their arcs.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := SS_aged TT FF
+FINAL_NETLIST := $(FINISH_DIR)/swale_dmc.v
+view_session = CORNERS=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS_WORK)/func.sdc \
+	$(call run_layout,flow/views.tcl,$(VIEWS_WORK)/views_$(1).log)
+VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
+.PHONY: views test-views
+$(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_abstract.py \
+		$(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
+	cp $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc $(VIEWS_DIR)/
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/swale_dmc.v
+	sed '/^set_driving_cell/d' constraints/swale_dmc.sdc > $(VIEWS_WORK)/swale_dmc.sdc
+	sed 's|^source constraints/swale_dmc.sdc$$|source $(VIEWS_WORK)/swale_dmc.sdc|' $(FUNC_SDC) > $(VIEWS_WORK)/func.sdc
+	grep -q '^source $(VIEWS_WORK)/swale_dmc.sdc$$' $(VIEWS_WORK)/func.sdc
+	! grep -n set_driving_cell $(VIEWS_WORK)/func.sdc $(VIEWS_WORK)/swale_dmc.sdc
+	ABSTRACT_LEF=$(VIEWS_WORK)/swale_dmc_raw.lef M7_BANDS=$(VIEWS_WORK)/m7_bands.txt \
+	    $(call view_session,SS_aged)
+	$(call view_session,TT)
+	$(call view_session,FF)
+	$(foreach corner,$(VIEW_CORNERS),$(call check_layout_log,$(VIEWS_WORK)/views_$(corner).log) &&) true
+	python3 flow/m7_abstract.py fix $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt $@
+	python3 flow/m7_abstract.py check $@ $(VIEWS_WORK)/m7_bands.txt
+	@pins=$$(grep -m1 -oE '^PINS [0-9]+' $(FINAL_DEF) | cut -d' ' -f2); \
+	lef_pins=$$(grep -c '^  PIN ' $@); \
+	echo "ports in the final DEF: $$pins, pins in the abstract: $$lef_pins"; \
+	[ -n "$$pins" ] && [ "$$lef_pins" -eq "$$pins" ] && grep -q '^MACRO swale_dmc$$' $@ || exit 1; \
+	for corner in $(VIEW_CORNERS); do \
+	    lib=$(VIEWS_DIR)/swale_dmc_$$corner.lib; spef=$(VIEWS_DIR)/swale_dmc_$$corner.spef; \
+	    lib_pins=$$(grep -cE '^ *(pin|pg_pin)\(' $$lib); nets=$$(grep -c '^\*D_NET' $$spef); \
+	    echo "$$corner: $$lib_pins pins in the model, $$nets nets in the SPEF"; \
+	    grep -q '^ *cell ("swale_dmc")' $$lib && [ "$$lib_pins" -eq "$$pins" ] && \
+	        grep -q '^\*DESIGN "swale_dmc"' $$spef && [ "$$nets" -gt 0 ] || exit 1; \
+	done; \
+	grep -q '^module swale_dmc' $(VIEWS_DIR)/swale_dmc.v || exit 1; \
+	echo "views: written to $(VIEWS_DIR)"
+views: $(VIEWS_LEF)
+
+# The abstract as written, with the bands closed, must fail the band check
+test-views: $(VIEWS_LEF)
+	! python3 flow/m7_abstract.py check $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt \
+	    > $(VIEWS_WORK)/raw_abstract_check.log
+	grep -E '^M7 abstract check: FAIL' $(VIEWS_WORK)/raw_abstract_check.log
+
 # Clock layers and clock transitions of the final layout, one corner at a time
 CLOCK_CORNERS := SS_aged TT FF
 check-clocks: $(FINAL_DB)

@@ -119,24 +119,59 @@ block's measured power is given with its sign-off results.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The README says whether
-the views are signed off.
+``make views`` writes the abstract, the timing models and the parasitics of
+the routed block into ``build/flow/views``, together with copies of the final
+netlist and the constraints. The target depends on the finish stage, so in a
+clean checkout it runs the whole flow first. The GDS and the clock-layer
+report come from targets of their own. The README says whether the views are
+signed off.
 
-=================== ================================================================
-View                Contents
-=================== ================================================================
-GDS                 the whole layout, with the standard cells and the SRAM macros
-                    merged
-LEF abstract        outline, pins, obstructions on M1 to M7 with the reserved M7
-                    bands left clear, supply pins on M9
-Liberty, aged       timing at SS_aged (SS, 0.63 V, 100 C, aged by 1.08), for setup
-Liberty, fresh      timing at FF, for hold
-netlist             the routed Verilog netlist, with the scan chains stitched
-SPEF                parasitics of the routed block at each corner, for flat timing
-SDC                 the block's constraints in ``func`` and ``shift``
-clock-layer report  the layers of every clock net, with M6 and M7 only above the
-                    leaf buffers
-=================== ================================================================
+=================== ==================================== =================================================
+View                File under ``build/flow``            Contents and source
+=================== ==================================== =================================================
+LEF abstract        ``views/swale_dmc.lef``              outline, signal pins on M4 and M5, ``VDD`` and
+                                                         ``VSS`` pins on the M9 straps, and an obstruction
+                                                         over the whole die on every layer the block
+                                                         uses, with the reserved M7 bands cut out
+Liberty, aged       ``views/swale_dmc_SS_aged.lib``      cell ``swale_dmc`` timed at SS_aged (SS, 0.63 V,
+                                                         100 C, aged by 1.08), for setup
+Liberty, fresh      ``views/swale_dmc_TT.lib``,          the same cell timed with the kit's TT and FF
+                    ``views/swale_dmc_FF.lib``           libraries, FF for hold
+SPEF                ``views/swale_dmc_CORNER.spef``      parasitics of the routed wires, extracted with
+                                                         the kit's extraction rules, one file a corner
+netlist             ``views/swale_dmc.v``                the finish stage's Verilog netlist, with the scan
+                                                         chains stitched and without taps and fillers
+SDC                 ``views/func.sdc``, ``shift.sdc``,   copies of the block's constraints in ``func``
+                    ``swale_dmc.sdc``                    and ``shift``
+GDS                 ``gds/swale_dmc.gds``                the final DEF merged with the layouts of the
+                                                         standard cells, built by ``make gds``
+clock-layer report  ``finish/reports/clock_layers.txt``  the layers of every clock net, with M6 and M7
+                                                         only above the leaf buffers, built by ``make
+                                                         check-clocks``
+=================== ==================================== =================================================
 
-Liberty views model the block as timed at its own level. For timing that sees
-inside the block, read the netlist and its SPEF with the chip's netlist.
+The layout tool's abstract closes every layer in use over the whole die, and
+it also takes the routing blockages that reserve the M7 bands for
+obstructions. The target therefore cuts the bands out of the M7 obstruction
+again, from the list of blockages written in the same session, and then
+checks that no M7 obstruction reaches into a band while M1 to M6 and the rest
+of M7 stay closed. ``make test-views`` runs that check on the abstract as the
+tool wrote it and requires it to fail.
+
+Each Liberty model is written in a session that has only its own corner's
+libraries loaded, because with several corners loaded the fast model takes
+the slow corner's clock-to-output delay. The models are timed with the
+extracted parasitics in the ``func`` mode, from a copy of the constraints
+without ``set_driving_cell`` made at build time, so that no driver of the
+clock port is counted into the arcs. The insertion delay of ``core_clk`` and
+``ring_clk`` is given as the clock-tree path of each clock pin. Path
+exceptions with ``-to`` or ``-through`` are left out of the models, so
+``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` carry plain clock-to-output
+arcs from ``core_clk``, and their bound is the one in the SDC. For timing that
+sees inside the block, read the netlist and its SPEF with the chip's netlist.
+
+The kit's extraction rules hold a single process model, so the three SPEF
+files describe the same wires. Each is the one that its corner's model was
+timed with. ``func.sdc`` and ``shift.sdc`` source ``swale_dmc.sdc`` from
+``constraints/`` and the port-budget helper of the sign-off command, so you
+must read them from the project's root.
