@@ -2,9 +2,8 @@ Swale-DMC integration notes
 ===========================
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
-Its die is 263.4 x 133.9 um as last placed (run r03), with the long edges
-north and south, until the outline is frozen with the RTL. The frozen size is the one in the LEF
-abstract. The PHY abuts the south edge, the controller front end sits across a
+Its die is 294.624 x 149.58 um, frozen with the RTL (run r08), with the long
+edges north and south, as the LEF abstract gives it. The PHY abuts the south edge, the controller front end sits across a
 routing channel to the north, the register ring enters at the west edge, and
 the SoC clock controller, resets and test signals connect at the east edge.
 

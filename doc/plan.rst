@@ -452,11 +452,18 @@ thousand instances but only about 0.5 points of utilization. The outline is
 sized again from the synthesis at the chosen queue depth and frozen with the
 RTL.
 
-At a depth of 24 the synthesis has 12,143 um² of standard cells, so the core
-is (12,143 + 3,648) / 0.52, about 30,400 um² before taps, and the floorplan
-script makes it 259.3 x 129.6 um (33,600 um², 51.5% with taps) in a die of
-263.4 x 133.9 um (run r03). The slices grow to 58.8 um and the centre column
-stays 24 um. These figures follow the synthesis until the RTL is frozen.
+At a depth of 24 the first synthesis had 12,143 um² of standard cells, and a
+core sized from it at 52% was 259.3 x 129.6 um (run r03). Placement, the clock
+trees and repair then add about 55,000 buffers, so that core reached 67% once
+routed, and on the frozen RTL the router did not close at that density (run
+r07). The outline is therefore frozen with the RTL so that it holds the routed
+layout, not the synthesis, at 52%. The routed layout of the frozen RTL has
+17,929 um² of cells, 136 um² of taps and 3,648 um² of macros, which at 52% need
+a 2:1 core of 289.0 x 144.5 um. On the row and site grid, with room for the
+buffers that a larger core adds, the core is 290.52 x 145.26 um in a die of
+294.62 x 149.58 um. The synthesized netlist fills 40% of it at the floorplan,
+and the routed layout 51.0% (run r08). The slices are 66.58 um wide and the
+centre column 24.19 um.
 
 Slices and centre column
 ~~~~~~~~~~~~~~~~~~~~~~~~
