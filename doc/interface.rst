@@ -313,7 +313,8 @@ block synchronizes both, then:
 4. reads and checks every MR-image word of the target on all four channels,
    then writes mode registers into the inactive FSP and switches FSP-OP (see
    below);
-5. raises ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
+5. waits until tMRD has passed after the last MRW to each rank, then raises
+   ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
    ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall on
    all four, and has the clock controller change ``core_clk`` (see Clock
    change); once ``fsw_clk_ack`` and ``dfi_init_complete`` are high on all four,

@@ -624,7 +624,8 @@ core_reset  the core reset alone at random phases in mid-traffic, an         por
 ring_reset  the ring reset alone at random phases in mid-traffic, an         port checkers, the first flit
             access in the first ring cycle after it ends                     after release taken
 switch      switches under traffic with a period change and refresh          protocol held across the
-            postponed to the limit, then back-to-back switches               change
+            postponed to the limit, then back-to-back switches, each         change, tMRD before
+            channel in turn with the longest MRW sequence                    ``dfi_init_start``
 switch_fail each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
             by a recovery switch                                             ``STATUS``
 parity      injection into every SRAM and at the request port, refused       specified outcomes, each
