@@ -627,7 +627,7 @@ switch      switches under traffic with a period change and refresh          pro
             postponed to the limit, then back-to-back switches, each         change, tMRD before
             channel in turn with the longest MRW sequence                    ``dfi_init_start``
 switch_fail each failure before and after the clock change, each followed    ``fsw_error``, ``ERROR``,
-            by a recovery switch                                             ``STATUS``
+            by a recovery switch, MR-image parity on all four channels       ``STATUS``
 parity      injection into every SRAM and at the request port, refused       specified outcomes, each
             requests among back-to-back reads                                refused tag in the first free
                                                                              tag slot
