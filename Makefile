@@ -272,6 +272,10 @@ test-cases: $(AGED_LIBS) $(GLOBAL_DB)
 	! tclsh tests/test_aged_libs.tcl $(FLOW_DIR)/cases/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122_aged.lib.gz \
 	    > $(FLOW_DIR)/cases/aged_libs.log
 	grep -E '^FAIL' $(FLOW_DIR)/cases/aged_libs.log
+	tclsh tests/cases/gated_aged_lib.tcl $(FLOW_DIR)/cases/gated
+	! tclsh tests/test_aged_libs.tcl $(FLOW_DIR)/cases/gated/asap7sc7p5t_SEQ_LVT_SS_nldm_220123_aged.lib.gz \
+	    > $(FLOW_DIR)/cases/gated_aged_lib.log
+	grep -E '^FAIL: .* keeps [0-9]+ of the kit.s [0-9]+ clock gate arc conditions' $(FLOW_DIR)/cases/gated_aged_lib.log
 	tclsh tests/cases/bad_floorplan_def.tcl $(GLOBAL_DIR)/global.def $(FLOW_DIR)/cases/unflipped.def
 	! tclsh scripts/check_floorplan.tcl $(FLOW_DIR)/cases/unflipped.def $(FLOORPLAN_DIR)/floorplan.def \
 	    $(FLOORPLAN_DIR)/floorplan.txt $(GLOBAL_DIR)/chains.txt
@@ -384,13 +388,15 @@ signoff-early: $(GLOBAL_DB)
 # Sign-off of the whole block: the build to GDS, the whole command and every
 # own check, outside CI. A run of this size needs four cores to fit in
 # memory. SKIP_SIGNOFF_RUN=1 leaves the command out while the checks are
-# worked on, and the verdict is then no sign-off.
+# worked on, and the verdict is then no sign-off. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 SIGNOFF_RUN_DIR := build/signoff/full
+SIGNOFF_FLAGS :=
 .PHONY: signoff
 signoff: $(GDS)
 	@mkdir -p $(SIGNOFF_RUN_DIR) && rm -f $(SIGNOFF_RUN_DIR).log; \
 	if [ "$(SKIP_SIGNOFF_RUN)" != 1 ]; then \
-	    $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(SIGNOFF_RUN_DIR).log; \
+	    $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUN_DIR) 2>&1 | tee $(SIGNOFF_RUN_DIR).log; \
 	fi; \
 	$(MAKE) --no-print-directory own-checks; checks=$$?; \
 	verdict=$$(grep -hE '^SIGNOFF [A-Z]+' $(SIGNOFF_RUN_DIR).log 2>/dev/null | tail -1); \

@@ -52,6 +52,14 @@ proc scale_line {line factor} {
     return $result
 }
 
+# Drop the clock gates' arc condition
+# The kit's ICG clock arcs hold a when condition on ENA and SE. With ENA or SE
+# held at 1 by case analysis, as test_mode holds SE in shift mode, a timer
+# then passes no clock edge through the gate and leaves every register
+# behind it untimed. The fresh corners are read with the same condition
+# removed, so the aged copy drops it too.
+set gate_arcs 0
+
 proc age_file {source target factor} {
     set in [open_text $source r]
     set out [open_text $target.tmp w [string match *.gz $target]]
@@ -61,6 +69,9 @@ proc age_file {source target factor} {
     while {[gets $in line] >= 0} {
         if {[regexp {^\s*library\s*\(\s*([^\s)]+)\s*\)} $line -> name]} {
             set line [string map [list $name ${name}_aged] $line]
+        } elseif {[regexp {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;} $line]} {
+            set line ""
+            incr ::gate_arcs
         } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\s*\(} $line -> table]} {
             incr scaled
         } elseif {$table ne "" && [regexp {^\s*values\s*\(} $line]} {
@@ -103,4 +114,9 @@ foreach flavour $flavours {
         puts "  $count tables scaled by $factor"
     }
 }
+if {$gate_arcs == 0} {
+    puts stderr "no clock gate arc condition found to drop"
+    exit 1
+}
+puts "$gate_arcs clock gate arc conditions dropped"
 puts "aged libraries written to $out_dir"

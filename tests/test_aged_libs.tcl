@@ -79,6 +79,14 @@ proc read_tables {path kinds every} {
     return [list $tables $cell_count]
 }
 
+# Count the clock gate arc conditions that the aged copy must drop
+proc count_gate_conditions {path} {
+    set channel [open_text $path]
+    set count [regexp -all -line {^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"} [read $channel]]
+    close $channel
+    return $count
+}
+
 set failures 0
 foreach aged $files {
     if {![file exists $aged]} {
@@ -144,8 +152,17 @@ foreach aged $files {
     } else {
         puts "  ok: [dict size $kit_tables] tables, $compared numbers"
     }
+
+    # Check that the clock gates lost their arc condition
+    set kit_conditions [count_gate_conditions [lindex $kit 0]]
+    set aged_conditions [count_gate_conditions $aged]
+    if {$aged_conditions} {
+        puts "FAIL: [file tail $aged] keeps $aged_conditions of the kit's $kit_conditions clock gate arc conditions"
+        incr failures
+    } elseif {$kit_conditions} {
+        puts "  ok: $kit_conditions clock gate arc conditions dropped"
+    }
 }
 
-set passed [expr {[llength $files] - $failures}]
-puts "$passed passed, $failures failed"
+puts "[llength $files] libraries read, $failures failures"
 exit [expr {$failures ? 1 : 0}]
