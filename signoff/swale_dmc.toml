@@ -3,10 +3,15 @@
 include = "signoff/swale_dmc.limits.toml"
 design = "design.json"
 
+# Build folders, which -D flow=... and -D libs=... can move to another build
+[vars]
+flow = "build/flow"
+libs = "build/libs"
+
 [files]
-synth = "build/flow/synth/swale_dmc.v"
-def = "build/flow/finish/swale_dmc.def"
-gds = "build/flow/gds/swale_dmc.gds"
+synth = "$flow/synth/swale_dmc.v"
+def = "$flow/finish/swale_dmc.def"
+gds = "$flow/gds/swale_dmc.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +36,7 @@ output_ns = [0.0, 0.5]
 # output-transition table scaled by 1.08.
 [[corner]]
 name = "SS_aged"
-lib = ["build/libs/*_aged.lib.gz"]
+lib = ["$libs/*_aged.lib.gz"]
 
 # Macros
 # The kit's register-file and 64x28 models do not match their LEF pins, and
