@@ -36,9 +36,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the SRAM supply pins on M4 to the M5 straps
-define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 2.0
+# Strap each SRAM's supply pins on M4 from M5 every 1.08 um
+# A macro draws its current through its own M4 pins, which are thin and
+# resistive. The core grid's M5 straps, 5.4 um apart, cross a 6 um wide
+# register file once, and the M4 run to that strap left the macros over 3%
+# of drop while no standard cell reached 2%.
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo 0.5
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
