@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow that decided something, and its record
 follows the table. Slack is setup slack at SS_aged in ``func``. Before the
 clock tree it is taken with ideal clocks, and synthesis figures are the
-synthesis tool's own estimate of the layout. Area is standard-cell area
-without the 3,647.9 um2 of macros.
+synthesis tool's own estimate of the layout. After routing it is the flow's
+own timer on its own extraction, and the sign-off runs' figures are in their
+record. Area is standard-cell area without the 3,647.9 um2 of macros.
 
 .. list-table::
    :header-rows: 1
@@ -70,5 +71,50 @@ without the 3,647.9 um2 of macros.
      - not routed
      - 136,752
      - 17,376
+   * - r06
+     - GDS, first pass
+     - e7057af, 01cc064
+     - +115.3 (routed)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 147,066
+     - 18,753
+   * - r07
+     - routing, not closed
+     - d17e2ef, 2b65e8e
+     - +98.7 (routed)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 14,778
+     - 144,415
+     - 17,929
+   * - r08
+     - GDS, frozen outline
+     - d17e2ef, 1ea52f5
+     - +97.4 (routed)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 140,698
+     - 17,701
+   * - r09
+     - GDS, layout judged by s2
+     - d17e2ef, c88f445
+     - +76.2 (routed)
+     - 0
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 138,653
+     - 17,595
 
-Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05).
+The RTL is frozen at commit d17e2ef, and the outline with it at run r08.
+Later RTL changes need a reason from a report, a review or a failing test.
+Whole sign-off runs are recorded in ``runs/signoff.csv`` and described in the
+record of r06 to r09.
+
+Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09).
