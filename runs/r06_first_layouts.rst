@@ -111,16 +111,86 @@ Their causes and fixes:
   effect. The testbench's clock controller answered it by changing the
   clock. The specification gives a reset four cycles to take effect, and the
   model now waits for them. On r09, 20 of 22 items then passed. The two left
-  (core_reset with seed 2 from an all-ones start, on both netlists) are
-  listed in ``signoff/pending``.
+  (core_reset with seed 2 from an all-ones start, on both netlists) were a
+  second testbench fault, described under s2.
 - mutants: the bar was met (26 of 30 and 17 of 20) and the pending row was
   stale. Later tests caught 27 and 18.
 - record: the first recorded run is s2.
 
-The own checks of ``make signoff`` passed on the layouts they read: scan
-shift through all 32 chains, no unknown control output after reset, 51.0%
-utilization, 1.9% SLVT, no block metal in the 26 M7 bands, all clock nets
-above the leaf buffers on M6 and M7, and a worst clock transition of 53.4 ps
-at SS_aged (60 ps allowed). Every bad-input case failed as it must.
+The own checks of that ``make signoff`` passed. The scan, reset,
+utilization, SLVT and M7 checks read r08, and the clock checks read r09,
+because the flow was rebuilt in between.
 
-S2_RESULT
+s2 is the recorded whole run, on r09 (``make signoff SIGNOFF_FLAGS=--record``
+at commit 3eae2b0, about 75 minutes at four cores). It passed 27 checks and
+failed one::
+
+    PASS  crossings    9 of 9 items passed
+    PASS  corners      13 of 13 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD: 1.7627 % (at most 2), 12.3 mV at u_ch1.u_queue.u_sram.u_macro
+            drop/VSS: 1.847 % (at most 2), 12.9 mV at u_ch3.u_queue.u_sram.u_macro
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  gatesim      20 of 22 items passed
+            fail synth/test=core_reset,seed=2: fails from ones
+            fail final/test=core_reset,seed=2: fails from ones
+    SIGNOFF FAIL swale_dmc (not signed off): 27 passed; failed: gatesim
+
+==============================  ==================  ==================
+Figure                          s1 (r08)            s2 (r09)
+==============================  ==================  ==================
+Setup slack, func, SS_aged      +116.4 ps           +80.2 ps
+Hold slack, FF                  +9.8 ps             +7.9 ps
+Setup slack, shift              +854.8 ps           +601.5 ps
+Clock skew, worst slew          51.7 ps, 31.0 ps    36.1 ps, 30.4 ps
+Static drop, worst rail         3.41%               1.85%
+Arcs missing at SS_aged         32,072              0
+Unlisted crossings              786                 0
+Gate-level items passed         0 of 22             20 of 22
+Mutants caught, all / control   26/30, 17/20        26/30, 18/20
+Lines, branches covered         98.4%, 97.6%        98.4%, 97.6%
+Utilization, placed cells       51.0%, 140,698      50.7%, 138,653
+==============================  ==================  ==================
+
+Shift-mode setup slack fell from +854.8 to +601.5 ps because the registers
+behind clock gates are now timed in shift mode at SS_aged. Hold at FF fell
+from +9.8 to +7.9 ps. It is above zero after the 10 ps uncertainty, but the
+flow's own repair margin of 10 ps did not hold it at the routed stage.
+
+The two gate-level misses were a testbench fault. The ring master counted an
+access as outstanding when it was queued, but stamped its send time only
+when its flit was driven, half a ring cycle later. An access queued in that
+half cycle made the ring bound after a switch pair it with the previous
+access, long answered. A port-level trace of the all-ones gate-level run
+showed the flagged read answered five ring cycles after it was sent, before
+``fsw_ack`` rose. The ring master now counts an access when its flit is
+driven (commit 57a71b8). With that fix, the gatesim check alone on the same
+layout (run g3, commit a54e3f8) passed all 22 gate-level items::
+
+    FAIL  gatesim      22 of 24 items passed
+            fail pending/synth/test=core_reset,seed=2: nothing fails under the pending row
+            fail pending/final/test=core_reset,seed=2: nothing fails under the pending row
+
+Its only failures were the two pending rows that had listed the miss, which
+it found stale, and which are now removed.
+
+The own checks of ``make signoff`` on r09 all passed, and every bad-input
+case failed as it must::
+
+    scan shift check: PASS, 32 chains of 189 to 476 flops shift the pattern through at their
+    length, the 4 of odd length inverted
+    four-state reset check: PASS, all 12 control outputs known from cycle 32 of the reset to
+    400 cycles after its release
+    utilization check: PASS, 50.72% against the 52% target (core 290.5 x 145.3 um; 52% needs
+    286.9 x 143.5 um)
+    SLVT share check: PASS, SLVT on 2531 of 138653 standard-cell instances (1.83%, at most 25%)
+    M7 reservation check: PASS, none of 47265 M7 wires and vias lies in the 26 reserved bands
+    clock layer report: all 167 upper clock nets on M6 and M7
+    clock slew check: SS_aged passed, 23677 clock pins within 60.0 ps, worst 53.4 ps
+    clock slew check: TT passed, 23677 clock pins within 60.0 ps, worst 37.2 ps
+    clock slew check: FF passed, 23677 clock pins within 60.0 ps, worst 35.9 ps
+
+Not run on r09: a whole sign-off run with the testbench fix, which is the
+next step to a SIGNOFF PASS, and the hand-off views target from a clean
+checkout.
