@@ -190,10 +190,11 @@ view_session = CORNERS=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC=$(VI
 VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
 .PHONY: views test-views
 $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_abstract.py \
-		$(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc)
+		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
 	cp $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/swale_dmc.v
+	tclsh scripts/clock_layers.tcl $(FINAL_DEF) $(VIEWS_DIR)/clock_layers.txt
 	sed '/^set_driving_cell/d' constraints/swale_dmc.sdc > $(VIEWS_WORK)/swale_dmc.sdc
 	sed 's|^source constraints/swale_dmc.sdc$$|source $(VIEWS_WORK)/swale_dmc.sdc|' $(FUNC_SDC) > $(VIEWS_WORK)/func.sdc
 	grep -q '^source $(VIEWS_WORK)/swale_dmc.sdc$$' $(VIEWS_WORK)/func.sdc

@@ -120,9 +120,9 @@ Hand-off views
 
 ``make views`` writes the abstract, the timing models and the parasitics of
 the routed block into ``build/flow/views``, together with copies of the final
-netlist and the constraints. The target depends on the finish stage, so in a
-clean checkout it runs the whole flow first. The GDS and the clock-layer
-report come from targets of their own. The README says whether the views are
+netlist and the constraints and the clock-layer report. The target depends on
+the finish stage, so in a clean checkout it runs the whole flow first. The GDS
+comes from a target of its own. The README says whether the views are
 signed off.
 
 =================== ==================================== =================================================
@@ -144,9 +144,9 @@ SDC                 ``views/func.sdc``, ``shift.sdc``,   copies of the block's c
                     ``swale_dmc.sdc``                    and ``shift``
 GDS                 ``gds/swale_dmc.gds``                the final DEF merged with the layouts of the
                                                          standard cells, built by ``make gds``
-clock-layer report  ``finish/reports/clock_layers.txt``  the layers of every clock net, with M6 and M7
-                                                         only above the leaf buffers, built by ``make
-                                                         check-clocks``
+clock-layer report  ``views/clock_layers.txt``           the layers of every clock net above the leaf
+                                                         buffers, each on M6 and M7 only, written from
+                                                         the final DEF
 =================== ==================================== =================================================
 
 The layout tool's abstract closes every layer in use over the whole die, and
