@@ -102,7 +102,7 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 140,698
      - 17,701
    * - r09
-     - GDS, layout judged by s2
+     - GDS, signed off (s3)
      - d17e2ef, c88f445
      - +76.2 (routed)
      - 0
@@ -115,6 +115,6 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
 The RTL is frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
 Whole sign-off runs are recorded in ``runs/signoff.csv`` and described in the
-record of r06 to r09.
+record of r06 to r09: s1 on r08, s2 and s3 on r09. s3 ended in SIGNOFF PASS.
 
 Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09).
