@@ -191,6 +191,23 @@ case failed as it must::
     clock slew check: TT passed, 23677 clock pins within 60.0 ps, worst 37.2 ps
     clock slew check: FF passed, 23677 clock pins within 60.0 ps, worst 35.9 ps
 
-Not run on r09: a whole sign-off run with the testbench fix, which is the
-next step to a SIGNOFF PASS, and the hand-off views target from a clean
-checkout.
+s3 is the whole run again, on the same layout with the ring master's fix
+(``make signoff SIGNOFF_FLAGS=--record`` at commit 7cc5935, about 78 minutes
+at four cores)::
+
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS swale_dmc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that s2 measured came out the same in s3, and the recorded
+``runs/signoff.csv`` did not change. The own checks of that ``make signoff``
+gave the same lines as after s2, and every bad-input case failed as it must,
+so the target ended::
+
+    own checks: 8 run, 0 failed
+    signoff run: SIGNOFF PASS swale_dmc: 28 passed
+    signoff: PASS
+
+Not run on r09: the hand-off views target from a clean checkout. ``make
+views`` ran on the built layout (commit 8cca28d) and its checks passed.
