@@ -407,6 +407,22 @@ signoff: $(GDS)
 	    *) echo "signoff: FAIL"; exit 1;; \
 	esac
 
+# Worst paths of the final layout on the whole sign-off run's parasitics
+# One session a corner and mode: setup at SS_aged in func and shift, hold at
+# FF in func and shift.
+PATHS_DIR := $(FLOW_DIR)/paths
+path_session = CORNERS=$(1) MODE=$(2) CHECK=$(3) FINAL_DB=$(FINAL_DB) SDC=constraints/$(2).sdc \
+	SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(1).spef REPORT=$(PATHS_DIR)/$(2)_$(1)_$(3).txt \
+	$(call run_layout,scripts/worst_paths.tcl,$(PATHS_DIR)/$(2)_$(1)_$(3).log) && \
+	grep -vE '^(\[|OpenROAD|Features|This program|license|Copyright)' $(PATHS_DIR)/$(2)_$(1)_$(3).log | grep -E 'slack|no constrained|worst paths'
+.PHONY: report-paths
+report-paths: $(FINAL_DB)
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	$(call path_session,SS_aged,func,setup)
+	$(call path_session,FF,func,hold)
+	$(call path_session,SS_aged,shift,setup)
+	$(call path_session,FF,shift,hold)
+
 # Everything CI runs, cheapest first
 ci: signoff-bench test-libs ci-flow equivalence test-cases signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
