@@ -14,4 +14,5 @@ sequencer, built as one flat block on ASAP7. Its documents are listed below.
 - `Protocol models <models.rst>`_: the model-checked frequency-switch protocol
   and picker pipeline, what they leave out and what they found
 - `Swale-DMC integration notes <integration.rst>`_: placing the block in the
-  SoC, its boundary, routing over it, its IR-drop share and hand-off views
+  SoC, its pins and port timing, routing over it, its power and IR-drop
+  share, its queue depth and hand-off views

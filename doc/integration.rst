@@ -2,10 +2,24 @@ Swale-DMC integration notes
 ===========================
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
-Its die is 294.624 x 149.58 um, frozen with the RTL (run r08), with the long
-edges north and south, as the LEF abstract gives it. The PHY abuts the south edge, the controller front end sits across a
-routing channel to the north, the register ring enters at the west edge, and
-the SoC clock controller, resets and test signals connect at the east edge.
+Its outline was frozen with the RTL (run r08), and the layout described here
+is that of run r09, on which the whole sign-off run s3 ended in SIGNOFF PASS.
+The PHY abuts the south edge, the controller front end sits across a routing
+channel to the north, the register ring enters at the west edge, and the SoC
+clock controller, resets and test signals connect at the east edge. Each
+table names the run, or the view file and the make target, that its figures
+come from, so you can refresh them from a later release.
+
+================================ ================================= ===========================================
+Outline                          Value                             Source
+================================ ================================= ===========================================
+die                              294.624 x 149.58 um               ``views/swale_dmc.lef`` (``make views``)
+core                             290.52 x 145.26 um                run s3
+core inset from the die edges    2.052 um west and east,           run s3, half of the die less the core
+                                 2.16 um south and north
+utilization (cells, taps,        50.7%                             run s3
+macros over the core)
+================================ ================================= ===========================================
 
 Placing the block twice
 -----------------------
@@ -17,19 +31,48 @@ reaches its node by hop count (see the Swale-DMC interface, section Register
 ring).
 
 You can place an instance unflipped (R0) or mirrored about its vertical axis
-(MY). Both keep the DFI and PHY pins on the south edge, facing the PHY. In a
-mirrored instance channel 0 lies at the east end and the ring pins face east.
-If the two instances stand side by side along the PHY, mirroring one of them
-puts both east edges, with the frequency-switch, reset and scan pins, face to
-face between them, and both ring edges outward. Do not rotate or flip the
-block about its horizontal axis, because that turns the DFI edge away from the
-PHY.
+(MY). The mirror maps a point at x to 294.624 - x and leaves y alone. Both
+orientations keep the DFI and PHY pins on the south edge, facing the PHY, and
+the request and tag pins on the north edge. In a mirrored instance channel 0
+lies at the east end, so the PHY's channels must be ordered the same way, and
+the ring pins face east. If the two instances stand side by side along the
+PHY, mirroring one of them puts both east edges, with the frequency-switch,
+reset and scan pins, face to face between them, and both ring edges outward.
+Mirroring the other one instead puts the two ring edges face to face, which
+keeps the ring hop between the instances short. Do not rotate the block or
+flip it about its horizontal axis, because that turns the DFI edge away from
+the PHY.
 
-Place each instance with its origin on a 0.96 um grid, the common multiple of
-the 48, 64 and 80 nm pitches of M4 to M9, so that the block's pins and
-reserved M7 tracks fall on your tracks. For a mirrored instance this holds
-only if the die width is a multiple of 0.96 um as well, which the LEF abstract
-shows.
+Your tracks are assumed to follow the kit's track definitions, which the
+block's own DEF uses as well. The M4, M5 and M7 grids each start a quarter of
+their pitch from the origin, so an R0 instance with its origin on a 0.96 um
+grid (the common multiple of the 48, 64 and 80 nm pitches of M4 to M9) has
+its pins and its reserved M7 bands on your tracks. A mirrored instance cannot
+keep both. The die width, 294.624 um, is twice the M7 offset plus 4,603 M7
+pitches, so the mirrored M7 grid and the band edges stay on your M7 tracks.
+Less twice the M5 offset it is 6,137.5 M5 pitches, not a whole number, so
+the mirrored north and south pins land 24 nm off your M5 tracks. No die width
+would serve both layers, because it would have to be an odd multiple of
+24 nm for M5 and an odd multiple of 32 nm for M7.
+
+========= ================== ===================== ===================== =====================
+Layer     Track offset,      Block objects         R0, origin on the     MY, origin on the
+          pitch (nm)                               0.96 um grid          0.96 um grid
+========= ================== ===================== ===================== =====================
+M4        12, 48             west and east pins    on track              on track
+M5        12, 48             north and south pins  on track              24 nm off track
+M7        16, 64             band edges, halfway   whole tracks in       whole tracks in
+                             between tracks        every band            every band
+========= ================== ===================== ===================== =====================
+
+The offsets are the ``TRACKS`` of ``finish/swale_dmc.def`` (``make finish``),
+and the pin places those of ``views/swale_dmc.lef`` (``make views``). For a
+mirrored instance you must therefore choose. With its origin on the 0.96 um
+grid, your router must reach 497 north and south pins halfway between its M5
+tracks. With its origin moved by an odd multiple of 24 nm, the pins are on
+track, and your M7 tracks then lie at least 8 nm off the block's (with a move
+of 72 nm), which can cost you the outermost track on each side of a band. No
+SoC route to either kind of instance has been run with the abstract.
 
 Pins by edge
 ------------
@@ -47,13 +90,111 @@ east        ``scan_en``, ``test_mode``,           test controller              1
             ``scan_in``, ``scan_out``
 =========== ===================================== ============================ ===================
 
+The pins lie on the edges as the table below gives them. The signals are
+described in the Swale-DMC interface, section Ports. A span runs from the
+first pin's centre to the last one's, along the edge, as x from the west edge
+on the north and south edges and as y from the south edge on the west and
+east edges, in the R0 orientation. In a mirrored instance a span from a to b
+on the north or south edge runs from 294.624 - b to 294.624 - a. Every pin is
+a 24 x 84 nm rectangle that touches its edge.
+
+.. The table below is printed by scripts/abstract_tables.py from
+   build/flow/views/swale_dmc.lef, which make views writes. Refresh it from
+   the script, not by hand.
+
+The table is generated by ``scripts/abstract_tables.py`` from
+``views/swale_dmc.lef`` (``make views``).
+
+=====  =================================  =====  ====  ==================  ==================
+Edge   Port group                         Layer  Pins  Span (um)           Closest pitch (um)
+=====  =================================  =====  ====  ==================  ==================
+north  ``req_*``, ``tag_*`` of channel 0  M5     80    13.644 to 30.156    0.096
+north  ``req_*``, ``tag_*`` of channel 1  M5     80    76.716 to 100.908   0.096
+north  ``req_*``, ``tag_*`` of channel 2  M5     80    168.588 to 219.564  0.096
+north  ``req_*``, ``tag_*`` of channel 3  M5     80    233.772 to 252.300  0.096
+south  ``dfi_*``, ``phy_*`` of channel 0  M5     44    16.044 to 55.692    0.096
+south  ``dfi_*``, ``phy_*`` of channel 1  M5     44    82.476 to 122.220   0.096
+south  ``core_clk``                       M5     1     147.324 to 147.324  single
+south  ``dfi_*``, ``phy_*`` of channel 2  M5     44    171.852 to 211.788  0.096
+south  ``dfi_*``, ``phy_*`` of channel 3  M5     44    238.380 to 248.556  0.096
+west   ``ring_*``                         M4     100   48.204 to 69.036    0.096
+east   ``scan_*``, ``test_mode``          M4     66    48.204 to 148.716   0.096
+east   ``core_rst_n``, ``fsw_*``          M4     9     52.620 to 67.692    0.096
+=====  =================================  =====  ====  ==================  ==================
+
 Each channel's request and tag pins lie above its own slice, and its DFI and
-PHY pins between its two tall SRAMs. The pin counts, spans and the budget of
-each group are given in the specification, sections Pins and Timing budgets,
-and the signals in the Swale-DMC interface, section Ports. The budgets count
-from the mean arrival of the block's clock at its port registers, so your
-launching and capturing registers must be balanced against the block's
-insertion delay, which the Liberty views carry.
+PHY pins between its two tall SRAMs. No two pins of an edge are closer than
+two M4 or M5 tracks.
+
+Port timing
+-----------
+
+The port budgets count from the mean arrival of the block's clock at its port
+registers, so the insertion delay of the clock tree is not charged to them.
+Your launching and capturing registers must be balanced against that arrival,
+which the Liberty views carry in their clock-tree paths and arcs.
+
+============ ========= ================================= ===================== ==========================
+Clock        Corner    Mean arrival at the port          Skew over the port    Earliest to latest clock
+                       registers (ps)                    registers (ps)        pin (ps)
+============ ========= ================================= ===================== ==========================
+``core_clk`` SS_aged   377.4 over 517 registers          19.2                  from ``make report-clocks``
+``core_clk`` FF        214.4                             14.1                  from ``make report-clocks``
+``ring_clk`` SS_aged   186.0 over 142 registers          2.0                   from ``make report-clocks``
+``ring_clk`` FF        105.1                             1.7                   from ``make report-clocks``
+============ ========= ================================= ===================== ==========================
+
+The arrival and skew columns are from the clock check of run s3, in the
+``func`` mode.
+
+The budgets below are the specification's limits as the sign-off
+configuration holds them (``signoff/swale_dmc.limits.toml`` and the port
+entry of ``signoff/swale_dmc.toml``), and as ``constraints/func.sdc`` and
+``constraints/shift.sdc`` apply them. An external delay is the part of the
+period that your side of the path may take, counted from the mean arrival at
+the port registers, with at least 0 ps for hold. Inputs are driven by a
+``BUFx4_ASAP7_75t_R`` in the block's own timing.
+
+================================== ================ ================== ======= ========
+Ports                              Clock            External delay,    Load    Mode
+                                                    in and out (ps)    (fF)
+================================== ================ ================== ======= ========
+``dfi_*``, ``phy_*``               ``core_clk``     0 to 500           5       func
+``req_*``, ``tag_*``               ``core_clk``     0 to 600           10      func
+``ring_in_*``, ``ring_out_*``      ``ring_clk``     0 to 2,250         5       func
+``scan_in``, ``scan_out``          ``core_clk``,    0 to 500           5       func
+                                   chain 31 on
+                                   ``ring_clk``
+every clocked port                 both at 10 ns    0 to 4,000         5, 10   shift
+================================== ================ ================== ======= ========
+
+The resets and the clock controller's signals have no budget. They are
+bounded by a ``set_max_delay`` of 1,250 ps without clock latency, from the
+pin to the first synchronizer stage for the inputs and from the register to
+the pin for the outputs (see Clocks and resets at the boundary).
+
+The margins that run s3 left at the ports are below, from its per-endpoint
+slack lists in the ``func`` mode. They include the 30 ps and 150 ps setup
+uncertainty, the 10 ps hold uncertainty and the 5% OCV derate. A hold margin
+is counted with an external delay of 0 ps. For an input it is how much
+earlier than the mean clock arrival your side could change the signal, and
+for an output how much hold time your capturing register may need after it.
+
+=================== ======================== ========================
+Port group          Setup at SS_aged,        Hold at FF,
+                    in / out (ps)            in / out (ps)
+=================== ======================== ========================
+``dfi_*``           +472.8 / +331.1          +14.3 / +40.8
+``phy_*``           +447.9 / +505.6          +10.3 / +41.4
+``req_*``           +80.2 / +239.3           +13.4 / +58.1
+``tag_*``           outputs only / +248.9    outputs only / +36.8
+``ring_*``          +1,764.1 / +2,174.7      +45.2 / +91.5
+``scan_*``          +262.2 / +262.3          +14.1 / +64.9
+=================== ======================== ========================
+
+The worst setup path of the whole block in run s3 is the one from
+``req_desc[57]`` to the intake's credit counter of channel 0 (+80.2 ps), so
+an overrun of the 600 ps request budget on your side would show there first.
 
 Clocks and resets at the boundary
 ---------------------------------
@@ -76,8 +217,9 @@ no other time, and must not produce a pulse shorter than those of the
 so the controller needs no view of the DFI. The interface document, section
 Clock change, gives the order of the four edges and the outcome of a PHY
 time-out. The block synchronizes ``fsw_req``, ``fsw_point`` and
-``fsw_clk_ack``. ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` leave from
-registers in ``core_clk``, so you must synchronize them on your side.
+``fsw_clk_ack`` in two stages and takes ``fsw_point`` a cycle after it has
+seen ``fsw_req`` high, so ``fsw_point`` must not change while ``fsw_req`` is
+high.
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
 synchronized inside its own domain, so both clocks must run during reset.
@@ -89,31 +231,184 @@ written over the ring.
 In functional operation ``scan_en`` and ``test_mode`` must be 0. In shift both
 are 1 and both clock ports run at 100 MHz.
 
+Asynchronous outputs
+~~~~~~~~~~~~~~~~~~~~
+
+Three outputs go to your clock controller, which runs on a clock of its own.
+Each is driven from a single register in ``core_clk``, so it does not glitch,
+and the block bounds its route to the pin at 1,250 ps. Every other output is
+synchronous to ``core_clk`` or ``ring_clk``.
+
+=============== ============================= ==================== ======================================
+Output          Leaves                        Register to pin at   What your side does
+                                              SS_aged (ps)
+=============== ============================= ==================== ======================================
+``fsw_ack``     ``u_fsw.fsw_ack``             380.2                synchronizes it in two stages
+``fsw_error``   ``u_fsw.fsw_error``, written  251.0                takes it in the cycle in which the
+                on the same edge as                                synchronized ``fsw_ack`` is first
+                ``fsw_ack``                                        high, before lowering ``fsw_req``
+``fsw_clk_req`` ``u_fsw.fsw_clk_req``         317.6                synchronizes it in two stages
+=============== ============================= ==================== ======================================
+
+The delays are the 1,250 ps bound less the slack of run s3 at SS_aged
+(+869.8, +999.0 and +932.4 ps). ``fsw_error`` needs no synchronizer of its
+own, because the block sets and clears it together with ``fsw_ack`` and holds
+it until it has seen ``fsw_req`` fall. Your route must then keep the skew
+between ``fsw_error`` and ``fsw_ack`` at your capturing registers below one
+period of your clock.
+
+.. note::
+
+   The SoC constraint for ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` is
+   not given yet. The timing models carry plain clock-to-output arcs from
+   ``core_clk`` for these three outputs, because path exceptions are left out
+   of the models (row ``views_exceptions`` of ``signoff/pending``). The exact
+   SDC lines for your side go here once those arcs have been checked. Until
+   then, do not time these outputs against your controller's clock as
+   synchronous paths.
+
 Routing over the block
 ----------------------
 
-The block routes its signals on M1 to M7 and keeps M8 and M9 for its supply
-mesh. A third of the M7 tracks, in regular vertical bands, is reserved for your
-routes. The block puts no metal of its own in the bands, and the LEF abstract
-has no obstruction over them. The band positions are those of the abstract.
-Your routes can therefore cross the block north to south on M7 inside the
-bands and nowhere else, since every other layer is obstructed.
+The block routes its signals on M2 to M7, uses M1 only for its rails and
+cell pins, and keeps M8 and M9 for its supply mesh. A third of the M7 tracks, in regular
+vertical bands, is reserved for your routes. The block puts no metal of its
+own in the bands, and the LEF abstract has no obstruction over them. Every
+other layer is obstructed over the whole die, so your routes can cross the
+block north to south on M7 inside the bands and nowhere else.
+
+The bands are the gaps in the abstract's M7 obstruction. Each spans the die's
+full height and holds 60 whole M7 tracks (1,560 of the 4,604). In a mirrored
+instance they lie at the mirrored places, which do not coincide with those of
+an R0 instance.
+
+.. The table below is printed by scripts/abstract_tables.py from
+   build/flow/views/swale_dmc.lef, which make views writes.
+
+The table is generated by ``scripts/abstract_tables.py`` from
+``views/swale_dmc.lef`` (``make views``).
+
+=====  ==========  ==========  ======================  ===================  ==================
+Bands  Width (um)  Pitch (um)  First starts at x (um)  Last ends at x (um)  Share of the width
+=====  ==========  ==========  ======================  ===================  ==================
+26     3.840       11.520      2.032                   293.872              33.9%
+=====  ==========  ==========  ======================  ===================  ==================
 
 Power and IR drop
 -----------------
 
-The block's supply pins are its M9 straps. The specification's IR-drop limit
-is 2% of the supply, 14 mV at the TT supply of 0.7 V, from the points where
-your grid lands on those straps to any cell in the block. Your grid's drop from
-the bumps to the landing points adds to it, so your share is the chip's
-budget at the cells less the block's 14 mV. For example, a chip budget of 5%
-(35 mV) leaves 21 mV to your grid at the landing points.
+The block draws its power at the workload below. The workload is the
+testbench run of back-to-back reads on all four ports, which also measures
+the throughput, simulated on the final netlist at 1.25 ns.
 
-The block's drop is computed with each supply landing on a 40 um square grid
-on M9, offset 20 um from the die's lower-left corner (18 points per supply).
-If your bumps land sparser than that, the block's drop must be computed again
-with your landing points. The 17 SRAM macros draw 11.6 mW (estimate), and the
-block's measured power is given with its sign-off results.
+=============================== ============= ===============================================
+Figure                          Value         Source
+=============================== ============= ===============================================
+total at the workload           78.04 mW      run s3, ``func`` mode, TT, 40,064 ns, activity
+                                              on 100% of 503,509 pins
+SRAM macros                     59.14 mW      run s3, an estimate (see below)
+registers                       8.76 mW       run s3
+clock network                   5.58 mW       run s3
+combinational logic             4.56 mW       run s3
+leakage, included above         2.53 mW       run s3
+energy over the workload        3,127 nJ      run s3
+=============================== ============= ===============================================
+
+The activity comes from a simulation without cell delays, so glitch power is
+not counted. The macros' figure is an estimate. It adds the 11.6 mW that the
+specification assumes for them to the 47.54 mW that their typical-only
+Liberty views give at this activity.
+
+The block's supply pins are its M9 straps. The specification's IR-drop limit
+is 2% of the supply, 14 mV at the TT supply of 0.7 V, from your grid's landing
+points on those straps to any cell in the block. Run s3 computed the static
+drop at the power above, with each supply held at its ideal voltage over the
+whole of its 13 M9 pin shapes, as the sign-off configuration gives no other
+feed points.
+
+======== ================ ============================================ ======
+Rail     Drop             Worst instance, at (um)                      Source
+======== ================ ============================================ ======
+``VDD``  1.76%, 12.3 mV   ``u_ch1.u_queue.u_sram.u_macro``,            run s3
+                          (73.674, 96.768)
+``VSS``  1.85%, 12.9 mV   ``u_ch3.u_queue.u_sram.u_macro``,            run s3
+                          (231.03, 96.0)
+======== ================ ============================================ ======
+
+.. The table below is printed by scripts/abstract_tables.py from
+   build/flow/views/swale_dmc.lef, which make views writes.
+
+The straps are as follows. The table is generated by
+``scripts/abstract_tables.py`` from ``views/swale_dmc.lef`` (``make views``).
+
+=======  =====  ======  ==========  ==========  ======================  ================
+Net      Layer  Straps  Width (um)  Pitch (um)  First starts at x (um)  Spans y (um)
+=======  =====  ======  ==========  ==========  ======================  ================
+``VDD``  M9     13      1.600       23.040      8.852                   2.151 to 147.429
+``VSS``  M9     13      1.600       23.040      5.252                   2.151 to 147.429
+=======  =====  ======  ==========  ==========  ======================  ================
+
+In a mirrored instance each ``VDD`` strap lies west of its ``VSS`` strap
+instead of east of it, 7.692 um from the west edge.
+
+The drops of the block and of your grid add. Because the block's figure holds
+every strap at the supply along its whole length, the drop along a strap
+between your landing points falls on your side. Your share is the chip's
+budget at the cells less the block's 14 mV limit, which you should use rather
+than the measured 12.9 mV so that a later release can use its full limit. For
+example, a chip budget of 5% (35 mV) leaves 21 mV for your grid down to the
+straps, the drop along them included.
+
+That drop along a strap can be estimated as follows. The IR analysis of run
+s3 takes M9 at 0.401 ohm per square, so a 1.6 um strap has 0.25 ohm per um.
+If the 111 mA of the block (78.04 mW at 0.7 V) is shared evenly by the 13
+straps of a rail and drawn evenly along them, a strap fed at points s um
+apart drops about 1.9 x s² uV midway between them. Landing every 40 um
+along each strap adds about 3 mV, and feeding the straps at their two ends
+only adds about 39 mV, more than a 5% budget allows. The current is not even
+in the real block, because the SRAMs draw most of it, so the drop near them
+can be larger. The specification's own assumption, a 40 um square landing
+grid on M9, was not the one that run s3 used. If your landing points are
+sparse, have the block's drop computed again with them given as feed points
+in the power section of the sign-off configuration.
+
+Queue depth and throughput
+--------------------------
+
+Each channel queues up to 24 requests (``QUEUE_DEPTH``, which the ``ID``
+register reports in bits 7:0). The architecture plans 32 entries and accepts
+24 to 48, because the depth is the parameter that moves the block's size
+most, and it sets the value after the first synthesis to bring the instance
+count nearest the estimate. One descriptor register file holds 32 entries,
+so only 24 to 32 was usable without a second macro per channel. At 32 the first synthesis gave 109,299 cells and at 24 it
+gave 88,046, against an estimate of about 48,000 (runs r01 and r02), so the
+block is built at the low end of the range.
+
+An entry is taken when a request is accepted and released when its column
+command is granted. ``req_ready`` of a channel therefore stays low while 24
+of its requests wait for their column commands, and your front end must not
+assume more room than that. The picker chooses among 24
+entries, with a 24 x 24 age matrix, in the single-cycle grant loop that the
+specification describes (section Picker loop). At one BL16 read every two
+cycles a full queue covers 48 cycles, or 60 ns, of a channel's traffic, and
+that is the window in which the picker can find row hits and place a row
+change's PREpb and ACT between reads.
+
+================================== ============ ====================== ==================
+Figure                             Value        Requirement            Source
+================================== ============ ====================== ==================
+bus utilization at the workload    96.6%        at least 85%           run s3, testbench
+                                                                       run ``workload``
+idle latency to the first command  4 cycles     at most 8              run s3, testbench
+                                                                       run ``latency``
+longest request latency in the     676 cycles   none                   run s3, testbench
+mixed runs                                                             runs ``mixed``
+================================== ============ ====================== ==================
+
+The workload rotates over the bank groups and walks each row, which is the
+pattern that a shallow queue serves best. No run measures the throughput with
+scattered addresses, or at a depth of 32, so the cost of the smaller queue to
+the row-hit rate of such traffic is not known.
 
 Hand-off views
 --------------
@@ -125,29 +420,45 @@ the finish stage, so in a clean checkout it runs the whole flow first. The GDS
 comes from a target of its own. The README says whether the views are
 signed off.
 
-=================== ==================================== =================================================
-View                File under ``build/flow``            Contents and source
-=================== ==================================== =================================================
-LEF abstract        ``views/swale_dmc.lef``              outline, signal pins on M4 and M5, ``VDD`` and
-                                                         ``VSS`` pins on the M9 straps, and an obstruction
-                                                         over the whole die on every layer the block
-                                                         uses, with the reserved M7 bands cut out
-Liberty, aged       ``views/swale_dmc_SS_aged.lib``      cell ``swale_dmc`` timed at SS_aged (SS, 0.63 V,
-                                                         100 C, aged by 1.08), for setup
-Liberty, fresh      ``views/swale_dmc_TT.lib``,          the same cell timed with the kit's TT and FF
-                    ``views/swale_dmc_FF.lib``           libraries, FF for hold
-SPEF                ``views/swale_dmc_CORNER.spef``      parasitics of the routed wires, extracted with
-                                                         the kit's extraction rules, one file a corner
-netlist             ``views/swale_dmc.v``                the finish stage's Verilog netlist, with the scan
-                                                         chains stitched and without taps and fillers
-SDC                 ``views/func.sdc``, ``shift.sdc``,   copies of the block's constraints in ``func``
-                    ``swale_dmc.sdc``                    and ``shift``
-GDS                 ``gds/swale_dmc.gds``                the final DEF merged with the layouts of the
-                                                         standard cells, built by ``make gds``
-clock-layer report  ``views/clock_layers.txt``           the layers of every clock net above the leaf
-                                                         buffers, each on M6 and M7 only, written from
-                                                         the final DEF
-=================== ==================================== =================================================
+=================== ==================================== ==================== =========================================
+View                File under ``build/flow``            Target               Contents
+=================== ==================================== ==================== =========================================
+LEF abstract        ``views/swale_dmc.lef``              ``make views``       outline, signal pins on M4 and M5,
+                                                                              ``VDD`` and ``VSS`` pins on the M9
+                                                                              straps, and an obstruction over the
+                                                                              whole die on every layer the block uses,
+                                                                              with the reserved M7 bands cut out
+Liberty, aged       ``views/swale_dmc_SS_aged.lib``      ``make views``       cell ``swale_dmc`` timed at SS_aged (SS,
+                                                                              0.63 V, 100 C, aged by 1.08), for setup
+Liberty, fresh      ``views/swale_dmc_TT.lib``,          ``make views``       the same cell timed with the kit's TT and
+                    ``views/swale_dmc_FF.lib``                                FF libraries, FF for hold
+SPEF                ``views/swale_dmc_CORNER.spef``      ``make views``       parasitics of the routed wires, one file
+                                                                              a corner
+netlist             ``views/swale_dmc.v``                ``make views``       the finish stage's Verilog netlist, with
+                                                                              the scan chains stitched and without taps
+                                                                              and fillers
+SDC                 ``views/func.sdc``, ``shift.sdc``,   ``make views``       copies of the block's constraints in
+                    ``swale_dmc.sdc``                                         ``func`` and ``shift``
+clock-layer report  ``views/clock_layers.txt``           ``make views``       the layers of every clock net above the
+                                                                              leaf buffers, each on M6 and M7 only,
+                                                                              written from the final DEF
+final DEF           ``finish/swale_dmc.def``             ``make finish``      the routed block with fill, from which
+                                                                              the track offsets above are read
+GDS                 ``gds/swale_dmc.gds``                ``make gds``         the final DEF merged with the layouts of
+                                                                              the standard cells
+=================== ==================================== ==================== =========================================
+
+The figures of run s3 are in ``build/signoff/full/report.json``, which
+``make signoff`` writes together with each check's reports.
+
+Figures that rest on the SRAMs' views are estimates, because those views are
+typical only. Every timing path that touches an SRAM is one, even with its
+10% derate, and so are the power and the IR drop, which rest on the SRAMs'
+power. No port path touches an SRAM, because every port is registered inside
+the block, so the port margins, the insertion delays and the models' port
+arcs rest on the standard cells alone. The throughput and latency figures
+come from simulation with the project's own SRAM models and depend on no
+view.
 
 The layout tool's abstract closes every layer in use over the whole die, and
 it also takes the routing blockages that reserve the M7 bands for
@@ -163,14 +474,12 @@ the slow corner's clock-to-output delay. The models are timed with the
 extracted parasitics in the ``func`` mode, from a copy of the constraints
 without ``set_driving_cell`` made at build time, so that no driver of the
 clock port is counted into the arcs. The insertion delay of ``core_clk`` and
-``ring_clk`` is given as the clock-tree path of each clock pin. Path
-exceptions with ``-to`` or ``-through`` are left out of the models, so
-``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` carry plain clock-to-output
-arcs from ``core_clk``, and their bound is the one in the SDC. For timing that
-sees inside the block, read the netlist and its SPEF with the chip's netlist.
+``ring_clk`` is given as the clock-tree path of each clock pin. For timing
+that sees inside the block, read the netlist and its SPEF with the chip's
+netlist.
 
 The kit's extraction rules hold a single process model, so the three SPEF
 files describe the same wires. Each is the one that its corner's model was
 timed with. ``func.sdc`` and ``shift.sdc`` source ``swale_dmc.sdc`` from
-``constraints/`` and the port-budget helper of the sign-off command, so you
+``constraints/`` and the port-budget procedures of the sign-off command, so you
 must read them from the project's root.
