@@ -537,8 +537,10 @@ Address Name           Type Fields
 The memory field of ``SRAM_ADDR`` selects 0 the trained-delay SRAM, 1 the
 MR-image SRAM, 2 the sweep log, 3 the timing table (channel ignored) and 4 the
 descriptor SRAM. Data narrower than 31 bits is taken from the low bits of
-``SRAM_WDATA``. A ring access to an SRAM that the channel is using waits until
-the channel releases it, which may take until the end of a switch.
+``SRAM_WDATA``. A ring access to the trained-delay SRAM, the MR-image SRAM, the
+sweep log or the timing table waits while the block uses that SRAM, which may
+take until the end of a switch. An access to the descriptor SRAM never waits
+for the queue, as described below.
 
 The sequencer and the training engine always take an SRAM ahead of a waiting
 ring access, so ring traffic never delays a switch, a start sequence or
@@ -549,6 +551,43 @@ while training runs. An access to one of these three is therefore taken at
 the latest in the cycle in which ``fsw_ack`` rises, and is answered from then
 on as quickly as an access to an idle SRAM. An access to the timing table
 waits while the sequencer runs, and is taken once ``fsw_req`` has fallen.
+
+The descriptor SRAM holds the stored copy of each queued request, one word per
+queue entry, so the queue uses words 0 to ``QUEUE_DEPTH`` - 1 and never writes
+words ``QUEUE_DEPTH`` to 31. A ring write is taken only while the channel's
+queue is empty, that is, no request is queued or waiting for its tag. While the
+queue holds a request, the write is answered at once with the error bit set
+and data 0, and it has no effect: the word, ``SRAM_ADDR`` and an armed
+``PARITY_INJECT`` bit stay as they were, and ``ERROR`` does not record it. You
+can repeat the write once the channel has drained. A ring read is taken whether
+the queue is empty or not. It waits for the read port at most one ``core_clk``
+cycle, because the channel reads the port for the tag of a column command and
+never issues column commands in two consecutive cycles.
+
+================ ==================================== =================================
+Access           Queue of the channel                 Response
+================ ==================================== =================================
+write            empty, and no descriptor is stored   written, ``SRAM_ADDR`` steps
+                 in the same cycle
+write            holds a request, or a descriptor is  error bit, data 0, no effect
+                 stored in the same cycle
+read             any                                  read data, ``SRAM_ADDR`` steps
+================ ==================================== =================================
+
+An access to the descriptor SRAM is therefore answered as quickly as one to an
+idle SRAM, however busy the request port is. With ``core_clk`` at 800 MHz its
+response is on ``ring_out_valid`` at most six ``ring_clk`` cycles after the
+request was on ``ring_in_valid``, unless forwarded flits hold the response back.
+
+The SRAM has one write port, which the intake also uses to store each accepted
+descriptor. When the intake stores a descriptor in the cycle in which a ring
+write finds the queue just emptied, the intake takes the port. Its request is
+queued as usual, and the ring write is refused as in the table, because the
+queue is no longer empty. Neither write is lost, since the refused write has
+changed nothing and its master sees the error bit. A word that a ring write
+puts at an entry's address is overwritten by the next request stored in that
+entry, so only words ``QUEUE_DEPTH`` to 31 keep a ring-written value while
+requests pass through.
 
 The MR-image SRAM has 16 words for each set point and rank, at address
 ``32*point + 16*rank + word``: operand (7:0), mode-register address (14:8),
