@@ -84,6 +84,7 @@ module dmc_channel #(
   output logic        acc_ack,
   output logic [30:0] acc_rdata,
   output logic        acc_rerr,
+  output logic        acc_refused,
 
   // errors and status
   output logic        err_desc_parity,
@@ -183,6 +184,7 @@ module dmc_channel #(
   logic             desc_ack;
   logic [30:0]      desc_rdata;
   logic             desc_rerr;
+  logic             desc_refused;
 
   dmc_queue #(.QUEUE_DEPTH(D)) u_queue (
     .clk                  (clk),
@@ -224,7 +226,8 @@ module dmc_channel #(
     .acc_wdata            (acc_wdata),
     .acc_ack              (desc_ack),
     .acc_rdata            (desc_rdata),
-    .acc_rerr             (desc_rerr)
+    .acc_rerr             (desc_rerr),
+    .acc_refused          (desc_refused)
   );
 
   // channel timers and timing registers
@@ -584,6 +587,8 @@ module dmc_channel #(
       other_ack <= acc_req && !other_ack && (acc_mem == 3'd3 || acc_mem > 3'd4);
     end
   end
+
+  assign acc_refused = desc_refused;
 
   always_comb begin
     acc_ack   = desc_ack || mr_ack || train_ack || other_ack;

@@ -60,7 +60,8 @@ module dmc_queue #(
   input  logic [30:0]                        acc_wdata,
   output logic                               acc_ack,
   output logic [30:0]                        acc_rdata,
-  output logic                               acc_rerr
+  output logic                               acc_rerr,
+  output logic                               acc_refused
 );
 
   localparam int D = QUEUE_DEPTH;
@@ -363,6 +364,7 @@ module dmc_queue #(
   logic        access_read;
   logic        access_read_data;
   logic        access_write;
+  logic        access_refuse;
   logic        access_start;
   logic        write_enable;
   logic [4:0]  write_addr;
@@ -374,15 +376,22 @@ module dmc_queue #(
   assign access_read  = access_start && !acc_write && !read_pending;
   assign access_write = access_start && acc_write && empty && !alloc_valid;
 
+  // Refuse a register write at once while the queue holds a request, or while
+  // the intake stores a descriptor in this cycle. Waiting for an empty queue
+  // could stall the ring for as long as requests keep coming.
+  assign access_refuse = access_start && acc_write && !(empty && !alloc_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_read_data <= 1'b0;
       acc_ack          <= 1'b0;
       acc_rdata        <= '0;
       acc_rerr         <= 1'b0;
+      acc_refused      <= 1'b0;
     end else begin
       access_read_data <= access_read;
-      acc_ack          <= access_write || access_read_data;
+      acc_ack          <= access_write || access_refuse || access_read_data;
+      acc_refused      <= access_refuse;
       if (access_read_data) begin
         acc_rdata <= read_data[30:0];
         acc_rerr  <= ^read_data;

@@ -61,6 +61,7 @@ module dmc_regs #(
   input  logic [3:0]   acc_ack,
   input  logic [123:0] acc_rdata,
   input  logic [3:0]   acc_rerr,
+  input  logic [3:0]   acc_refused,
   output logic         tt_acc_req,
   input  logic         tt_acc_ack,
   input  logic [30:0]  tt_acc_rdata,
@@ -90,6 +91,7 @@ module dmc_regs #(
   logic        target_ack;
   logic [30:0] target_rdata;
   logic        target_rerr;
+  logic        target_refused;
   logic        finish_sram;
   logic        answer;
   logic [31:0] answer_data;
@@ -160,13 +162,15 @@ module dmc_regs #(
   // select the addressed SRAM's answer
   always_comb begin
     if (memory == 3'd3) begin
-      target_ack   = tt_acc_ack;
-      target_rdata = tt_acc_rdata;
-      target_rerr  = tt_acc_rerr;
+      target_ack     = tt_acc_ack;
+      target_rdata   = tt_acc_rdata;
+      target_rerr    = tt_acc_rerr;
+      target_refused = 1'b0;
     end else begin
-      target_ack   = acc_ack[channel];
-      target_rdata = acc_rdata[31*channel +: 31];
-      target_rerr  = acc_rerr[channel];
+      target_ack     = acc_ack[channel];
+      target_rdata   = acc_rdata[31*channel +: 31];
+      target_rerr    = acc_rerr[channel];
+      target_refused = acc_refused[channel];
     end
   end
 
@@ -183,6 +187,7 @@ module dmc_regs #(
     end else if (finish_sram) begin
       answer       = !aborted && req_sync;
       answer_data  = {target_rerr, target_rdata};
+      answer_error = target_refused;
     end
   end
 
@@ -287,10 +292,10 @@ module dmc_regs #(
         error <= error | error_set;
       end
 
-      // step the SRAM word address after each access
+      // step the SRAM word address after each access that was not refused
       if (take && ring_req_write && (ring_req_addr == ADDR_SRAM_ADDR)) begin
         sram_addr <= ring_req_wdata[12:0];
-      end else if (finish_sram) begin
+      end else if (finish_sram && !target_refused) begin
         sram_addr[7:0] <= sram_addr[7:0] + 8'd1;
       end
     end

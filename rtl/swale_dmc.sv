@@ -119,6 +119,7 @@ module swale_dmc #(
   logic [3:0]   acc_ack;
   logic [123:0] acc_rdata;
   logic [3:0]   acc_rerr;
+  logic [3:0]   acc_refused;
   logic         tt_acc_req;
   logic         tt_acc_ack;
   logic [30:0]  tt_acc_rdata;
@@ -251,6 +252,7 @@ module swale_dmc #(
     .acc_ack            (acc_ack[0]),
     .acc_rdata          (acc_rdata[30:0]),
     .acc_rerr           (acc_rerr[0]),
+    .acc_refused        (acc_refused[0]),
     .err_desc_parity    (err_desc_parity[0]),
     .err_delay_parity   (err_delay_parity[0]),
     .err_mr_parity      (err_mr_parity[0]),
@@ -329,6 +331,7 @@ module swale_dmc #(
     .acc_ack            (acc_ack[1]),
     .acc_rdata          (acc_rdata[61:31]),
     .acc_rerr           (acc_rerr[1]),
+    .acc_refused        (acc_refused[1]),
     .err_desc_parity    (err_desc_parity[1]),
     .err_delay_parity   (err_delay_parity[1]),
     .err_mr_parity      (err_mr_parity[1]),
@@ -407,6 +410,7 @@ module swale_dmc #(
     .acc_ack            (acc_ack[2]),
     .acc_rdata          (acc_rdata[92:62]),
     .acc_rerr           (acc_rerr[2]),
+    .acc_refused        (acc_refused[2]),
     .err_desc_parity    (err_desc_parity[2]),
     .err_delay_parity   (err_delay_parity[2]),
     .err_mr_parity      (err_mr_parity[2]),
@@ -485,6 +489,7 @@ module swale_dmc #(
     .acc_ack            (acc_ack[3]),
     .acc_rdata          (acc_rdata[123:93]),
     .acc_rerr           (acc_rerr[3]),
+    .acc_refused        (acc_refused[3]),
     .err_desc_parity    (err_desc_parity[3]),
     .err_delay_parity   (err_delay_parity[3]),
     .err_mr_parity      (err_mr_parity[3]),
@@ -600,6 +605,7 @@ module swale_dmc #(
     .acc_ack            (acc_ack),
     .acc_rdata          (acc_rdata),
     .acc_rerr           (acc_rerr),
+    .acc_refused        (acc_refused),
     .tt_acc_req         (tt_acc_req),
     .tt_acc_ack         (tt_acc_ack),
     .tt_acc_rdata       (tt_acc_rdata),
