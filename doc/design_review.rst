@@ -304,3 +304,22 @@ Testbench runs are named as in the specification, section Verification.
        loaded.
      - run ``switch_fail``: bad words on two ranks of one channel, the next
        switch to that point, and a bad word whose sweep finds no window
+   * - S7
+     - Requests arrive back to back on a channel, so its queue never empties.
+       A ring write to that channel's descriptor SRAM waited for an empty
+       queue, and the register master waited with it without bound. A ring
+       read was not affected, because it waits at most one cycle for the
+       read port.
+     - high
+     - A ring write is taken only while the queue is empty and the intake
+       stores no descriptor in the same cycle. Otherwise it is answered at
+       once with the error bit and data 0, and leaves the word,
+       ``SRAM_ADDR`` and ``ERROR`` unchanged. When a write meets an intake
+       write on the single write port, the intake wins and the ring write is
+       refused. The Registers section gives the rule and the bound of six
+       ``ring_clk`` cycles at 800 MHz.
+     - run ``ring_reset``: writes and reads of every channel's descriptor
+       SRAM on idle channels and under back-to-back requests on all four
+       ports, each timed against the bound, and a write against a request
+       offered 0 to 23 core cycles later. Refused words read back unchanged,
+       and the tag scoreboard checks every queued request.
