@@ -257,7 +257,8 @@ the switch, except from the precharge-all until the new timings take effect,
 when no command other than MRW is sent. The pull-in must cover that span. The
 interval counters keep running through the switch, and the new ``tREFIpb`` is
 loaded when the new timings take effect. The interval cut short by the switch
-counts as one refresh owed. Refresh runs only while the ``CONTROL`` register's
+counts as one refresh owed, and so does the one cut short by the handshake of
+the start sequence. Refresh runs only while the ``CONTROL`` register's
 refresh bit is set. Note that refresh is not required to keep ranks apart: a
 REFpb to rank 0 and one to rank 1 may follow each other.
 
@@ -408,6 +409,12 @@ the DFI handshake. The block ends the switch once ``fsw_clk_req`` and
 the controller saw ``fsw_clk_req`` in that switch, and at the old one
 otherwise.
 
+The PHY wait limit bit of ``ERROR`` is set when the limit runs out, so it can
+be read while the block still waits for ``fsw_clk_ack``. ``STATUS`` shows the
+sequencer busy and every intake closed until the switch ends. A controller that
+never answers leaves the switch open with ``fsw_ack`` low, and only a core reset
+then ends it.
+
 Training
 --------
 
@@ -503,6 +510,29 @@ Only one access to this node may be outstanding. A request that arrives while
 one is outstanding, an unknown address, or any access during a core reset is
 answered with the error bit set and data 0. A response has hop count 0 and
 the request's address and spare bit.
+
+An access crosses into ``core_clk`` and back through two-flop synchronizers.
+Counted from the ``ring_clk`` edge at which this node takes the request to the
+edge at which the next node takes the response, an access to an SRAM that no
+switch holds takes at most the sum of these steps, where Tc is the
+``core_clk`` period and Tr the ``ring_clk`` period:
+
+====================================== ====================
+Step                                   Ring cycles
+====================================== ====================
+request held for the core              1
+previous handshake still returning     floor(3 Tc / Tr)
+seven ``core_clk`` steps               floor(7 Tc / Tr) + 1
+response synchronizer and register     3
+====================================== ====================
+
+The seven ``core_clk`` steps are the request synchronizer (two), its register,
+the SRAM taking, reading and acknowledging the access (three) and the answer
+register. The added cycle covers the phase of the first synchronizer flop.
+The bound is 5 + floor(3 Tc / Tr) + floor(7 Tc / Tr) ring cycles, which is 6
+at 800 MHz and 9 at 400 MHz with the 200 MHz ring clock. An access that waited
+for a switch is answered within the same bound of the cycle in which it is
+released (see Registers).
 
 Registers
 ---------
