@@ -112,7 +112,8 @@ Unit                 Instances Contents
 ``dmc_channel``      4         one channel (``u_ch0`` to ``u_ch3``), the units below
 ``dmc_intake``       4         request register, descriptor parity check, entry
                                allocation, same-address dependency
-``dmc_queue``        4         per-entry scheduling tags in flops, 32 x 32 age matrix,
+``dmc_queue``        4         per-entry scheduling tags in flops, age matrix of depth
+                               by depth entries,
                                descriptor SRAM for the tag-return fields
 ``dmc_bank``         64        open row and rank, per-bank timers (tRCD, tRPpb, tRAS,
                                tRC, tWR, tRTP, tRFCpb), 16 per channel
@@ -210,7 +211,8 @@ Scheduling
 Each cycle the picker of a channel grants at most one command. It reads only
 registered flags. Among the entries whose next command is ready it takes the
 oldest row hit, and if there is none the oldest entry. Age comes from a
-32 x 32 matrix in which bit (i, j) is set when entry i is older than entry j.
+square matrix of ``QUEUE_DEPTH`` entries a side (24 x 24 as built), in which
+bit (i, j) is set when entry i is older than entry j.
 Refresh and the sequencer's commands (REFpb, PREab, MRW) take the command slot
 ahead of requests, and a two-slot command (ACT, MRW) holds the next slot.
 
@@ -571,9 +573,11 @@ The static drop must stay within 2% on each rail, which is 14 mV at the TT
 supply of 0.7 V, measured from the points where the SoC's grid lands on the
 block's M9 straps. This specification assumes that each supply lands on a
 40 um square grid on M9, offset 20 um from the die's lower-left corner. On the
-224 x 112 um die that gives 6 x 3 = 18 feed points per supply, and no cell is
-more than about 28 um from one. The macros draw 11.6 mW (estimate), and the
-logic's power comes from the workload run.
+frozen die of 294.624 x 149.58 um that gives 7 x 4 = 28 feed points per
+supply, each taken on the nearest M9 strap of that supply, and no cell is more
+than about 35 um from one. Sign-off computes the drop from these points. The
+macros draw 11.6 mW (estimate), and the logic's power comes from the workload
+run.
 
 ``core_clk`` enters at the centre of the south edge. Its tree is a trunk up the
 centre column with branches to the four slices, routed on M6 and M7 only above
