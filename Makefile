@@ -188,11 +188,37 @@ FINAL_NETLIST := $(FINISH_DIR)/swale_dmc.v
 view_session = CORNERS=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS_WORK)/func.sdc \
 	$(call run_layout,flow/views.tcl,$(VIEWS_WORK)/views_$(1).log)
 VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
-.PHONY: views test-views
+.PHONY: views test-views check-handoff-sdc
+
+# Hand-off constraints, one file a mode, and their check
+# Each mode's constraints are applied to the routed block with all corners
+# loaded and written out, then the reasons table adds a comment to every
+# case setting and exception. The check times the final netlist on its SPEF
+# at SS_aged and FF, once with the hand-off file alone and once with the
+# project's constraints read as sign-off reads them, and compares the slack.
+# SIGNOFF_REPORT may name the report.json of a sign-off run of the same
+# layout, whose worst slack the check then also compares.
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS_aged FF
+SIGNOFF_REPORT ?=
+handoff_session = MODE=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FINAL_DB=$(FINAL_DB) \
+	$(call run_layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_$(1).log)
+netlist_session = CORNERS=$(1) NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
+	BUILT_TREE=$(2) SDC=$(3) RESULT=$(4).txt $(call run_layout,scripts/time_netlist.tcl,$(4).log)
+check_handoff_sdc = rm -rf $(2) && mkdir -p $(2) && \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        echo "timing $$mode at $$corner with the hand-off constraints of $(1) and the project's"; \
+	        $(call netlist_session,$$corner,0,$(1)/$$mode.sdc,$(2)/handoff_$${mode}_$$corner) || true; \
+	        $(call netlist_session,$$corner,1,constraints/$$mode.sdc,$(2)/project_$${mode}_$$corner) || true; \
+	    done; \
+	done && SIGNOFF_REPORT=$(SIGNOFF_REPORT) python3 scripts/compare_slack.py $(2)
+
 $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_abstract.py \
-		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc)
+		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc \
+		flow/handoff_sdc.tcl scripts/handoff_sdc.py constraints/reasons.txt scripts/time_netlist.tcl \
+		scripts/compare_slack.py)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/swale_dmc.v
 	tclsh scripts/clock_layers.tcl $(FINAL_DEF) $(VIEWS_DIR)/clock_layers.txt
 	sed '/^set_driving_cell/d' constraints/swale_dmc.sdc > $(VIEWS_WORK)/swale_dmc.sdc
@@ -204,6 +230,10 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_
 	$(call view_session,TT)
 	$(call view_session,FF)
 	$(foreach corner,$(VIEW_CORNERS),$(call check_layout_log,$(VIEWS_WORK)/views_$(corner).log) &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(mode)) && \
+	    $(call check_layout_log,$(VIEWS_WORK)/handoff_$(mode).log) &&) true
+	python3 scripts/handoff_sdc.py constraints/reasons.txt $(VIEWS_WORK) $(VIEWS_DIR) $(HANDOFF_MODES)
+	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
 	python3 flow/m7_abstract.py fix $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt $@
 	python3 flow/m7_abstract.py check $@ $(VIEWS_WORK)/m7_bands.txt
 	@pins=$$(grep -m1 -oE '^PINS [0-9]+' $(FINAL_DEF) | cut -d' ' -f2); \
@@ -221,11 +251,22 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_
 	echo "views: written to $(VIEWS_DIR)"
 views: $(VIEWS_LEF)
 
-# The abstract as written, with the bands closed, must fail the band check
+# The hand-off constraints check again, on the views as written
+check-handoff-sdc: $(VIEWS_LEF)
+	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
+
+# The abstract as written, with the bands closed, must fail the band check,
+# and hand-off constraints without an output budget must fail theirs
 test-views: $(VIEWS_LEF)
 	! python3 flow/m7_abstract.py check $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt \
 	    > $(VIEWS_WORK)/raw_abstract_check.log
 	grep -E '^M7 abstract check: FAIL' $(VIEWS_WORK)/raw_abstract_check.log
+	rm -rf $(CASES_DIR)/views && mkdir -p $(CASES_DIR)/views/sdc
+	python3 tests/cases/sdc_missing_line.py $(VIEWS_DIR) $(CASES_DIR)/views/sdc
+	! { $(call check_handoff_sdc,$(CASES_DIR)/views/sdc,$(CASES_DIR)/views/sdc_check); } \
+	    > $(CASES_DIR)/views/sdc_check.log 2>&1
+	grep -E '^hand-off constraints check: FAIL' $(CASES_DIR)/views/sdc_check.log
+	grep -m3 -E '^FAIL: func .* setup at (req_ready|tag_)' $(CASES_DIR)/views/sdc_check.log
 
 # Clock layers and clock transitions of the final layout, one corner at a time
 CLOCK_CORNERS := SS_aged TT FF
