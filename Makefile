@@ -268,6 +268,47 @@ test-views: $(VIEWS_LEF)
 	grep -E '^hand-off constraints check: FAIL' $(CASES_DIR)/views/sdc_check.log
 	grep -m3 -E '^FAIL: func .* setup at (req_ready|tag_)' $(CASES_DIR)/views/sdc_check.log
 
+# Timing models against flat timing
+# Each corner's model is timed in a one-cell wrapper, as written and with the
+# block's derates on its delay arcs, and the final netlist is timed flat on
+# the same corner's SPEF. Both read the constraints that the models were
+# written from, less the exceptions on the asynchronous ports, so that the
+# plain arcs of those ports are compared as well.
+MODELS_DIR := $(VIEWS_WORK)/models
+model_session = CORNERS=$(1) VIEW=$(2) NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
+	ABSTRACT=$(VIEWS_LEF) MODEL=$(3) WRAPPER=$(MODELS_DIR)/wrapper.v SDC=$(MODELS_DIR)/func.sdc \
+	RESULT=$(4)/$(2)_$(1).txt $(call run_layout,scripts/model_paths.tcl,$(4)/$(2)_$(1).log)
+.PHONY: check-models test-models
+check-models: $(VIEWS_LEF)
+	rm -rf $(MODELS_DIR) && mkdir -p $(MODELS_DIR)
+	python3 scripts/model_wrapper.py $(FINAL_NETLIST) $(MODELS_DIR)/wrapper.v
+	sed -E '/^set_(max_delay|false_path) .*\$$async_(inputs|outputs)/d' $(VIEWS_WORK)/swale_dmc.sdc \
+	    > $(MODELS_DIR)/swale_dmc.sdc
+	[ $$(grep -cE '^set_(max_delay|false_path) ' $(MODELS_DIR)/swale_dmc.sdc) -eq 4 ]
+	sed 's|^source $(VIEWS_WORK)/swale_dmc.sdc$$|source $(MODELS_DIR)/swale_dmc.sdc|' $(VIEWS_WORK)/func.sdc \
+	    > $(MODELS_DIR)/func.sdc
+	grep -q '^source $(MODELS_DIR)/swale_dmc.sdc$$' $(MODELS_DIR)/func.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(call model_session,$$corner,flat,,$(MODELS_DIR)) || true; \
+	    for view in model derated; do \
+	        $(call model_session,$$corner,$${view},$(VIEWS_DIR)/swale_dmc_$$corner.lib,$(MODELS_DIR)) || true; \
+	    done; \
+	done
+	python3 scripts/compare_models.py $(MODELS_DIR) $(VIEW_CORNERS) | tee $(MODELS_DIR)/comparison.txt
+
+# A model without the clock-to-output arcs of one port must fail the comparison
+test-models: check-models
+	rm -rf $(CASES_DIR)/models && mkdir -p $(CASES_DIR)/models
+	python3 tests/cases/model_without_arcs.py $(VIEWS_DIR)/swale_dmc_FF.lib 'dfi_cs[7]' \
+	    $(CASES_DIR)/models/swale_dmc_FF.lib
+	cp $(MODELS_DIR)/flat_FF.txt $(CASES_DIR)/models/
+	for view in model derated; do \
+	    $(call model_session,FF,$${view},$(CASES_DIR)/models/swale_dmc_FF.lib,$(CASES_DIR)/models) || true; \
+	done
+	! python3 scripts/compare_models.py $(CASES_DIR)/models FF > $(CASES_DIR)/models/comparison.txt
+	grep -E '^model comparison: FAIL' $(CASES_DIR)/models/comparison.txt
+	grep -E '^FAIL: .*dfi_cs\[7\]' $(CASES_DIR)/models/comparison.txt
+
 # Clock layers and clock transitions of the final layout, one corner at a time
 CLOCK_CORNERS := SS_aged TT FF
 check-clocks: $(FINAL_DB)
