@@ -119,8 +119,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the abstract, the timing models and the parasitics of
-the routed block into ``build/flow/views``, together with copies of the final
-netlist and the constraints and the clock-layer report. The target depends on
+the routed block into ``build/flow/views``, together with a copy of the final
+netlist, the hand-off constraints and the clock-layer report. The target depends on
 the finish stage, so in a clean checkout it runs the whole flow first. The GDS
 comes from a target of its own. The README says whether the views are
 signed off.
@@ -140,8 +140,9 @@ SPEF                ``views/swale_dmc_CORNER.spef``      parasitics of the route
                                                          the kit's extraction rules, one file a corner
 netlist             ``views/swale_dmc.v``                the finish stage's Verilog netlist, with the scan
                                                          chains stitched and without taps and fillers
-SDC                 ``views/func.sdc``, ``shift.sdc``,   copies of the block's constraints in ``func``
-                    ``swale_dmc.sdc``                    and ``shift``
+SDC                 ``views/func.sdc``, ``shift.sdc``    the block's constraints in ``func`` and
+                                                         ``shift`` as applied to the routed block, each
+                                                         of which reads alone
 GDS                 ``gds/swale_dmc.gds``                the final DEF merged with the layouts of the
                                                          standard cells, built by ``make gds``
 clock-layer report  ``views/clock_layers.txt``           the layers of every clock net above the leaf
@@ -163,14 +164,170 @@ the slow corner's clock-to-output delay. The models are timed with the
 extracted parasitics in the ``func`` mode, from a copy of the constraints
 without ``set_driving_cell`` made at build time, so that no driver of the
 clock port is counted into the arcs. The insertion delay of ``core_clk`` and
-``ring_clk`` is given as the clock-tree path of each clock pin. Path
-exceptions with ``-to`` or ``-through`` are left out of the models, so
-``fsw_ack``, ``fsw_error`` and ``fsw_clk_req`` carry plain clock-to-output
-arcs from ``core_clk``, and their bound is the one in the SDC. For timing that
-sees inside the block, read the netlist and its SPEF with the chip's netlist.
+``ring_clk`` is given as the clock-tree path of each clock pin. How the
+models compare with flat timing, and what you must add for the asynchronous
+ports, is described below. For timing that sees inside the block, read the
+netlist and its SPEF with the chip's netlist.
 
 The kit's extraction rules hold a single process model, so the three SPEF
 files describe the same wires. Each is the one that its corner's model was
-timed with. ``func.sdc`` and ``shift.sdc`` source ``swale_dmc.sdc`` from
-``constraints/`` and the port-budget helper of the sign-off command, so you
-must read them from the project's root.
+timed with.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``views/func.sdc`` and ``views/shift.sdc`` are written by ``make views``.
+Each mode's constraints are applied to the routed block with all three
+corners and their SPEF loaded, written out by the timer, and given a comment
+for every case setting and path exception from ``constraints/reasons.txt``.
+The files source nothing else, and they are in ps and fF. Each
+port budget is a number that counts from the clock's arrival at one register
+clock pin, named in the file and chosen as the pin nearest the mean arrival
+at every corner. The files therefore time the block's own netlist, not a top
+that reads the Liberty models.
+
+The target then checks the files. It times the final netlist on each
+corner's SPEF at SS_aged and FF, once with each hand-off file alone and once
+with the project's constraints read as sign-off reads them, and it fails on
+any of these:
+
+- a warning or error while a hand-off file is read and timed
+- a worst setup or hold slack more than 1 ps from the project's constraints
+- a port's setup or hold slack more than 25 ps from the project's constraints
+- with ``SIGNOFF_REPORT`` naming the ``report.json`` of a sign-off run of the
+  same layout, a worst slack more than 10 ps from sign-off's
+
+The port tolerance is wide because sign-off picks the reference pin at each
+corner on its own, and the clock reconvergence pessimism removed between the
+reference pin and a port's register changes with the pin. The sign-off
+tolerance covers sign-off's own extraction, which differs from the views'
+SPEF. ``make check-handoff-sdc`` runs the check again, and ``make
+test-views`` requires it to fail on a copy of the files without the 600 ps
+output budget of the request and tag ports.
+
+On the final database of run r09, ``make check-handoff-sdc
+SIGNOFF_REPORT=build/sig_slack/report.json`` printed the following, with
+sign-off's figures from ``signoff run signoff/swale_dmc.toml --only slack``
+on the same database (slack in ps).
+
+====== ======= ====== ======== ======= ======== ===========================
+Mode   Corner  Check  Hand-off Project Sign-off Largest port difference
+====== ======= ====== ======== ======= ======== ===========================
+func   SS_aged setup  +75.6    +76.2   +80.2    16.3 at ``dfi_wck_toggle[3]``
+func   SS_aged hold   +13.4    +13.4   +15.1    16.4 at ``dfi_address[14]``
+func   FF      setup  +343.5   +343.8  +344.6   19.0 at ``dfi_address[33]``
+func   FF      hold   +7.8     +7.8    +7.9     19.0 at ``dfi_address[33]``
+shift  SS_aged setup  +592.0   +592.0  +601.5   16.3 at ``dfi_address[14]``
+shift  SS_aged hold   +13.4    +13.4   +15.1    16.4 at ``dfi_address[14]``
+shift  FF      setup  +934.8   +934.8  +938.4   19.0 at ``dfi_address[33]``
+shift  FF      hold   +7.8     +7.8    +7.9     19.0 at ``dfi_address[33]``
+====== ======= ====== ======== ======= ======== ===========================
+
+The gap to sign-off comes from the extraction. With sign-off's own SPEF in
+place of the views', the same sessions gave +78.9 ps (hand-off) and +79.4 ps
+(project) for setup in ``func`` at SS_aged, and +601.0 ps in ``shift``. At a
+single port the hand-off files read up to 16.4 ps more slack than the
+project's constraints. Of the ports that read more, ``tag_id[4]`` has the
+least slack (hold at FF, 13.9 ps with the project's constraints), and it reads
+2.6 ps more.
+
+Timing models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-models`` times each corner's model inside a wrapper of one
+instance, once as written and once with the block's 5% derates on its delay
+arcs, and times the final netlist flat on the same corner's SPEF. All three
+read the constraints that the models were written from, less the exceptions
+on the asynchronous ports, with zero uncertainty and every port delay at
+zero against its own clock's port. The target prints, for each port group,
+the worst setup and hold at the inputs and clock to output in both
+directions, and the insertion delay of each clock. It fails if the derated
+model is more than 2 ps from flat timing at any port, or lacks a setup or
+clock-to-output arc that flat timing has. ``make test-models`` requires it
+to fail on a model without the arcs of ``dfi_cs[7]``.
+
+These are the worst figures of each group on the final database of run r09
+(ps, from ``make check-models``). The difference is that of the port with
+the largest one, model less flat.
+
+======== ====== ================ ====== ======= ====== ========== ============
+Corner   Ports  Figure           Model  Derated Flat   Difference Derated
+                                                                  difference
+======== ====== ================ ====== ======= ====== ========== ============
+SS_aged  req\_  setup            141.8  141.8   141.7  +0.4       +0.4
+SS_aged  req\_  hold             265.7  265.7   265.7  0.0        0.0
+SS_aged  req\_  clock to output  743.2  780.3   779.7  -36.5      +0.6
+SS_aged  tag\_  clock to output  733.4  770.1   769.9  -36.5      +0.5
+SS_aged  dfi\_  clock to output  748.4  785.8   785.8  -37.4      +0.6
+SS_aged  phy\_  clock to output  578.6  607.6   607.2  -28.5      +0.5
+SS_aged  ring\_ setup            634.6  634.6   634.6  0.0        0.0
+SS_aged  ring\_ clock to output  593.0  622.6   622.4  -29.4      +0.7
+SS_aged  fsw\_  clock to output  740.1  777.1   776.6  -36.6      +0.4
+SS_aged  scan\_ clock to output  818.0  858.9   858.4  -40.5      +0.7
+FF       req\_  setup            49.3   49.3    49.3   +0.2       +0.2
+FF       req\_  hold             169.8  169.8   169.8  0.0        0.0
+FF       dfi\_  clock to output  258.6  245.6   245.7  +16.9      -0.3
+                 (min)
+FF       ring\_ hold             42.4   42.4    42.4   0.0        0.0
+FF       fsw\_  clock to output  318.2  302.3   302.5  +18.1      -0.3
+                 (min)
+FF       scan\_ clock to output  283.5  269.3   269.5  +20.4      -0.4
+                 (min)
+======== ====== ================ ====== ======= ====== ========== ============
+
+Clock to output is the latest arrival unless marked (min). The full table,
+with TT and every group, is written to
+``build/flow/views/work/models/comparison.txt``. Setup and hold agree within
+0.4 ps at every corner, because the models write their checks with the
+derates of the block's constraints. The clock-to-output arcs and the
+clock-tree paths are written without them. As written, the largest
+difference of each group is 15 to 41 ps too fast for the latest arrival and
+14 to 39 ps too slow for the earliest.
+With 5% early and late derates on the model's delay arcs they agree within
+0.9 ps at every corner, and the models' insertion delays equal the flat
+clock latency without derates:
+
+======== ========= ====== ====== ================ ==================
+Corner   Clock     Model  Model  Flat, derated    Flat, no derate
+                   min    max    min and max      min and max
+======== ========= ====== ====== ================ ==================
+SS_aged  core_clk  334.6  392.4  317.8, 412.0     334.6, 392.4
+SS_aged  ring_clk  167.7  182.6  159.3, 191.8     167.7, 182.6
+FF       core_clk  189.3  227.7  179.8, 239.1     189.3, 227.7
+FF       ring_clk  96.4   104.2  91.6, 109.4      96.4, 104.2
+======== ========= ====== ====== ================ ==================
+
+You must therefore time the block's models with early and late cell-delay
+derates of at least 5% (0.95 and 1.05), as the block's sign-off does, and
+balance your clock tree against the derated insertion delay. Do not derate
+the models' setup and hold checks again.
+
+The models give ``fsw_req``, ``fsw_point``, ``fsw_clk_ack``, ``core_rst_n``
+and ``ring_rst_n`` a setup arc, counted from the clock at the block's pin as
+if they were synchronous, and no hold arc. The block bounds its own part of
+these paths to the first synchronizer stage, so you treat each as an
+asynchronous input on your side.
+
+Asynchronous outputs
+~~~~~~~~~~~~~~~~~~~~
+
+The block's constraints bound ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req``
+by ``set_max_delay 1250 -ignore_clock_latency -to`` with no hold check.
+Liberty cannot hold such an exception, so the models give the three outputs
+plain clock-to-output arcs from ``core_clk`` and nothing more. You must apply
+the bound at the top yourself, on each instance (``u_dmc`` stands for its
+name):
+
+.. code-block:: tcl
+
+   set dmc_handshake [get_pins {u_dmc/fsw_ack u_dmc/fsw_error u_dmc/fsw_clk_req}]
+   set_max_delay 1250 -ignore_clock_latency -through $dmc_handshake
+   set_false_path -hold -through $dmc_handshake
+
+The bound is one period of ``core_clk`` at 800 MHz from the block's register
+to the first stage of your synchronizer. The model's arc counts from the
+block's clock pin and holds the block's insertion delay, which
+``-ignore_clock_latency`` does not remove, so this check is pessimistic by
+up to 412 ps at SS_aged (the derated maximum above). Without these lines the
+three outputs are timed as paths from ``core_clk`` to your controller's
+clock, which the controller's synchronizer makes meaningless.
