@@ -256,12 +256,18 @@ check-handoff-sdc: $(VIEWS_LEF)
 	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
 
 # The abstract as written, with the bands closed, must fail the band check,
-# and hand-off constraints without an output budget must fail theirs
+# a reasons table without the last entry must stop the hand-off constraints,
+# and hand-off constraints without an output budget must fail their check
 test-views: $(VIEWS_LEF)
 	! python3 flow/m7_abstract.py check $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt \
 	    > $(VIEWS_WORK)/raw_abstract_check.log
 	grep -E '^M7 abstract check: FAIL' $(VIEWS_WORK)/raw_abstract_check.log
 	rm -rf $(CASES_DIR)/views && mkdir -p $(CASES_DIR)/views/sdc
+	sed '/^set_false_path -hold -to fsw_ack/,$$d' constraints/reasons.txt > $(CASES_DIR)/views/reasons.txt
+	! python3 scripts/handoff_sdc.py $(CASES_DIR)/views/reasons.txt $(VIEWS_WORK) $(CASES_DIR)/views $(HANDOFF_MODES) \
+	    > $(CASES_DIR)/views/reasons.log
+	grep -E '^hand-off constraints: FAIL, 0 reasons .* match the func constraint: set_false_path -hold' \
+	    $(CASES_DIR)/views/reasons.log
 	python3 tests/cases/sdc_missing_line.py $(VIEWS_DIR) $(CASES_DIR)/views/sdc
 	! { $(call check_handoff_sdc,$(CASES_DIR)/views/sdc,$(CASES_DIR)/views/sdc_check); } \
 	    > $(CASES_DIR)/views/sdc_check.log 2>&1
