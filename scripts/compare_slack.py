@@ -78,7 +78,7 @@ for run in runs:
         continue
     with open(log) as session:
         for line in session:
-            if re.search(r"\[(WARNING|ERROR)", line):
+            if re.search(r"\b(warning|error)\b", line, re.IGNORECASE):
                 failures.append(f"{os.path.basename(log)}: {line.strip()}")
 
 # Compare worst slack and every port's slack, mode by mode and corner by corner
