@@ -188,11 +188,37 @@ FINAL_NETLIST := $(FINISH_DIR)/swale_dmc.v
 view_session = CORNERS=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS_WORK)/func.sdc \
 	$(call run_layout,flow/views.tcl,$(VIEWS_WORK)/views_$(1).log)
 VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
-.PHONY: views test-views
+.PHONY: views test-views check-handoff-sdc
+
+# Hand-off constraints, one file a mode, and their check
+# Each mode's constraints are applied to the routed block with all corners
+# loaded and written out, then the reasons table adds a comment to every
+# case setting and exception. The check times the final netlist on its SPEF
+# at SS_aged and FF, once with the hand-off file alone and once with the
+# project's constraints read as sign-off reads them, and compares the slack.
+# SIGNOFF_REPORT may name the report.json of a sign-off run of the same
+# layout, whose worst slack the check then also compares.
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS_aged FF
+SIGNOFF_REPORT ?=
+handoff_session = MODE=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FINAL_DB=$(FINAL_DB) \
+	$(call run_layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_$(1).log)
+netlist_session = CORNERS=$(1) NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
+	BUILT_TREE=$(2) SDC=$(3) RESULT=$(4).txt $(call run_layout,scripts/time_netlist.tcl,$(4).log)
+check_handoff_sdc = rm -rf $(2) && mkdir -p $(2) && \
+	for mode in $(HANDOFF_MODES); do \
+	    for corner in $(HANDOFF_CORNERS); do \
+	        echo "timing $$mode at $$corner with the hand-off constraints of $(1) and the project's"; \
+	        $(call netlist_session,$$corner,0,$(1)/$$mode.sdc,$(2)/handoff_$${mode}_$$corner) || true; \
+	        $(call netlist_session,$$corner,1,constraints/$$mode.sdc,$(2)/project_$${mode}_$$corner) || true; \
+	    done; \
+	done && SIGNOFF_REPORT=$(SIGNOFF_REPORT) python3 scripts/compare_slack.py $(2)
+
 $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_abstract.py \
-		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc)
+		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc \
+		flow/handoff_sdc.tcl scripts/handoff_sdc.py constraints/reasons.txt scripts/time_netlist.tcl \
+		scripts/compare_slack.py)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_WORK)
-	cp $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc $(VIEWS_DIR)/
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/swale_dmc.v
 	tclsh scripts/clock_layers.tcl $(FINAL_DEF) $(VIEWS_DIR)/clock_layers.txt
 	sed '/^set_driving_cell/d' constraints/swale_dmc.sdc > $(VIEWS_WORK)/swale_dmc.sdc
@@ -204,6 +230,10 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_
 	$(call view_session,TT)
 	$(call view_session,FF)
 	$(foreach corner,$(VIEW_CORNERS),$(call check_layout_log,$(VIEWS_WORK)/views_$(corner).log) &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(mode)) && \
+	    $(call check_layout_log,$(VIEWS_WORK)/handoff_$(mode).log) &&) true
+	python3 scripts/handoff_sdc.py constraints/reasons.txt $(VIEWS_WORK) $(VIEWS_DIR) $(HANDOFF_MODES)
+	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
 	python3 flow/m7_abstract.py fix $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt $@
 	python3 flow/m7_abstract.py check $@ $(VIEWS_WORK)/m7_bands.txt
 	@pins=$$(grep -m1 -oE '^PINS [0-9]+' $(FINAL_DEF) | cut -d' ' -f2); \
@@ -221,11 +251,69 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_
 	echo "views: written to $(VIEWS_DIR)"
 views: $(VIEWS_LEF)
 
-# The abstract as written, with the bands closed, must fail the band check
+# The hand-off constraints check again, on the views as written
+check-handoff-sdc: $(VIEWS_LEF)
+	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
+
+# The abstract as written, with the bands closed, must fail the band check,
+# a reasons table without the last entry must stop the hand-off constraints,
+# and hand-off constraints without an output budget must fail their check
 test-views: $(VIEWS_LEF)
 	! python3 flow/m7_abstract.py check $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt \
 	    > $(VIEWS_WORK)/raw_abstract_check.log
 	grep -E '^M7 abstract check: FAIL' $(VIEWS_WORK)/raw_abstract_check.log
+	rm -rf $(CASES_DIR)/views && mkdir -p $(CASES_DIR)/views/sdc
+	sed '/^set_false_path -hold -to fsw_ack/,$$d' constraints/reasons.txt > $(CASES_DIR)/views/reasons.txt
+	! python3 scripts/handoff_sdc.py $(CASES_DIR)/views/reasons.txt $(VIEWS_WORK) $(CASES_DIR)/views $(HANDOFF_MODES) \
+	    > $(CASES_DIR)/views/reasons.log
+	grep -E '^hand-off constraints: FAIL, 0 reasons .* match the func constraint: set_false_path -hold' \
+	    $(CASES_DIR)/views/reasons.log
+	python3 tests/cases/sdc_missing_line.py $(VIEWS_DIR) $(CASES_DIR)/views/sdc
+	! { $(call check_handoff_sdc,$(CASES_DIR)/views/sdc,$(CASES_DIR)/views/sdc_check); } \
+	    > $(CASES_DIR)/views/sdc_check.log 2>&1
+	grep -E '^hand-off constraints check: FAIL' $(CASES_DIR)/views/sdc_check.log
+	grep -m3 -E '^FAIL: func .* setup at (req_ready|tag_)' $(CASES_DIR)/views/sdc_check.log
+
+# Timing models against flat timing
+# Each corner's model is timed in a one-cell wrapper, as written and with the
+# block's derates on its delay arcs, and the final netlist is timed flat on
+# the same corner's SPEF. Both read the constraints that the models were
+# written from, less the exceptions on the asynchronous ports, so that the
+# plain arcs of those ports are compared as well.
+MODELS_DIR := $(VIEWS_WORK)/models
+model_session = CORNERS=$(1) VIEW=$(2) NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
+	ABSTRACT=$(VIEWS_LEF) MODEL=$(3) WRAPPER=$(MODELS_DIR)/wrapper.v SDC=$(MODELS_DIR)/func.sdc \
+	RESULT=$(4)/$(2)_$(1).txt $(call run_layout,scripts/model_paths.tcl,$(4)/$(2)_$(1).log)
+.PHONY: check-models test-models
+check-models: $(VIEWS_LEF)
+	rm -rf $(MODELS_DIR) && mkdir -p $(MODELS_DIR)
+	python3 scripts/model_wrapper.py $(FINAL_NETLIST) $(MODELS_DIR)/wrapper.v
+	sed -E '/^set_(max_delay|false_path) .*\$$async_(inputs|outputs)/d' $(VIEWS_WORK)/swale_dmc.sdc \
+	    > $(MODELS_DIR)/swale_dmc.sdc
+	[ $$(grep -cE '^set_(max_delay|false_path) ' $(MODELS_DIR)/swale_dmc.sdc) -eq 4 ]
+	sed 's|^source $(VIEWS_WORK)/swale_dmc.sdc$$|source $(MODELS_DIR)/swale_dmc.sdc|' $(VIEWS_WORK)/func.sdc \
+	    > $(MODELS_DIR)/func.sdc
+	grep -q '^source $(MODELS_DIR)/swale_dmc.sdc$$' $(MODELS_DIR)/func.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(call model_session,$$corner,flat,,$(MODELS_DIR)) || true; \
+	    for view in model derated; do \
+	        $(call model_session,$$corner,$${view},$(VIEWS_DIR)/swale_dmc_$$corner.lib,$(MODELS_DIR)) || true; \
+	    done; \
+	done
+	python3 scripts/compare_models.py $(MODELS_DIR) $(VIEW_CORNERS) | tee $(MODELS_DIR)/comparison.txt
+
+# A model without the clock-to-output arcs of one port must fail the comparison
+test-models: check-models
+	rm -rf $(CASES_DIR)/models && mkdir -p $(CASES_DIR)/models
+	python3 tests/cases/model_without_arcs.py $(VIEWS_DIR)/swale_dmc_FF.lib 'dfi_cs[7]' \
+	    $(CASES_DIR)/models/swale_dmc_FF.lib
+	cp $(MODELS_DIR)/flat_FF.txt $(CASES_DIR)/models/
+	for view in model derated; do \
+	    $(call model_session,FF,$${view},$(CASES_DIR)/models/swale_dmc_FF.lib,$(CASES_DIR)/models) || true; \
+	done
+	! python3 scripts/compare_models.py $(CASES_DIR)/models FF > $(CASES_DIR)/models/comparison.txt
+	grep -E '^model comparison: FAIL' $(CASES_DIR)/models/comparison.txt
+	grep -E '^FAIL: .*dfi_cs\[7\]' $(CASES_DIR)/models/comparison.txt
 
 # Clock layers and clock transitions of the final layout, one corner at a time
 CLOCK_CORNERS := SS_aged TT FF
