@@ -30,13 +30,14 @@ PLACE_DIR := $(FLOW_DIR)/place
 CTS_DIR := $(FLOW_DIR)/cts
 GLOBAL_ROUTE_DIR := $(FLOW_DIR)/global_route
 ROUTE_DIR := $(FLOW_DIR)/route
+ECO_DIR := $(FLOW_DIR)/eco
 FINISH_DIR := $(FLOW_DIR)/finish
 GDS_DIR := $(FLOW_DIR)/gds
 EQUIVALENCE_DIR := $(FLOW_DIR)/equivalence
 
 export FLOW_HOME THREADS MACROS LIB_DIR
 
-.PHONY: all libs synth floorplan global place cts global_route route finish gds check-clocks \
+.PHONY: all libs synth floorplan global place cts global_route route eco finish gds check-clocks \
 	test-clock-checks ci-flow check-floorplan test-libs test-cases clean-flow FORCE
 all: place
 
@@ -153,14 +154,39 @@ $(ROUTE_DB): $(call stamps,$(GLOBAL_ROUTE_DB) flow/corners.tcl flow/route.tcl fl
 	$(call check_layout_log,$(ROUTE_DIR)/route.log)
 route: $(ROUTE_DB)
 
+# Timing ECO on the routed database
+# Each corner and mode is timed in a session of its own, as sign-off times
+# them, before the ECO and after it. The ECO repairs what misses the flow's
+# margins, or passes the routed database on unchanged.
+SETTINGS_eco := threads=$(THREADS)
+ECO_DB := $(ECO_DIR)/eco.odb
+ECO_TABLE := $(ECO_DIR)/reports/timing.txt
+ECO_MODES := $(FUNC_SDC) constraints/shift.sdc
+eco_timing = $(foreach corner,SS_aged FF,$(foreach sdc,$(ECO_MODES),\
+	CORNERS=$(corner) SDC=$(sdc) STAGE_DIR=$(ECO_DIR) TIMING_TAG=$(1) TIMING_DB=$(2) TIMING_TABLE=$(ECO_TABLE) \
+	    $(call run_layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(1)_$(corner)_$(basename $(notdir $(sdc))).log) && \
+	$(call check_layout_log,$(ECO_DIR)/timing/$(1)_$(corner)_$(basename $(notdir $(sdc))).log) &&)) true
+$(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timing.tcl flow/stage_reports.tcl \
+		$(ECO_MODES) constraints/swale_dmc.sdc) $(STAMP_DIR)/eco.settings
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/timing $(ECO_DIR)/reports
+	$(call eco_timing,before,$(ROUTE_DB))
+	STAGE_DIR=$(ECO_DIR) ROUTE_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) TIMING_TABLE=$(ECO_TABLE) \
+	    $(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	$(call check_layout_log,$(ECO_DIR)/eco.log)
+	$(call eco_timing,after,$@)
+	grep -E '^(routed|eco|cells added|  added|  resized|nets rerouted|antenna violations|router violations left):? ' \
+	    $(ECO_DIR)/eco.log
+	cat $(ECO_TABLE)
+eco: $(ECO_DB)
+
 # Fill, checks, and the final database, DEF and netlist
 SETTINGS_finish := threads=$(THREADS)
 FINAL_DB := $(FINISH_DIR)/swale_dmc.odb
 FINAL_DEF := $(FINISH_DIR)/swale_dmc.def
-$(FINAL_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/finish.tcl flow/stage_reports.tcl \
+$(FINAL_DB): $(call stamps,$(ECO_DB) flow/corners.tcl flow/finish.tcl flow/stage_reports.tcl \
 		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/finish.settings
 	rm -rf $(FINISH_DIR) && mkdir -p $(FINISH_DIR)
-	STAGE_DIR=$(FINISH_DIR) ROUTE_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) \
+	STAGE_DIR=$(FINISH_DIR) ROUTE_DB=$(ECO_DB) SDC=$(FUNC_SDC) \
 	    $(call run_layout,flow/finish.tcl,$(FINISH_DIR)/finish.log)
 	$(call check_layout_log,$(FINISH_DIR)/finish.log)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE=$(FINISH_DIR)/swale_dmc.png \
