@@ -179,6 +179,21 @@ $(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timi
 	cat $(ECO_TABLE)
 eco: $(ECO_DB)
 
+# ECO checks that must fail on their bad inputs
+# A table without the shift figures at FF, and a mode with no clock.
+.PHONY: test-eco-cases
+test-eco-cases: $(ECO_DB)
+	rm -rf $(FLOW_DIR)/cases/eco && mkdir -p $(FLOW_DIR)/cases/eco
+	grep -vE '^before +FF +shift ' $(ECO_TABLE) > $(FLOW_DIR)/cases/eco/timing.txt
+	! STAGE_DIR=$(FLOW_DIR)/cases/eco ROUTE_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) TIMING_TABLE=$(FLOW_DIR)/cases/eco/timing.txt \
+	    $(call run_layout,flow/eco.tcl,$(FLOW_DIR)/cases/eco/eco.log)
+	grep -E '^eco: FAIL, no routed figures at FF in shift' $(FLOW_DIR)/cases/eco/eco.log
+	echo '# Constraints without a clock' > $(FLOW_DIR)/cases/eco/unclocked.sdc
+	! CORNERS=FF SDC=$(FLOW_DIR)/cases/eco/unclocked.sdc STAGE_DIR=$(FLOW_DIR)/cases/eco TIMING_TAG=case \
+	    TIMING_DB=$(ECO_DB) TIMING_TABLE=$(FLOW_DIR)/cases/eco/unclocked.txt \
+	    $(call run_layout,flow/eco_timing.tcl,$(FLOW_DIR)/cases/eco/unclocked.log)
+	grep -E '^timing: FAIL, no path timed' $(FLOW_DIR)/cases/eco/unclocked.log
+
 # Fill, checks, and the final database, DEF and netlist
 SETTINGS_finish := threads=$(THREADS)
 FINAL_DB := $(FINISH_DIR)/swale_dmc.odb

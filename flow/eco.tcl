@@ -113,11 +113,12 @@ set mode_ports [get_ports {scan_en test_mode}]
 global_route -start_incremental
 unset_dont_use $hold_cells
 unset_case_analysis $mode_ports
-# Aim the ends that miss 1 ps past the margin, because this session, with
-# both modes' paths in one, read hold 0.2 ps better than the sessions of one
-# corner and mode did on the routed layout of r09.
+# Repair hold to 2 ps past the margin
+# On the first ECO of r09 the sessions of one corner read hold 0.2 ps worse
+# than this session, and sign-off's own extraction 0.65 ps worse again, so
+# the margin holds at sign-off only with that much in hand.
 if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -hold_beyond 1 {*}$repair_options
+    repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -hold_missed_only {*}$repair_options
 }
 if {"setup" in $repairs} {
     set_case_analysis 0 $mode_ports
