@@ -113,6 +113,7 @@ set mode_ports [get_ports {scan_en test_mode}]
 global_route -start_incremental
 unset_dont_use $hold_cells
 unset_case_analysis $mode_ports
+
 # Repair hold to 2 ps past the margin
 # On the first ECO of r09 the sessions of one corner read hold 0.2 ps worse
 # than this session, and sign-off's own extraction 0.65 ps worse again, so
@@ -120,6 +121,8 @@ unset_case_analysis $mode_ports
 if {"hold" in $repairs} {
     repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -hold_missed_only {*}$repair_options
 }
+
+# Repair setup in the functional mode, then limits in both
 if {"setup" in $repairs} {
     set_case_analysis 0 $mode_ports
     repair_timing -setup -setup_margin $setup_margin {*}$repair_options
