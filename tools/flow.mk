@@ -12,6 +12,12 @@ run_synthesis = $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1
 # Layout, one script a stage, run from the project's root
 run_layout = $(LAYOUT) -exit $(1) > $(2) 2>&1
 
+# Options of the layout tool's own for the ECO's repairs
+# They keep every change to a new or resized cell, and pad only the ends that
+# miss the hold margin, not those that meet it narrowly.
+ECO_REPAIR_OPTIONS := -skip_remap -skip_cell_moves -skip_placing_again
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 # Pictures, by a viewer that reads the DEF
 run_picture = QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -exit -no_init flow/picture.tcl > $(1) 2>&1
 
