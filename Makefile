@@ -171,6 +171,7 @@ $(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timi
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/timing $(ECO_DIR)/reports
 	$(call eco_timing,before,$(ROUTE_DB))
 	STAGE_DIR=$(ECO_DIR) ROUTE_DB=$(ROUTE_DB) SDC=$(FUNC_SDC) TIMING_TABLE=$(ECO_TABLE) \
+	    ECO_REPAIR_OPTIONS="$(ECO_REPAIR_OPTIONS)" ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)" \
 	    $(call run_layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	$(call check_layout_log,$(ECO_DIR)/eco.log)
 	$(call eco_timing,after,$@)

@@ -103,10 +103,10 @@ foreach net [$block getNets] {
 # Repair on the extracted wires
 # Hold cells are freed and the case analysis of scan_en and test_mode lifted,
 # as in the routing stage, so that shift paths are repaired too. Pin swaps,
-# clones, buffer removal and cell moves are left out, so that every change
+# clones and buffer removal are left out, and the make include adds the
+# options that keep the layout tool from moving cells, so that every change
 # is a new or a resized cell.
-set repair_options {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap -skip_cell_moves
-    -skip_placing_again}
+set repair_options [concat {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal} $::env(ECO_REPAIR_OPTIONS)]
 set hold_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R
     HB4xp67_ASAP7_75t_R}
 set mode_ports [get_ports {scan_en test_mode}]
@@ -119,7 +119,7 @@ unset_case_analysis $mode_ports
 # than this session, and sign-off's own extraction 0.65 ps worse again, so
 # the margin holds at sign-off only with that much in hand.
 if {"hold" in $repairs} {
-    repair_timing -hold -hold_margin [expr {$hold_margin + 2}] -hold_missed_only {*}$repair_options
+    repair_timing -hold -hold_margin [expr {$hold_margin + 2}] {*}$::env(ECO_HOLD_OPTIONS) {*}$repair_options
 }
 
 # Repair setup in the functional mode, then limits in both

@@ -13,22 +13,20 @@ own, and repairs only what misses the flow's margins. It then legalises only
 the new and resized cells, takes the wires off the nets whose pins changed,
 and routes them again incrementally. On r09 only hold missed.
 
-The first try repaired the ends under 10 ps and aimed them 1 ps past it. It
-added 13 hold buffers and resized one buffer, and the stage's own timing read
+The first try (commit ae34a85) repaired the ends under 10 ps and aimed them
+1 ps past it. It added 13 hold buffers and resized one buffer, and the stage's own timing read
 +10.1 ps at FF. The sign-off command read +9.8 ps on that layout, because its
 own extraction put the worst path, a scan path between two bank registers
 of channel 3, 0.65 ps under the flow's figure (+10.4 ps there), and the ECO
 had left that path alone. Once an end misses 10 ps, the stage therefore
-repairs every end under 12 ps. The second try added 146 hold buffers and nothing else. It took
-105 s at 8 threads: 34 s of timing before, 35 s for the ECO and 36 s of timing
-after. The lines below are from ``build/flow/eco/eco.log`` of that try::
+repairs every end under 12 ps. The second try (commit 5fe5108) added 146 hold
+buffers and nothing else. It took 105 s at 8 threads: 34 s of timing before,
+35 s for the ECO and 36 s of timing after. The lines below are from ``build/flow/eco/eco.log`` of that try::
 
     routed: setup 74.7 ps, hold 7.6 ps, 0 pins over a limit; margins setup 0.0 ps, hold 10.0 ps
     eco: repairing hold
     eco session before: SS_aged  setup     76.2 hold     13.4
     eco session before: FF       setup    346.5 hold      7.8
-    [INFO RSZ-0046] Found 140 endpoints with hold violations.
-    [INFO RSZ-0032] Inserted 146 hold buffers.
     cells added: 146, resized: 0 masters, moved: 0, removed: 0
       added HB1xp67_ASAP7_75t_R: 146
     nets rerouted: 292
@@ -38,8 +36,8 @@ after. The lines below are from ``build/flow/eco/eco.log`` of that try::
     router violations left: 0
 
 The stage's own figures come from ``build/flow/eco/reports/timing.txt``, one
-session for each corner and mode on the flow's extraction, in ps. The first
-try is given for its hold at FF only, since the rest was the same.
+session for each corner and mode on the flow's extraction, in ps. Setup
+after the ECO was the same in both tries.
 
 ============  ======  =============  =============  ============  ============  ============
 Corner        Mode    Setup before   Setup after    Hold before   Hold, try 1   Hold, try 2
