@@ -638,7 +638,9 @@ switch_fail each failure before and after the clock change, each followed    ``f
 parity      injection into every SRAM and at the request port, refused       specified outcomes, each
             requests among back-to-back reads                                refused tag in the first free
                                                                              tag slot
-order       overlapping BL16 and BL32 reads and writes in both orders        acceptance order where required
+order       overlapping BL16 and BL32 reads and writes in both orders,       acceptance order where required
+            then on every channel an older write in each queue entry
+            with overlapping younger reads in all the others
 mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
             behind hits, two-rank traffic
 =========== ================================================================ ===============================
@@ -675,3 +677,53 @@ Vt count                              SLVT on at most 25% of the instances
 ===================================== ====================================================
 
 Because the block is flat, no timing across a hierarchy is needed.
+
+Mutants
+~~~~~~~
+
+A mutant of the queue's order block can remove the older-entry term for a
+single pair of entries on a single channel. The order run therefore places an
+older write in each of the 24 queue entries in turn, on all four channels at
+once, with overlapping younger reads in all the other entries. Entries are
+taken lowest first, and a row miss holds every request in the queue until all
+24 are in, so the order of acceptance decides the entry of each request. Older
+reads to other columns of the row keep the write back for tRTW while the
+overlapping reads are ready, so a read that the block fails to hold leaves
+first and the scoreboard reports it. In a copy of the RTL in which a run-time
+option removes the term for one pair of entries, this case failed for each of
+the 552 pairs on all four channels (Verilator, seed 1).
+
+Five mutants that survived run s3 cannot be caught by a test at the ports. Two
+change the ports only within the freedom that the specification gives, and
+three change no port in functional operation (``scan_en`` and ``test_mode`` at
+0). The reasons below come from the RTL, and each of the five, applied by hand
+to a copy of the RTL, passed all eleven runs.
+
+============================================ ==================================================
+Mutant                                       Why no port-level test sees it
+============================================ ==================================================
+``dmc_intake``: the returned entry ignored   ``req_ready`` stays low for one more cycle when the
+when the last free entry is taken            last free entry is taken in the cycle in which
+(``left_taken``)                             another entry leaves. The interface document does
+                                             not say when a departed request frees its entry,
+                                             and a request may be held until its tag returns,
+                                             so this back-pressure is within the specification.
+``dmc_queue``: the bank match of the queued  It changes only which due refresh waits. A channel
+entries inverted (``bank_queued``)           may postpone up to 8 refreshes while requests
+                                             wait, and the urgent refresh that keeps that limit
+                                             does not use the match.
+``dmc_mrw``: the MR writer's busy flag       The flag only keeps refresh off during the
+stuck at 0 (``busy``)                        mode-register writes. The refresh hold of the
+                                             quiesce already spans them, from the end of the
+                                             flush until the new timings are in use, and it
+                                             ends with a cancelled write in the same cycle.
+``dmc_train``: the training flag cleared on  The flag is read only when training ends, and
+any pending start (``failed``)               every start clears it as training leaves IDLE. A
+                                             start held during a register access only clears
+                                             it a cycle or two earlier.
+``dmc_queue``: the row broadcast stuck on    Entries of the last activated bank compare their
+(``broadcast_act``)                          row with that ACT in every cycle instead of once.
+                                             The bank's row has not changed since, and entries
+                                             taken later were compared with the same row, so
+                                             every row-hit flag stays the same.
+============================================ ==================================================
