@@ -696,8 +696,11 @@ the 552 pairs on all four channels (Verilator, seed 1).
 Five mutants that survived run s3 cannot be caught by a test at the ports. Two
 change the ports only within the freedom that the specification gives, and
 three change no port in functional operation (``scan_en`` and ``test_mode`` at
-0). The reasons below come from the RTL, and each of the five, applied by hand
-to a copy of the RTL, passed all eleven runs.
+0). The reasons below come from the RTL. Each of the five was applied by hand
+to a copy of the RTL and passed all eleven runs in the simulator (seed 1, with
+the trace on). For the last three, every DFI command and every accepted
+request of every run came in the same cycle as on the unchanged RTL, while the
+first two moved them in 5 and 10 of the runs.
 
 ============================================ ==================================================
 Mutant                                       Why no port-level test sees it
