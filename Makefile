@@ -251,6 +251,55 @@ test-clock-checks: $(FINAL_DB)
 	    $(call run_layout,scripts/clock_slew.tcl,$(FLOW_DIR)/cases/clock_slew.log)
 	grep -E '^clock slew check: FAIL' $(FLOW_DIR)/cases/clock_slew.log
 
+# Cells that layout adds, by stage and by the net they serve
+# Each stage is read in a session of its own, synthesis first, since the
+# later stages are compared with its cell names. The stage databases are read
+# as they stand and never rebuilt here. The global placement, which adds most,
+# also has each buffered net joined again and its limits timed.
+GROWTH_DIR := $(FLOW_DIR)/growth
+GROWTH_INPUTS := synth:$(SYNTH_NETLIST) floorplan:$(FLOORPLAN_DB) global:$(GLOBAL_DB) place:$(PLACE_DB) \
+	cts:$(CTS_DB) global_route:$(GLOBAL_ROUTE_DB) route:$(ROUTE_DB) finish:$(FINAL_DB)
+GROWTH_LIMIT_STAGES := global
+.PHONY: report-growth test-growth report-clocks
+report-growth:
+	rm -rf $(GROWTH_DIR) && mkdir -p $(GROWTH_DIR)
+	for input in $(GROWTH_INPUTS); do \
+	    stage=$${input%%:*}; limits=0; \
+	    case " $(GROWTH_LIMIT_STAGES) " in *" $$stage "*) limits=1;; esac; \
+	    GROWTH_STAGE=$$stage GROWTH_DB=$${input#*:} GROWTH_DIR=$(GROWTH_DIR) GROWTH_LIMITS=$$limits SDC=$(FUNC_SDC) \
+	        $(call run_layout,scripts/cell_growth.tcl,$(GROWTH_DIR)/$$stage.log); \
+	    status=$$?; grep -hE '^growth report:' $(GROWTH_DIR)/$$stage.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+	tclsh scripts/growth_table.tcl $(GROWTH_DIR) $(GROWTH_DIR)/growth.txt $(foreach input,$(GROWTH_INPUTS),$(firstword $(subst :, ,$(input))))
+
+# The growth report must fail on a missing database, a stale class row and a
+# missing stage table
+test-growth:
+	rm -rf $(CASES_DIR)/growth && mkdir -p $(CASES_DIR)/growth
+	! GROWTH_STAGE=place GROWTH_DB=$(CASES_DIR)/growth/missing.odb GROWTH_DIR=$(CASES_DIR)/growth \
+	    $(call run_layout,scripts/cell_growth.tcl,$(CASES_DIR)/growth/missing.log)
+	grep -E '^growth report: FAIL at place, no database' $(CASES_DIR)/growth/missing.log
+	tclsh tests/cases/stale_class_row.tcl scripts/cell_growth.tcl $(CASES_DIR)/growth/cell_growth.tcl
+	! GROWTH_STAGE=synth GROWTH_DB=$(SYNTH_NETLIST) GROWTH_DIR=$(CASES_DIR)/growth \
+	    $(call run_layout,$(CASES_DIR)/growth/cell_growth.tcl,$(CASES_DIR)/growth/stale.log)
+	grep -E '^growth report: FAIL at synth, 1 rows of the class table match no net' $(CASES_DIR)/growth/stale.log
+	! tclsh scripts/growth_table.tcl $(CASES_DIR)/growth $(CASES_DIR)/growth/growth.txt synth place \
+	    > $(CASES_DIR)/growth/table.log
+	grep -E '^growth report: FAIL, no synth.tsv' $(CASES_DIR)/growth/table.log
+
+# Clock insertion by group of sinks, one corner a session
+# The reports go beside the final layout's, as reports/clock_insertion_CORNER.txt.
+INSERTION_CORNERS := SS_aged FF
+INSERTION_DB ?= $(FINAL_DB)
+report-clocks:
+	for corner in $(INSERTION_CORNERS); do \
+	    CORNERS=$$corner STAGE_DIR=$(FINISH_DIR) CHECK_DB=$(INSERTION_DB) SDC=$(FUNC_SDC) \
+	        $(call run_layout,scripts/clock_insertion.tcl,$(FINISH_DIR)/clock_insertion_$$corner.log); \
+	    status=$$?; grep -E '^clock insertion report:' $(FINISH_DIR)/clock_insertion_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def
 CHECK_CHAINS ?= $(GLOBAL_DIR)/chains.txt
