@@ -101,6 +101,11 @@ dict for {root count} $roots {
         lappend xs $x
         lappend ys $y
     }
+    foreach bterm $ports {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     if {[llength $xs]} {
         dict set span $root [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
@@ -110,8 +115,23 @@ dict for {root count} $roots {
 }
 puts "$stage: [dict size $root_of_net] nets joined without their repeaters"
 
+# Hold the input slew of every root cell at 20 ps
+# A joined net with a huge slew would otherwise pass it on through the next
+# cell and make the nets behind it look broken too.
+set root_cells [lmap root [dict values $root_of_net] {
+    if {[lindex $root 0] ne "cell"} continue
+    string map {[ \\[ ] \\]} [lindex $root 1]
+}]
+set root_inputs [get_pins -of_objects [get_cells $root_cells] -filter "direction == input"]
+if {[llength $root_inputs] < [llength $root_cells]} {
+    fail "found [llength $root_inputs] input pins on [llength $root_cells] root cells"
+}
+set_assigned_transition 20 $root_inputs
+
 # Judge the limits on the joined nets, with pin loads alone, then with wires
-# Pin loads alone are what a netlist without placement shows.
+# Pin loads alone are what a netlist without placement shows. A leaf that is
+# itself a root cell's input shows the held slew, so such a net is judged at
+# its other pins.
 proc read_violations {report_file} {
     set in [open $report_file]
     set section ""

@@ -187,5 +187,34 @@ set ranked [lsort -integer -decreasing -stride 2 -index 1 $per_root]
 foreach {key count} [lrange $ranked 0 39] {
     emit [format "%6d  %-28s %s" $count {*}$key]
 }
+
+# Limits of the joined nets, where a stage was timed for them
+foreach stage $stages {
+    set file [file join $growth_dir ${stage}_limits.tsv]
+    if {![file isfile $file]} continue
+    emit ""
+    emit "Nets buffered at $stage, joined again: cells and area by the first limit each breaks"
+    set columns "%-26s[string repeat { | %6s %6s %8s} 6]"
+    emit [format $columns class nets cells area cap cells area slew cells area fanout cells area none cells area \
+        pins cells area]
+    set columns [string map {%6s %6d %8s %8.1f} $columns]
+    set in [open $file]
+    gets $in
+    set sums {}
+    while {[gets $in line] >= 0} {
+        set fields [split $line \t]
+        set values [lrange $fields 2 end]
+        emit [format $columns [lindex $fields 0] {*}$values]
+        set index 0
+        foreach value $values {
+            dict set sums $index [expr {[dict_get0 $sums $index] + $value}]
+            incr index
+        }
+    }
+    close $in
+    emit [format $columns total {*}[dict values $sums]]
+    emit "cap, slew, fanout: the first limit broken with placement wires; none: no limit broken;\
+        pins: a limit broken with pin loads alone"
+}
 close $out
 puts "growth report: [llength $stages] stages compared, written to $report_file"
