@@ -51,13 +51,15 @@ set block [ord::get_db_block]
 # Walk each clock from its port to the sinks
 # Buffers and inverters are passed, a clock gate is passed and names the
 # group, and any other cell's clock pin is a sink: a register's, or an
-# SRAM's clock pin.
+# SRAM's clock pin. Each sink keeps the number of cells passed on its way
+# and the input of the leaf cell that drives it, so that the arrival splits
+# into the part above the leaf cell and the leaf cell with its wire.
 set sinks {}
 foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set queue {}
     foreach port [get_property $clock sources] {
-        lappend queue [list [get_nets -of_objects $port] {ungated registers}]
+        lappend queue [list [get_nets -of_objects $port] {ungated registers} 0]
     }
     if {![llength $queue]} {
         fail "clock $clock_name has no source port"
@@ -65,27 +67,31 @@ foreach clock [all_clocks] {
     set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue entry]
-        lassign $entry net group
+        lassign $entry net group depth
         set name [get_full_name $net]
         if {[dict exists $seen $name]} continue
         dict set seen $name 1
+        set leaf_input ""
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set leaf_input [lindex [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] 0]
+        }
         foreach pin [get_pins -of_objects $net -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             set master [get_property $cell ref_name]
             set cell_name [get_full_name $cell]
             if {[regexp {^(BUF|INV|CKINV)} $master]} {
                 foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    lappend queue [list [get_nets -of_objects $output] $group]
+                    lappend queue [list [get_nets -of_objects $output] $group [expr {$depth + 1}]]
                 }
             } elseif {[string match ICG* $master]} {
-                lappend sinks [list $clock_name {clock gate inputs} $pin $cell_name]
+                lappend sinks [list $clock_name {clock gate inputs} $pin $cell_name $depth]
                 foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-                    lappend queue [list [get_nets -of_objects $output] [gate_group $cell_name]]
+                    lappend queue [list [get_nets -of_objects $output] [gate_group $cell_name] [expr {$depth + 1}]]
                 }
             } elseif {[[[$block findInst $cell_name] getMaster] isBlock]} {
-                lappend sinks [list $clock_name {SRAM clock pins} $pin $cell_name]
+                lappend sinks [list $clock_name {SRAM clock pins} $pin $cell_name $depth $leaf_input]
             } else {
-                lappend sinks [list $clock_name $group $pin $cell_name]
+                lappend sinks [list $clock_name $group $pin $cell_name $depth $leaf_input]
             }
         }
     }
@@ -97,7 +103,7 @@ puts "$corner: [llength $sinks] clock sinks and gate inputs"
 # derate, as the flow's latency report does.
 set arrival {}
 foreach sink $sinks {
-    lassign $sink clock group pin cell
+    lassign $sink clock group pin cell depth leaf_input
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {
@@ -107,6 +113,14 @@ foreach sink $sinks {
     if {$group ni {{clock gate inputs}}} {
         dict lappend arrival [list $clock {all registers and SRAM pins}] [list $early $late]
         dict lappend arrival [list $clock "slice [slice $cell]"] [list $early $late]
+        dict lappend arrival [list $clock [format "%2d cells from the port" $depth]] [list $early $late]
+        if {$leaf_input ne ""} {
+            set leaf_early [get_property $leaf_input arrival_min_rise]
+            set leaf_late [get_property $leaf_input arrival_max_rise]
+            dict lappend arrival [list $clock "at the leaf cell's input"] [list $leaf_early $leaf_late]
+            dict lappend arrival [list $clock "through leaf cell and wire"] \
+                [list [expr {$early - $leaf_early}] [expr {$late - $leaf_late}]]
+        }
     }
     dict set latency_of [string map {\\ {}} [get_full_name $pin]] $late
 }
