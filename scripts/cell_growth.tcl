@@ -282,7 +282,7 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     incr cells
     if {[is_original $inst]} {
-        puts $out [join [list $name [$master getName] [format %.4f $area] synthesized -] \t]
+        puts $out [join [list $name [$master getName] [format %.6f $area] synthesized -] \t]
         continue
     }
     incr added
@@ -308,7 +308,7 @@ foreach inst [$block getInsts] {
     if {$class eq ""} {
         set class [expr {$root eq "none" ? "other" : [classify $root]}]
     }
-    puts $out [join [list $name [$master getName] [format %.4f $area] $class [lindex $root 1]] \t]
+    puts $out [join [list $name [$master getName] [format %.6f $area] $class [lindex $root 1]] \t]
 }
 close $out
 

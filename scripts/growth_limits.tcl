@@ -203,7 +203,7 @@ dict for {root count} $roots {
             break
         }
     }
-    puts $out [join [list [lindex $root 1] [classify $root] $count [format %.2f [dict get $area_of $root]] \
+    puts $out [join [list [lindex $root 1] [classify $root] $count [format %.4f [dict get $area_of $root]] \
         [dict get $fanout $root] [format %.1f [dict get $span $root]] $limit \
         [expr {[dict exists $broken_by_pins $root] ? "yes" : "no"}]] \t]
 }
