@@ -117,4 +117,4 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Whole sign-off runs are recorded in ``runs/signoff.csv`` and described in the
 record of r06 to r09: s1 on r08, s2 and s3 on r09. s3 ended in SIGNOFF PASS.
 
-Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09).
+Records: ``r01_queue_depth.rst`` (r01 and r02) and ``r03_first_placement.rst`` (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09), ``r09_growth_and_clocks.rst`` (where the cells of r09 come from, and its clock insertion).
