@@ -141,7 +141,10 @@ proc read_violations {report_file} {
             set section $limit
             continue
         }
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} continue
+        if {![string match *VIOLATED* $line]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} [string trimright $line] -> pin_name]} {
+            fail "unread line in $report_file: $line"
+        }
         set pin [get_pins -quiet $pin_name]
         if {![llength $pin]} {
             set pin [get_ports -quiet $pin_name]

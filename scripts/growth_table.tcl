@@ -23,7 +23,11 @@ foreach stage $stages {
     gets $in
     set cells {}
     while {[gets $in line] >= 0} {
-        lassign [split $line \t] name master area class root
+        set fields [split $line \t]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]]} {
+            fail "unread line in $stage.tsv: $line"
+        }
+        lassign $fields name master area class root
         dict set cells $name [list $master $area $class $root]
     }
     close $in
@@ -33,7 +37,11 @@ foreach stage $stages {
     set cells_of($stage) $cells
     set in [open [file join $growth_dir $stage.rows]]
     while {[gets $in line] >= 0} {
-        lassign [split $line \t] row class match count
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || ![string is integer -strict [lindex $fields 3]]} {
+            fail "unread line in $stage.rows: $line"
+        }
+        lassign $fields row class match count
         dict set row_name $row "$class ($match)"
         dict incr row_total $row $count
     }
