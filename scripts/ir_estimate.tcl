@@ -44,7 +44,19 @@ if {[info exists ::env(IR_GRID)] && $::env(IR_GRID) ne ""} {
     source $::env(IR_GRID)
 }
 
+# Override the top layers' resistance, in kohm per um of minimum width
+if {[info exists ::env(IR_TOP_RESISTANCE)]} {
+    foreach layer {M8 M9} {
+        set_layer_rc -layer $layer -resistance $::env(IR_TOP_RESISTANCE)
+    }
+}
+
 # Take each instance's power at the workload
+# IR_POWER_SCALE scales every power, to match another tool's total.
+set scale 1.0
+if {[info exists ::env(IR_POWER_SCALE)]} {
+    set scale $::env(IR_POWER_SCALE)
+}
 set table [open $::env(IR_POWER)]
 gets $table header
 if {[lindex [split $header \t] 5] ne "total_w"} {
@@ -59,6 +71,7 @@ while {[gets $table line] >= 0} {
         incr missing
         continue
     }
+    set power [expr {$power * $scale}]
     set_pdnsim_inst_power -inst $name -power $power -corner TT
     set total [expr {$total + $power}]
     incr placed
@@ -87,6 +100,61 @@ proc m9_straps {name} {
         error "$name has no M9 strap"
     }
     return $straps
+}
+
+# Cut the M9 straps of a supply down to stubs
+# Each stub runs from a landing point up to the next M8 strap of the supply
+# (down to the last one at the top), and the rest of M9 and the pins on it
+# are removed. This models a solver that carries no current
+# along M9 between M8 crossings, which is what sign-off's solution of r09
+# shows, so that its figures can be compared.
+proc cut_m9_to_stubs {name points} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set m9 [[ord::get_db_tech] findLayer M9]
+    set rows {}
+    set target {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer eq "M8"} {
+                lappend rows [list [$wire yMin] [$wire yMax]]
+            } elseif {$layer eq "M9"} {
+                set target $swire
+                odb::dbSBox_destroy $wire
+            }
+        }
+    }
+    foreach bterm [[$block findNet $name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+    }
+    set stubs 0
+    foreach point $points {
+        lassign $point x y width
+        set y_dbu [expr {round($y * $dbu)}]
+        set next {}
+        foreach row $rows {
+            if {[lindex $row 1] >= $y_dbu && ($next eq "" || [lindex $row 1] < [lindex $next 1])} {
+                set next $row
+            }
+        }
+        if {$next eq ""} {
+            foreach row $rows {
+                if {$next eq "" || [lindex $row 1] > [lindex $next 1]} {
+                    set next $row
+                }
+            }
+        }
+        set half [expr {round($width * $dbu / 2.0)}]
+        set x_dbu [expr {round($x * $dbu)}]
+        odb::dbSBox_create $target $m9 [expr {$x_dbu - $half}] [expr {min($y_dbu - $half, [lindex $next 0])}] \
+            [expr {$x_dbu + $half}] [expr {max($y_dbu + $half, [lindex $next 1])}] STRIPE
+        incr stubs
+    }
+    puts "$name: M9 cut to $stubs stubs"
 }
 
 # Write the sources of a supply
@@ -126,6 +194,9 @@ proc write_sources {name voltage file} {
         }
     } else {
         error "IR_SOURCES must be landing or straps, not '$::env(IR_SOURCES)'"
+    }
+    if {[info exists ::env(IR_M9_STUBS)] && $::env(IR_M9_STUBS)} {
+        cut_m9_to_stubs $name $points
     }
     set channel [open $file w]
     foreach point $points {
