@@ -325,6 +325,26 @@ check-m7:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/m7_reservation.py $(CHECK_LAYOUT) | tee $(CHECKS_DIR)/m7_reservation.log
 
+# Static IR drop at the landing points, from a power table per instance
+# IR_POWER is the table of instance powers that sign-off writes for its ir
+# check (instances.tsv). IR_GRID=flow/pdn.tcl rebuilds the grid on the
+# database first, IR_SOURCES=straps holds the whole M9 straps instead, and
+# IR_M9_STUBS=1 keeps only M9 stubs from each landing point to its M8 strap.
+IR_DB ?= $(FINAL_DB)
+IR_GRID ?=
+IR_SOURCES ?= landing
+IR_M9_STUBS ?= 0
+IR_DIR := $(FLOW_DIR)/ir
+.PHONY: ir-estimate
+ir-estimate:
+	@[ -f "$(IR_POWER)" ] || { echo "IR estimate: FAIL, no power table IR_POWER='$(IR_POWER)'"; exit 1; }
+	rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	CORNERS=TT IR_DIR=$(IR_DIR) IR_DB=$(IR_DB) IR_POWER=$(IR_POWER) IR_LIMITS=signoff/swale_dmc.limits.toml \
+	    IR_PLAN=$(FLOORPLAN_DIR)/floorplan.txt IR_GRID=$(IR_GRID) IR_SOURCES=$(IR_SOURCES) IR_M9_STUBS=$(IR_M9_STUBS) \
+	    $(call run_layout,scripts/ir_estimate.tcl,$(IR_DIR)/ir_estimate.log); \
+	    status=$$?; grep -E '^IR estimate' $(IR_DIR)/ir_estimate.log || echo "IR estimate: FAIL, no verdict"; \
+	    [ $$status -eq 0 ] && grep -qE '^IR estimate: 0 of 2' $(IR_DIR)/ir_estimate.log
+
 # Run every own check and every bad-input case, then fail if any failed
 OWN_CHECKS := check-scan-shift check-reset check-utilization check-slvt check-m7 check-clocks
 OWN_CASES := test-own-checks test-clock-checks

@@ -15,7 +15,6 @@ set offset 20.0
 
 read_db $::env(IR_DB)
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Rebuild the grid from another script, if one is given
 # Every special wire and pin shape of both supplies is removed first, since
@@ -44,19 +43,29 @@ if {[info exists ::env(IR_GRID)] && $::env(IR_GRID) ne ""} {
     source $::env(IR_GRID)
 }
 
-# Override the top layers' resistance, in kohm per um of minimum width
-if {[info exists ::env(IR_TOP_RESISTANCE)]} {
-    foreach layer {M8 M9} {
-        set_layer_rc -layer $layer -resistance $::env(IR_TOP_RESISTANCE)
+# Read the power that the specification adds to each macro, in mW
+# It comes from the macro_mw line of the sign-off limits, as sign-off adds it
+# to the macros' table power.
+set macro_extra [dict create]
+set limits [open $::env(IR_LIMITS)]
+set found 0
+while {[gets $limits line] >= 0} {
+    if {[regexp {^\s*macro_mw\s*=\s*\{(.*)\}} $line -> entries]} {
+        foreach entry [split $entries ,] {
+            if {![regexp {^\s*(\S+)\s*=\s*([0-9.eE+-]+)\s*$} $entry -> master milliwatts]} {
+                error "unread macro_mw entry '$entry' in $::env(IR_LIMITS)"
+            }
+            dict set macro_extra $master [expr {$milliwatts * 1e-3}]
+        }
+        set found 1
     }
+}
+close $limits
+if {!$found} {
+    error "no macro_mw line in $::env(IR_LIMITS)"
 }
 
 # Take each instance's power at the workload
-# IR_POWER_SCALE scales every power, to match another tool's total.
-set scale 1.0
-if {[info exists ::env(IR_POWER_SCALE)]} {
-    set scale $::env(IR_POWER_SCALE)
-}
 set table [open $::env(IR_POWER)]
 gets $table header
 if {[lindex [split $header \t] 5] ne "total_w"} {
@@ -71,7 +80,9 @@ while {[gets $table line] >= 0} {
         incr missing
         continue
     }
-    set power [expr {$power * $scale}]
+    if {[dict exists $macro_extra $cell]} {
+        set power [expr {$power + [dict get $macro_extra $cell]}]
+    }
     set_pdnsim_inst_power -inst $name -power $power -corner TT
     set total [expr {$total + $power}]
     incr placed
@@ -105,9 +116,9 @@ proc m9_straps {name} {
 # Cut the M9 straps of a supply down to stubs
 # Each stub runs from a landing point up to the next M8 strap of the supply
 # (down to the last one at the top), and the rest of M9 and the pins on it
-# are removed. This models a solver that carries no current
-# along M9 between M8 crossings, which is what sign-off's solution of r09
-# shows, so that its figures can be compared.
+# are removed. This models a solver that carries no current along M9
+# between M8 crossings, as sign-off's current file of r09 shows, so that
+# the estimate bounds sign-off's figure from above.
 proc cut_m9_to_stubs {name points} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -201,9 +212,6 @@ proc write_sources {name voltage file} {
     set channel [open $file w]
     foreach point $points {
         lassign $point x y size
-        if {[info exists ::env(IR_SOURCE_SIZE)]} {
-            set size $::env(IR_SOURCE_SIZE)
-        }
         puts $channel [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $voltage]
     }
     close $channel
@@ -261,3 +269,6 @@ foreach {name voltage} [list VDD $supply VSS 0.0] {
     }
 }
 puts "IR estimate: $failed of 2 supplies over the limit"
+if {$failed} {
+    exit 1
+}
