@@ -579,6 +579,28 @@ than about 35 um from one. Sign-off computes the drop from these points. The
 macros draw 11.6 mW (estimate), and the logic's power comes from the workload
 run.
 
+The M8 and M9 straps follow that grid. M9 pairs repeat every 20 um with each
+landing column midway between a VDD and a VSS strap (3.2 um wide, 1 um
+apart), and M8 pairs every 10 um with each landing row on a VDD strap and its
+VSS strap 1 um above (2 um wide), so every landing point meets an M8 crossing
+of its own supply within 3.5 um. M6 straps repeat every 2.7 um and the SRAM
+straps on M5 are 0.216 um wide, because most of the drop at the register
+files fell in the M5 run to the next M6 strap. The figures below come from
+``make ir-estimate`` on the r09 layout with the grid rebuilt (``IR_GRID``), at
+the workload's instance powers plus the macros' 11.6 mW, 78.0 mW in all. The
+stub model keeps only the M9 stubs from each landing point up to its M8 strap.
+On r09 it read 25% (VDD) and 10% (VSS) above sign-off, and the full model 34%
+and 26% below, so on r09 the two bracketed the sign-off figure.
+
+============ =============== =============== =====================
+Grid         Full model      Stub model      Sign-off
+============ =============== =============== =====================
+r09          2.77%, 3.20%    5.24%, 4.76%    4.18%, 4.32% (r09)
+this grid    1.13%, 1.04%    1.46%, 1.52%    not yet run
+============ =============== =============== =====================
+
+Each cell gives the worst drop on VDD, then on VSS.
+
 ``core_clk`` enters at the centre of the south edge. Its tree is a trunk up the
 centre column with branches to the four slices, routed on M6 and M7 only above
 the leaf buffers, so that only leaf nets and the nets below clock gates use
