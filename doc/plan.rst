@@ -585,7 +585,8 @@ apart), and M8 pairs every 10 um with each landing row on a VDD strap and its
 VSS strap 1 um above (2 um wide), so every landing point meets an M8 crossing
 of its own supply within 3.5 um. M6 straps repeat every 2.7 um and the SRAM
 straps on M5 are 0.216 um wide, because most of the drop at the register
-files fell in the M5 run to the next M6 strap. The figures below come from
+files fell in the M5 run to the next M6 strap. That doubles the share of M6
+track length under supply straps, from 14% to 28%. The figures below come from
 ``make ir-estimate`` on the r09 layout with the grid rebuilt (``IR_GRID``), at
 the workload's instance powers plus the macros' 11.6 mW, 78.0 mW in all. The
 stub model keeps only the M9 stubs from each landing point up to its M8 strap.
