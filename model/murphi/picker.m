@@ -2,10 +2,12 @@
 
 const
   ENTRIES: 3;
+  RANKS: 2;
   BANKS: 2;
-  ROWS: 2;
+  ROWS: 1;
   AGE_LIMIT: 2;
   STARVE_BOUND: 12;
+  OFFER_WRITES: true;
 
   -- timings in cycles
   T_RCD: 2;
@@ -17,6 +19,8 @@ const
   T_CCD: 2;
   T_WTR: 3;
   T_RTW: 3;
+  T_RRD_RANK: 3;
+  T_WWD_RANK: 3;
   TIMER_MAX: 3;
 
   -- Each switch below is a design decision. Setting one to false restores
@@ -26,9 +30,12 @@ const
   DEP_SKIPS_GRANTED: true;
   ACT_TIMED_FROM_SECOND_SLOT: true;
   READY_COUNTS_REGISTER: true;
+  HOLD_OTHER_RANK: true;
+  HOLD_ALL_OF_BANK: true;
 
 type
   entry_t: 0..ENTRIES - 1;
+  rank_t: scalarset(RANKS);
   bank_t: scalarset(BANKS);
   row_t: scalarset(ROWS);
   kind_t: enum { K_ACT, K_PRE, K_CAS };
@@ -41,12 +48,13 @@ type
   since_wr_t: 0..T_WR;
   since_rrd_t: 0..T_RRD;
   since_ccd_t: 0..T_CCD;
-  since_rtw_t: 0..T_RTW;
-  since_wtr_t: 0..T_WTR;
+  since_read_t: 0..(T_RTW > T_RRD_RANK ? T_RTW : T_RRD_RANK);
+  since_write_t: 0..(T_WTR > T_WWD_RANK ? T_WTR : T_WWD_RANK);
   age_t: 0..AGE_LIMIT + 1;
   starve_t: 0..STARVE_BOUND;
 
   request_r: record
+    rank: rank_t;
     bank: bank_t;
     row: row_t;
     write: boolean;
@@ -59,11 +67,13 @@ type
     age: age_t;
     ready: boolean;
     kind: kind_t;
+    target: rank_t;
     mask: boolean;
   end;
 
   bank_r: record
     open: boolean;
+    rank: rank_t;
     row: row_t;
     act_wait: timer_t;
     cas_wait: timer_t;
@@ -73,6 +83,7 @@ type
   command_r: record
     valid: boolean;
     kind: kind_t;
+    rank: rank_t;
     bank: bank_t;
     row: row_t;
     write: boolean;
@@ -97,31 +108,32 @@ var
   entry: array [entry_t] of entry_r;
   older: array [entry_t] of array [entry_t] of boolean;
 
-  -- bank machines and channel timers
+  -- bank machines, shared by the ranks, and channel timers
   bank: array [bank_t] of bank_r;
-  act_wait: timer_t;
-  rd_wait: timer_t;
-  wr_wait: timer_t;
+  act_wait: array [rank_t] of timer_t;
+  rd_wait: array [rank_t] of timer_t;
+  wr_wait: array [rank_t] of timer_t;
   hold: boolean;
 
   -- command register and ACT-2 slot
   command: command_r;
   act2: boolean;
+  act2_rank: rank_t;
   act2_bank: bank_t;
 
   -- checkers
-  dram: array [bank_t] of dram_bank_r;
-  since_act: since_rrd_t;
+  dram: array [rank_t] of array [bank_t] of dram_bank_r;
+  since_act: array [rank_t] of since_rrd_t;
   since_cas: since_ccd_t;
-  since_rd: since_rtw_t;
-  since_wr: since_wtr_t;
+  since_rd: array [rank_t] of since_read_t;
+  since_wr: array [rank_t] of since_write_t;
   order_before: array [entry_t] of array [entry_t] of boolean;
   reg_before: array [entry_t] of boolean;
   starve: starve_t;
 
 function overlap(a: request_r; b: request_r): boolean;
 begin
-  return a.bank = b.bank & a.row = b.row & (a.write | b.write);
+  return a.rank = b.rank & a.bank = b.bank & a.row = b.row & (a.write | b.write);
 end;
 
 function decrement(t: timer_t): timer_t;
@@ -170,64 +182,84 @@ end;
 -- Check one DFI command against the DRAM's own view
 procedure check_dram(c: command_r);
 begin
+  alias d: dram[c.rank][c.bank] do
   switch c.kind
   case K_ACT:
-    assert !dram[c.bank].open "ACT to a bank that is already open";
-    assert dram[c.bank].since_pre >= T_RP "tRP broken";
-    assert since_act >= T_RRD "tRRD broken";
+    assert !d.open "ACT to a bank that is already open";
+    for r: rank_t do
+      assert !dram[r][c.bank].open "ACT to a bank address open on the other rank";
+    endfor;
+    assert d.since_pre >= T_RP "tRP broken";
+    assert since_act[c.rank] >= T_RRD "tRRD broken";
   case K_PRE:
-    assert dram[c.bank].open "PRE to a closed bank";
-    assert dram[c.bank].since_act >= T_RAS "tRAS broken";
-    assert dram[c.bank].since_rd >= T_RTP "tRTP broken";
-    assert dram[c.bank].since_wr >= T_WR "tWR broken";
+    assert d.open "PRE to a closed bank";
+    assert d.since_act >= T_RAS "tRAS broken";
+    assert d.since_rd >= T_RTP "tRTP broken";
+    assert d.since_wr >= T_WR "tWR broken";
   case K_CAS:
-    assert dram[c.bank].open & dram[c.bank].row = c.row "column command to a row that is not open";
-    assert dram[c.bank].since_act >= T_RCD "tRCD broken";
+    assert d.open & d.row = c.row "column command to a row that is not open";
+    assert d.since_act >= T_RCD "tRCD broken";
     assert since_cas >= T_CCD "tCCD broken";
-    if c.write then
-      assert since_rd >= T_RTW "tRTW broken";
-    else
-      assert since_wr >= T_WTR "tWTR broken";
-    endif;
+    for r: rank_t do
+      if c.write then
+        assert since_rd[r] >= T_RTW "tRTW broken";
+        if r != c.rank then
+          assert since_wr[r] >= T_WWD_RANK "tWWD_RANK broken";
+        endif;
+      else
+        if r = c.rank then
+          assert since_wr[r] >= T_WTR "tWTR broken";
+        else
+          assert since_rd[r] >= T_RRD_RANK "tRRD_RANK broken";
+        endif;
+      endif;
+    endfor;
   endswitch;
+  endalias;
 end;
 
 -- Record a DFI command in the DRAM's own view
 procedure record_dram(c: command_r);
 begin
+  alias d: dram[c.rank][c.bank] do
   switch c.kind
   case K_ACT:
-    dram[c.bank].open := true;
-    dram[c.bank].row := c.row;
+    d.open := true;
+    d.row := c.row;
   case K_PRE:
-    dram[c.bank].open := false;
-    undefine dram[c.bank].row;
-    dram[c.bank].since_pre := 0;
+    d.open := false;
+    undefine d.row;
+    d.since_pre := 0;
   case K_CAS:
     since_cas := 0;
     if c.write then
-      dram[c.bank].since_wr := 0;
-      since_wr := 0;
+      d.since_wr := 0;
+      since_wr[c.rank] := 0;
     else
-      dram[c.bank].since_rd := 0;
-      since_rd := 0;
+      d.since_rd := 0;
+      since_rd[c.rank] := 0;
     endif;
   endswitch;
+  endalias;
 end;
 
 -- Advance the DRAM's elapsed-time counters by one cycle
 procedure elapse_dram();
 begin
-  for b: bank_t do
-    if dram[b].since_act < T_RAS then dram[b].since_act := dram[b].since_act + 1; endif;
-    if dram[b].since_pre < T_RP then dram[b].since_pre := dram[b].since_pre + 1; endif;
-    if dram[b].since_rd < T_RTP then dram[b].since_rd := dram[b].since_rd + 1; endif;
-    if dram[b].since_wr < T_WR then dram[b].since_wr := dram[b].since_wr + 1; endif;
+  for r: rank_t do
+    for b: bank_t do
+      alias d: dram[r][b] do
+      if d.since_act < T_RAS then d.since_act := d.since_act + 1; endif;
+      if d.since_pre < T_RP then d.since_pre := d.since_pre + 1; endif;
+      if d.since_rd < T_RTP then d.since_rd := d.since_rd + 1; endif;
+      if d.since_wr < T_WR then d.since_wr := d.since_wr + 1; endif;
+      endalias;
+    endfor;
+    if since_act[r] < T_RRD then since_act[r] := since_act[r] + 1; endif;
+    if since_rd[r] < T_RTW | since_rd[r] < T_RRD_RANK then since_rd[r] := since_rd[r] + 1; endif;
+    if since_wr[r] < T_WTR | since_wr[r] < T_WWD_RANK then since_wr[r] := since_wr[r] + 1; endif;
   endfor;
-  if since_act < T_RRD then since_act := since_act + 1; endif;
   if since_cas < T_CCD then since_cas := since_cas + 1; endif;
-  if since_rd < T_RTW then since_rd := since_rd + 1; endif;
-  if since_wr < T_WTR then since_wr := since_wr + 1; endif;
 end;
 
 startstate
@@ -246,37 +278,45 @@ begin
     undefine entry[e].age;
     entry[e].ready := false;
     undefine entry[e].kind;
+    undefine entry[e].target;
     entry[e].mask := false;
     reg_before[e] := false;
   endfor;
   for b: bank_t do
     bank[b].open := false;
+    undefine bank[b].rank;
     undefine bank[b].row;
     bank[b].act_wait := 0;
     bank[b].cas_wait := 0;
     bank[b].pre_wait := 0;
-    dram[b].open := false;
-    undefine dram[b].row;
-    dram[b].since_act := T_RAS;
-    dram[b].since_pre := T_RP;
-    dram[b].since_rd := T_RTP;
-    dram[b].since_wr := T_WR;
   endfor;
-  act_wait := 0;
-  rd_wait := 0;
-  wr_wait := 0;
+  for r: rank_t do
+    for b: bank_t do
+      dram[r][b].open := false;
+      undefine dram[r][b].row;
+      dram[r][b].since_act := T_RAS;
+      dram[r][b].since_pre := T_RP;
+      dram[r][b].since_rd := T_RTP;
+      dram[r][b].since_wr := T_WR;
+    endfor;
+    act_wait[r] := 0;
+    rd_wait[r] := 0;
+    wr_wait[r] := 0;
+    since_act[r] := T_RRD;
+    since_rd[r] := T_RTW > T_RRD_RANK ? T_RTW : T_RRD_RANK;
+    since_wr[r] := T_WTR > T_WWD_RANK ? T_WTR : T_WWD_RANK;
+  endfor;
   hold := false;
   command.valid := false;
   undefine command.kind;
+  undefine command.rank;
   undefine command.bank;
   undefine command.row;
   undefine command.write;
   act2 := false;
+  undefine act2_rank;
   undefine act2_bank;
-  since_act := T_RRD;
   since_cas := T_CCD;
-  since_rd := T_RTW;
-  since_wr := T_WTR;
   starve := 0;
 end;
 
@@ -298,14 +338,15 @@ procedure cycle(offered: boolean; incoming: request_r);
     free_now: 0..ENTRIES;
     accept: boolean;
     grant_req: request_r;
+    grant_rank: rank_t;
     leaving: command_r;
   begin
 
     -- Check the command leaving this cycle
     if act2 then
       assert !command.valid "command in the ACT-2 slot";
-      dram[act2_bank].since_act := 0;
-      since_act := 0;
+      dram[act2_rank][act2_bank].since_act := 0;
+      since_act[act2_rank] := 0;
     elsif command.valid then
       check_dram(command);
       record_dram(command);
@@ -330,8 +371,11 @@ procedure cycle(offered: boolean; incoming: request_r);
         candidate[e] := entry[e].valid & entry[e].ready & !entry[e].mask;
         if candidate[e] & have_oldest then
           if entry[oldest].age > AGE_LIMIT & e != oldest then
-            blocked := entry[e].kind = K_CAS & entry[e].req.write != entry[oldest].req.write |
-              entry[oldest].kind != K_CAS & entry[e].req.bank = entry[oldest].req.bank;
+            blocked := entry[e].kind = K_CAS &
+                (entry[e].req.write != entry[oldest].req.write |
+                 HOLD_OTHER_RANK & entry[e].req.rank != entry[oldest].req.rank) |
+              (HOLD_ALL_OF_BANK | entry[e].kind = K_CAS) &
+                entry[oldest].kind != K_CAS & entry[e].req.bank = entry[oldest].req.bank;
             if blocked then
               candidate[e] := false;
             endif;
@@ -356,6 +400,7 @@ procedure cycle(offered: boolean; incoming: request_r);
     if granted then
       grant_kind := entry[grant].kind;
       grant_req := entry[grant].req;
+      grant_rank := entry[grant].target;
       if grant_kind = K_CAS then
         for f: entry_t do
           assert !order_before[grant][f] "overlapping requests leave out of order";
@@ -363,23 +408,28 @@ procedure cycle(offered: boolean; incoming: request_r);
       endif;
     endif;
 
-    -- Register ready and row-hit flags with one cycle of look-ahead
+    -- Register ready and row-hit flags with one cycle of look-ahead. A bank
+    -- open on the other rank is a row miss, and its PRE goes to that rank.
     next_entry := entry;
     for e: entry_t do
       if entry[e].valid then
-        if bank[entry[e].req.bank].open then
-          if bank[entry[e].req.bank].row = entry[e].req.row then
+        alias req: entry[e].req; b: bank[entry[e].req.bank] do
+        if b.open then
+          if b.rank = req.rank & b.row = req.row then
             next_entry[e].kind := K_CAS;
-            next_entry[e].ready := bank[entry[e].req.bank].cas_wait <= 1 &
-              (entry[e].req.write & wr_wait <= 1 | !entry[e].req.write & rd_wait <= 1);
+            next_entry[e].ready := b.cas_wait <= 1 &
+              (req.write & wr_wait[req.rank] <= 1 | !req.write & rd_wait[req.rank] <= 1);
           else
             next_entry[e].kind := K_PRE;
-            next_entry[e].ready := bank[entry[e].req.bank].pre_wait <= 1;
+            next_entry[e].ready := b.pre_wait <= 1;
           endif;
+          next_entry[e].target := b.rank;
         else
           next_entry[e].kind := K_ACT;
-          next_entry[e].ready := bank[entry[e].req.bank].act_wait <= 1 & act_wait <= 1;
+          next_entry[e].ready := b.act_wait <= 1 & act_wait[req.rank] <= 1;
+          next_entry[e].target := req.rank;
         endif;
+        endalias;
         if exists f: entry_t do entry[e].dep[f] endexists then
           next_entry[e].ready := false;
         endif;
@@ -395,35 +445,53 @@ procedure cycle(offered: boolean; incoming: request_r);
       next_bank[b].cas_wait := decrement(bank[b].cas_wait);
       next_bank[b].pre_wait := decrement(bank[b].pre_wait);
     endfor;
-    act_wait := decrement(act_wait);
-    rd_wait := decrement(rd_wait);
-    wr_wait := decrement(wr_wait);
+    for r: rank_t do
+      act_wait[r] := decrement(act_wait[r]);
+      rd_wait[r] := decrement(rd_wait[r]);
+      wr_wait[r] := decrement(wr_wait[r]);
+    endfor;
 
     -- Apply the grant to the bank state in the same cycle
     hold := false;
     if granted then
-      alias gb: next_bank[entry[grant].req.bank] do
+      alias gb: next_bank[grant_req.bank] do
       switch grant_kind
       case K_CAS:
-        assert gb.open & gb.row = entry[grant].req.row "grant of a column command to a closed row";
-        if entry[grant].req.write then
+        assert gb.open & gb.rank = grant_req.rank & gb.row = grant_req.row
+          "grant of a column command to a row that is not open";
+        for r: rank_t do
+          if grant_req.write & r = grant_rank then
+            rd_wait[r] := max_timer(rd_wait[r], load_after(T_WTR));
+            wr_wait[r] := max_timer(wr_wait[r], load_after(T_CCD));
+          elsif grant_req.write then
+            rd_wait[r] := max_timer(rd_wait[r], load_after(T_CCD));
+            wr_wait[r] := max_timer(wr_wait[r], load_after(T_WWD_RANK));
+          elsif r = grant_rank then
+            rd_wait[r] := max_timer(rd_wait[r], load_after(T_CCD));
+            wr_wait[r] := max_timer(wr_wait[r], load_after(T_RTW));
+          else
+            rd_wait[r] := max_timer(rd_wait[r], load_after(T_RRD_RANK));
+            wr_wait[r] := max_timer(wr_wait[r], load_after(T_RTW));
+          endif;
+        endfor;
+        if grant_req.write then
           gb.pre_wait := max_timer(gb.pre_wait, load_after(T_WR));
-          rd_wait := max_timer(rd_wait, load_after(T_WTR));
-          wr_wait := max_timer(wr_wait, load_after(T_CCD));
         else
           gb.pre_wait := max_timer(gb.pre_wait, load_after(T_RTP));
-          rd_wait := max_timer(rd_wait, load_after(T_CCD));
-          wr_wait := max_timer(wr_wait, load_after(T_RTW));
         endif;
       case K_ACT:
+        assert !gb.open "grant of an ACT to an open bank";
         gb.open := true;
-        gb.row := entry[grant].req.row;
+        gb.rank := grant_req.rank;
+        gb.row := grant_req.row;
         gb.cas_wait := max_timer(gb.cas_wait, load_after_act(T_RCD));
         gb.pre_wait := max_timer(gb.pre_wait, load_after_act(T_RAS));
-        act_wait := max_timer(act_wait, load_after_act(T_RRD));
+        act_wait[grant_rank] := max_timer(act_wait[grant_rank], load_after_act(T_RRD));
         hold := true;
       case K_PRE:
+        assert gb.open & gb.rank = grant_rank "grant of a PRE to a closed bank";
         gb.open := false;
+        undefine gb.rank;
         undefine gb.row;
         gb.act_wait := max_timer(gb.act_wait, load_after(T_RP));
       endswitch;
@@ -456,6 +524,7 @@ procedure cycle(offered: boolean; incoming: request_r);
         undefine next_entry[grant].age;
         next_entry[grant].ready := false;
         undefine next_entry[grant].kind;
+        undefine next_entry[grant].target;
         next_entry[grant].mask := false;
         for f: entry_t do
           next_entry[f].dep[grant] := false;
@@ -496,6 +565,7 @@ procedure cycle(offered: boolean; incoming: request_r);
       next_entry[slot].age := 1;
       next_entry[slot].ready := false;
       next_entry[slot].kind := K_ACT;
+      next_entry[slot].target := reg.rank;
       next_entry[slot].mask := false;
       for f: entry_t do
         next_entry[slot].dep[f] := entry[f].valid & overlap(reg, entry[f].req) &
@@ -535,20 +605,24 @@ procedure cycle(offered: boolean; incoming: request_r);
     -- Drive the command register and the ACT-2 slot
     if leaving.valid & leaving.kind = K_ACT then
       act2 := true;
+      act2_rank := leaving.rank;
       act2_bank := leaving.bank;
     else
       act2 := false;
+      undefine act2_rank;
       undefine act2_bank;
     endif;
     if granted then
       command.valid := true;
       command.kind := grant_kind;
+      command.rank := grant_rank;
       command.bank := grant_req.bank;
       command.row := grant_req.row;
       command.write := grant_req.write;
     else
       command.valid := false;
       undefine command.kind;
+      undefine command.rank;
       undefine command.bank;
       undefine command.row;
       undefine command.write;
@@ -566,13 +640,14 @@ begin
   cycle(false, nothing);
 end;
 
-ruleset b: bank_t; r: row_t; w: boolean do
+ruleset k: rank_t; b: bank_t; r: row_t; w: boolean do
   rule "cycle with a request"
-    true
+    OFFER_WRITES | !w
   ==>
   var
     incoming: request_r;
   begin
+    incoming.rank := k;
     incoming.bank := b;
     incoming.row := r;
     incoming.write := w;

@@ -6,17 +6,18 @@ import sys
 
 
 def short(value):
+    value = re.sub(r"^rank_t_", "", value)
     value = re.sub(r"^bank_t_", "", value)
     value = re.sub(r"^row_t_", "", value)
     return value
 
 
-def command_text(kind, bank, row, write):
+def command_text(kind, rank, bank, row, write):
     if kind == "CAS":
-        return "%s B%s R%s" % ("WR" if write == "true" else "RD", bank, row)
+        return "%s rk%s B%s R%s" % ("WR" if write == "true" else "RD", rank, bank, row)
     if kind == "PRE":
-        return "PRE B%s" % bank
-    return "%s B%s R%s" % (kind, bank, row)
+        return "PRE rk%s B%s" % (rank, bank)
+    return "%s rk%s B%s R%s" % (kind, rank, bank, row)
 
 
 def read_trace(path):
@@ -57,30 +58,32 @@ def read_trace(path):
 
 
 def picker_table(steps):
-    print("cycle  offered     accepted  leaves        granted")
+    print("cycle  offered         accepted  leaves            granted")
     previous = steps[0][1]
     last = len(steps) - 2
     for cycle, (rule, state) in enumerate(steps[1:]):
         offered = "-"
         params = dict(re.findall(r"(\w): (\w+)", rule))
         if "b" in params:
-            offered = "%s B%s R%s" % ("WR" if params["w"] == "true" else "RD",
-                                      short(params["b"]), short(params["r"]))
+            offered = "%s rk%s B%s R%s" % ("WR" if params["w"] == "true" else "RD", short(params["k"]),
+                                           short(params["b"]), short(params["r"]))
         accepted = "yes" if offered != "-" and previous.get("req_ready") == "true" else ""
         leaves = "-"
         if previous.get("act2") == "true":
-            leaves = "ACT-2 B%s" % previous.get("act2_bank")
+            leaves = "ACT-2 rk%s B%s" % (previous.get("act2_rank"), previous.get("act2_bank"))
         elif previous.get("command.valid") == "true":
-            leaves = command_text(previous.get("command.kind", "")[2:], previous.get("command.bank"),
-                                  previous.get("command.row"), previous.get("command.write"))
+            leaves = command_text(previous.get("command.kind", "")[2:], previous.get("command.rank"),
+                                  previous.get("command.bank"), previous.get("command.row"),
+                                  previous.get("command.write"))
             leaves = leaves.replace("ACT ", "ACT-1 ")
         granted = "-"
         if cycle == last:
             granted = "(check fails)"
         elif state.get("command.valid") == "true":
-            granted = command_text(state.get("command.kind", "")[2:], state.get("command.bank"),
-                                   state.get("command.row"), state.get("command.write"))
-        print("%5d  %-10s  %-8s  %-12s  %s" % (cycle, offered, accepted, leaves, granted))
+            granted = command_text(state.get("command.kind", "")[2:], state.get("command.rank"),
+                                   state.get("command.bank"), state.get("command.row"),
+                                   state.get("command.write"))
+        print("%5d  %-14s  %-8s  %-16s  %s" % (cycle, offered, accepted, leaves, granted))
         previous = state
 
 
