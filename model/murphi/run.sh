@@ -36,26 +36,52 @@ summary() {
   grep -E 'states, .* rules fired' "$1" | sed 's/^[[:space:]]*//'
 }
 
-# Check the two models
-for model in fsw picker; do
-  echo "model $model: running with $threads threads"
-  verify "$model" "$models/$model.m" "$threads" heuristic
+# Copy a model and set the constants given on stdin as "set NAME VALUE"
+configure() {
+  local source=$1 target=$2 word constant value
+  cp "$source" "$target"
+  while read -r word constant value; do
+    [ "$word" = "set" ] || continue
+    if ! grep -q "^  $constant: " "$target"; then
+      echo "no constant $constant in $(basename "$source")"
+      return 1
+    fi
+    sed -i "s/^  $constant: .*;/  $constant: $value;/" "$target"
+  done
+}
+
+# Check the models. The picker runs twice, because two ranks fit in the time
+# limit only with one row, and the one-rank run keeps the row misses of a rank.
+while read -r -u 3 name model settings; do
+  echo "model $name: running $model with $threads threads${settings:+, $settings}"
+  if ! reason=$(for pair in $settings; do echo "set ${pair%=*} ${pair#*=}"; done |
+                configure "$models/$model.m" "$out/$name.m"); then
+    echo "FAIL model $name: $reason"
+    failures=$((failures + 1))
+    continue
+  fi
+  verify "$name" "$out/$name.m" "$threads" heuristic
   status=$?
-  if [ $status -eq 0 ] && grep -q 'No error found' "$out/$model.log"; then
-    echo "PASS model $model: $(summary "$out/$model.log")"
+  if [ $status -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
+    echo "PASS model $name: $(summary "$out/$name.log")"
     passes=$((passes + 1))
   elif [ $status -eq 124 ]; then
-    echo "FAIL model $model: no result within $time_limit s"
+    echo "FAIL model $name: no result within $time_limit s"
     failures=$((failures + 1))
   else
-    echo "FAIL model $model: see $out/$model.log"
-    python3 "$models/trace.py" "$out/$model.log" | head -40
+    echo "FAIL model $name: see $out/$name.log"
+    python3 "$models/trace.py" "$out/$name.log" | head -40
     failures=$((failures + 1))
   fi
-done
+done 3<< 'END'
+fsw fsw
+picker picker
+picker_one_rank picker RANKS=1 ROWS=2
+END
 
 # Check that each refuted design choice fails as recorded. The cases run
-# without symmetry reduction so that their traces keep the bank and row names.
+# without symmetry reduction so that their traces keep the rank, bank and row
+# names.
 for case_file in "$cases"/*.case; do
   [ -e "$case_file" ] || { echo "FAIL: no cases in $cases"; failures=$((failures + 1)); break; }
   name=$(basename "$case_file" .case)
@@ -67,16 +93,11 @@ for case_file in "$cases"/*.case; do
     failures=$((failures + 1))
     continue
   fi
-  cp "$models/$model.m" "$out/cases/$name.m"
-  while read -r word constant value; do
-    [ "$word" = "set" ] || continue
-    if ! grep -q "^  $constant: " "$out/cases/$name.m"; then
-      echo "FAIL case $name: no constant $constant in $model.m"
-      failures=$((failures + 1))
-      continue 2
-    fi
-    sed -i "s/^  $constant: .*;/  $constant: $value;/" "$out/cases/$name.m"
-  done < "$case_file"
+  if ! reason=$(configure "$models/$model.m" "$out/cases/$name.m" < "$case_file"); then
+    echo "FAIL case $name: $reason"
+    failures=$((failures + 1))
+    continue
+  fi
 
   echo "case $name: running $model with $(grep '^set' "$case_file" | cut -d' ' -f2- | paste -sd, -)"
   verify "cases/$name" "$out/cases/$name.m" "${workers:-1}" off
