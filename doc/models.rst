@@ -90,9 +90,10 @@ Picker model
 ------------
 
 ``model/murphi/picker.m`` models one channel with three queue entries, two
-banks and two rows in one rank. Every cycle the environment may offer one
-request, a read or a write to any bank and row, and all requests to one row
-overlap. The pipeline follows the plan, section Units and pipeline:
+ranks, two bank addresses and one row. Every cycle the environment may offer
+one request, a read or a write to any rank, bank and row, and all requests to
+one rank, bank and row overlap. The pipeline follows the plan, section Units
+and pipeline:
 
 ===== ===================================================================
 Cycle Stage
@@ -104,36 +105,54 @@ Cycle Stage
 4     the command register drives the command (ACT-1 of an ACT)
 ===== ===================================================================
 
-The model holds every table of that pipeline: the entry tags (bank, row,
-direction), the dependency matrix, the age matrix, a per-entry age counter,
-each bank's open row and its ACT, column and PRE timers, the channel's ACT,
-read and write timers, the registered flags, the one-cycle mask and the slot
-that ACT-2 holds. An independent checker on the DFI side keeps its own
-elapsed-time counters, and ghost state records which older overlapping
-request each request must follow.
+The model holds every table of that pipeline: the entry tags (rank, bank,
+row, direction), the dependency matrix, the age matrix, a per-entry age
+counter, the bank machines, the ACT, read and write timers of each rank, the
+registered flags with the rank that the next command goes to, the one-cycle
+mask and the slot that ACT-2 holds. As in the interface document, section
+Scheduling, the two ranks share one bank machine per bank address, which
+stores the open row, the rank that opened it and the ACT, column and PRE
+timers. A request whose rank differs from the stored one is a row miss, and
+its PRE goes to the stored rank. An independent checker on the DFI side keeps
+the open row and elapsed-time counters of each bank of each rank, and ghost
+state records which older overlapping request each request must follow.
 
-The timings are small so that look-ahead, mask and timers all matter. With
-them the age limit is 2 cycles.
+These sizes are the smallest at which a row hit on one rank can starve a
+column command on the other. The oldest request needs a row of one rank at
+one bank address, and the two younger entries hold row hits of the other rank
+at the other bank address, which can then follow each other every ``tCCD``.
+The timings are small so that look-ahead, mask and timers all
+matter, and the rank-to-rank gaps are longer than ``tCCD`` so that such a
+stream keeps the other rank waiting. With them the age limit is 2 cycles.
 
-====== ====== ====== ===== ====== ===== ====== ====== =====
-tRCD   tRP    tRAS   tWR   tRTP   tRRD  tCCD   tWTR   tRTW
-====== ====== ====== ===== ====== ===== ====== ====== =====
-2      3      3      3     3      2     2      3      3
-====== ====== ====== ===== ====== ===== ====== ====== =====
+====== ====== ====== ===== ====== ===== ====== ====== ===== ========= =========
+tRCD   tRP    tRAS   tWR   tRTP   tRRD  tCCD   tWTR   tRTW  tRRD_RANK tWWD_RANK
+====== ====== ====== ===== ====== ===== ====== ====== ===== ========= =========
+2      3      3      3     3      2     2      3      3     3         3
+====== ====== ====== ===== ====== ===== ====== ====== ===== ========= =========
+
+The same model also runs with one rank and two rows (``picker_one_rank``),
+which covers row misses within a rank.
 
 ======== ===================================================================
 Property Check
 ======== ===================================================================
 data     no DFI command breaks a timing of the DRAM timing table, measured
-         on the DFI side
-owner    no ACT to an open bank, no column command to a row that is not
-         open, no PRE to a closed bank
+         on the DFI side, the rank-to-rank gaps included
+owner    no ACT to an open bank or to a bank address open on the other
+         rank, no column command to a row that is not open on its rank, no
+         PRE to a closed bank
 order    overlapping requests with a write leave in acceptance order
 deadlock once the oldest entry has passed its age limit, its column
          command is granted within 12 cycles, so every entry issues. The
-         bound is tight, since 11 fails.
+         bound is tight in both configurations, since 11 fails.
 intake   the request register is never overwritten
 ======== ===================================================================
+
+The deadlock bound is the model's form of the interface's rule that the
+oldest request issues once the constraints that held it at its age limit
+have run out. The interface gives no number of cycles, so the model asserts
+the tightest bound that holds at its timings.
 
 Note that with tCCD at 2 cycles (a BL16 burst), the mask alone keeps the gap
 between column commands. The timer's share of that gap is not exercised.
@@ -141,24 +160,45 @@ between column commands. The timer's share of that gap is not exercised.
 Left out
 ~~~~~~~~
 
-Refresh, priority, burst length, auto-precharge, the column address, ranks,
-bank groups (``tCCD_L``, ``tWTR_L``), ``tFAW`` and the tag return are left
-out. ``tRC`` is not modelled because ``tRAS`` plus ``tRP`` covers it at these
+Refresh, priority, burst length, auto-precharge, the column address, bank
+groups (``tCCD_L``, ``tWTR_L``), ``tFAW`` and the tag return are left out.
+``tRC`` is not modelled because ``tRAS`` plus ``tRP`` covers it at these
 values. The uncontended latency of four cycles shows in the traces but is not
 asserted.
+
+The two-rank configuration has one row, because two ranks with two rows do
+not finish within the five-minute limit. A run of that size on four threads
+had explored about 8.5 million states, with nearly a million still queued,
+when the limit stopped it. Every row miss in it therefore
+changes rank, and a row miss within one rank is covered only by the one-rank
+configuration. Two ranks together with row misses within a rank are covered
+by neither.
+
+The model applies the age limit in the grant cycle, from the oldest entry's
+current direction, rank, bank and row-hit flag. The RTL registers these and
+applies the hold through the ready flags, so its hold takes effect a few
+cycles after the limit has passed. The model does not cover that lag. The
+testbench's scoreboard allows 6 cycles past the limit before it counts a held
+command as a miss.
 
 Results
 -------
 
-Both models pass with every decision below in place. Figures are from one
-``make model`` run on three threads (``MODEL_THREADS=3``).
+Both models pass with every decision below in place, the picker in both
+configurations. Figures are from one ``make model`` run on four threads (the
+default), which took 10 minutes 24 seconds with its 17 cases.
 
-====== ========== ============ ========
-Model  States     Rules fired  Run time
-====== ========== ============ ========
-fsw    450,877    1,919,868    9 s
-picker 4,006,128  36,055,152   157 s
-====== ========== ============ ========
+=============== ========== ============ ========
+Model           States     Rules fired  Run time
+=============== ========== ============ ========
+fsw             450,877    1,919,868    7 s
+picker          3,572,489  32,152,401   120 s
+picker_one_rank 4,006,128  36,055,152   118 s
+=============== ========== ============ ========
+
+The two picker cases added with ranks took 106 s
+(``picker_age_direction_only``, 1,400,856 states) and 59 s
+(``picker_age_bank_cas_only``, 864,688 states) on one thread in that run.
 
 Decisions
 ---------
@@ -296,12 +336,45 @@ by this cycle's grant is not counted, which keeps the grant out of the
 cycles 0 to 4 to an empty three-entry queue overwrite the fourth request in
 the request register.
 
+**Column commands to the other rank held past the age limit**
+(``picker_age_direction_only``). Every column command to one rank restarts
+the rank-to-rank gap (``tRRD_RANK`` or ``tWWD_RANK``) of the other, so row
+hits to one rank can keep a row hit to the other rank waiting for as long as
+they arrive. Once the oldest entry has passed its age limit, the picker grants
+no column command in the other direction and none to the other rank. The
+case drops the rank term, offers reads only and doubles the bound to 24
+cycles, and still fails. In the trace, RD rk0 B0 R0 is offered in cycle 0,
+RD rk1 B0 R0 in cycle 3 and further reads to rank 0 in cycles 8, 14, 19 and
+26. The read to rank 1 is past its age limit when its row is first opened,
+with ACT in cycle 13. After each of its ACTs (cycles 13, 20 and 27) a read to
+rank 0 on bank 1 is granted two cycles later and restarts ``tRRD_RANK``, and
+the PRE for the younger read to rank 0 on bank 0 then closes the row again
+(cycles 17 and 24), because a row hit does not hold its bank. Run on four
+threads, the same case can end in another trace, in which eight reads to
+rank 0 on one bank are granted every second cycle while the row of the read
+to rank 1 stays open. The rule was first found in simulation. The testbench's ``latency``
+run sends 400 row hits to rank 0 and one read to rank 1 and bounds that
+read's wait, but does not replay this trace.
+
+**Every command of the bank held** (``picker_age_bank_cas_only``). When the
+oldest entry is a row miss past its age limit, the picker grants no command
+for any other entry of its bank address, on either rank, and not only no
+column command. The case holds only their column commands, keeps the bound
+of 12 cycles and fails. In the
+trace, RD rk0 B0 R0 is offered in cycle 0, RD rk1 B0 R0 in cycle 3, RD rk1 B1
+R0 in cycle 8 and RD rk0 B0 R0 in cycle 10. The read to rank 1 on bank 0 is
+the oldest entry once the first read has left, and its PRE closes the row of
+rank 0 in cycle 9. While it waits for ``tRRD`` after the ACT to rank 1 on
+bank 1 in cycle 11, the younger read to rank 0 takes the closed bank with its
+own ACT in cycle 13, and a second PRE follows in cycle 17. The weaker hold
+lengthens the wait but does not make it unbounded in this model. With the
+bound raised to 24 it passes, both with reads only (949,221 states, one
+thread) and with reads and writes (3,740,837 states, four threads, symmetry
+reduction), in two runs made outside ``make model``. With one rank the two holds give the same states, because any
+other entry of the bank that needs a PRE or an ACT is ready only when the
+oldest entry is, and the older entry wins. The one-rank configuration run
+with the weaker hold reached the same 4,006,128 states.
+
 **Age counter.** The counter starts at allocation, and the age limit applies
 to the oldest valid entry. That entry's registered row-hit flag decides
-whether the other entries of its bank are held. The model holds every command
-of those entries, as the Scheduling section now states, and gives the same
-states as a hold of their column commands alone, because with one rank the
-difference never matters. The two-rank case that the stricter hold cures is
-not modelled, and neither is the hold of column commands to the other rank
-past the age limit, which is the same rule as the model's with one rank. Both
-rest on the testbench's ``latency`` and ``mixed`` runs.
+whether the other entries of its bank address are held.
