@@ -243,6 +243,50 @@ foreach net $upper_nets {
 }
 puts "[llength $upper_nets] clock nets above the leaf buffers kept on M6 and M7"
 
+# Move the upper tree's buffers out of the reserved M7 bands
+# Two buffers stacked inside a band can reach each other upright only on M5,
+# since M7 is blocked over them, and the router then leaves M6 and M7. Each
+# buffer that overlaps a band goes to the nearer side of it, 0.5 um clear.
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend bands [list [$box xMin] [$box xMax]]
+    }
+}
+set clear [ord::microns_to_dbu 0.5]
+set core [$block getCoreArea]
+set moved 0
+foreach net $upper_nets {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x y
+        foreach band $bands {
+            lassign $band band_x0 band_x1
+            if {[$box xMax] <= $band_x0 || [$box xMin] >= $band_x1} {
+                continue
+            }
+            set left [expr {$band_x0 - $clear - [$box getDX]}]
+            set right [expr {$band_x1 + $clear}]
+            if {$left < [$core xMin]} {
+                set x $right
+            } elseif {$right + [$box getDX] > [$core xMax]} {
+                set x $left
+            } else {
+                set x [expr {abs($x - $left) <= abs($x - $right) ? $left : $right}]
+            }
+            $inst setLocation $x $y
+            incr moved
+            break
+        }
+    }
+}
+puts "$moved upper clock tree cells moved out of the [llength $bands] M7 bands"
+
 # Legalize the new buffers
 detailed_placement
 check_placement -verbose
