@@ -111,13 +111,40 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 0
      - 138,653
      - 17,595
+   * - r10
+     - GDS, s4 passed, own clock-layer check failed
+     - 340ae3f, c4260fc
+     - +70.1 (after ECO)
+     - 0
+     - +12.1 (FF, after ECO)
+     - 0
+     - 0
+     - 139,823
+     - 17,700
+   * - r11
+     - GDS, released (rel1)
+     - 340ae3f, 062886e
+     - +112.4 (after ECO)
+     - 0
+     - +12.0 (FF, after ECO)
+     - 0
+     - 0
+     - 139,762
+     - 17,787
 
-The RTL is frozen at commit d17e2ef, and the outline with it at run r08.
+The RTL was frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
-Whole sign-off runs are recorded in ``runs/signoff.csv`` and described in the
-record of r06 to r09: s1 on r08, s2 and s3 on r09. s3 ended in SIGNOFF PASS.
+The one change since, at 340ae3f, refuses a ring write to a busy descriptor
+SRAM instead of letting it wait without bound (review row S7), and r10 and
+r11 are its layouts. Whole sign-off runs are recorded in
+``runs/signoff.csv`` and described in the records: s1 on r08, s2 and s3 on
+r09, s4 on r10, and the release run rel1 on r11. s3, s4 and rel1 ended in
+SIGNOFF PASS. s5 is a partial run on r11 that renewed the recorded slack,
+placement, power and routing figures.
 
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
 ``r09_growth_and_clocks.rst`` (where the cells of r09 come from, and its
-clock insertion) and ``eco_first_run.rst`` (the ECO stage on r09).
+clock insertion), ``eco_first_run.rst`` (the ECO stage on r09) and
+``r10_closure.rst`` (r10, r11, the runs s4 and s5 and the release run
+rel1).
