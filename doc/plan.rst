@@ -597,7 +597,7 @@ and 26% below, so on r09 the two bracketed the sign-off figure.
 Grid         Full model      Stub model      Sign-off
 ============ =============== =============== =====================
 r09          2.77%, 3.20%    5.24%, 4.76%    4.18%, 4.32% (r09)
-this grid    1.13%, 1.04%    1.46%, 1.52%    not yet run
+this grid    1.13%, 1.04%    1.46%, 1.52%    1.27%, 1.21% (r10)
 ============ =============== =============== =====================
 
 Each cell gives the worst drop on VDD, then on VSS.
