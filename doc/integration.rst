@@ -19,8 +19,7 @@ die                              294.624 x 149.58 um               ``views/swale
 core                             290.52 x 145.26 um                run s5
 core inset from the die edges    2.052 um west and east,           run s5, half of the die less the core
                                  2.16 um south and north
-utilization (cells, taps,        51.0%                             run s4 on r10
-                                                                   (r11 waits for run s5's report)
+utilization (cells, taps,        51.2%                             run s5
 macros over the core)
 ================================ ================================= ===========================================
 
@@ -156,9 +155,8 @@ Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port register
 The insertion delays are those of ``make report-clocks`` on r11
 (``finish/reports/clock_insertion_SS_aged.txt`` and ``_FF.txt``), over every
 register and SRAM clock pin, with the early derate on the earliest pin and
-the late derate on the others. The mean arrival and skew
-at the port registers come from sign-off's clock check, which run s5 did not
-include.
+the late derate on the others. The mean arrival and skew at the port
+registers come from sign-off's clock check, which run s5 did not include.
 
 The budgets below are the specification's limits as the sign-off
 configuration holds them (``signoff/swale_dmc.limits.toml`` and the port
@@ -270,9 +268,9 @@ Output          Leaves                        Register to pin at   What your sid
 =============== ============================= ==================== ======================================
 
 The delays are the 1,250 ps bound less the slack of run s5 at SS_aged in the
-``func`` mode (+898.5, +843.0 and +881.6 ps). ``fsw_error`` needs no synchronizer of its
-own, because the block sets and clears it together with ``fsw_ack`` and holds
-it until it has seen ``fsw_req`` fall. Your route must then keep the skew
+``func`` mode (+898.5, +843.0 and +881.6 ps). ``fsw_error`` needs no
+synchronizer of its own, because the block sets and clears it together with
+``fsw_ack`` and holds it until it has seen ``fsw_req`` fall. Your route must then keep the skew
 between ``fsw_error`` and ``fsw_ack`` at your capturing registers below one
 period of your clock.
 
@@ -316,18 +314,15 @@ the throughput, simulated on the final netlist at 1.25 ns.
 =============================== ============= ===============================================
 Figure                          Value         Source
 =============================== ============= ===============================================
-total at the workload           78.58 mW      run s4 on r10, ``func`` mode, TT, 40,064 ns,
-                                              activity on 100% of 505,702 pins
-SRAM macros                     59.12 mW      run s4 on r10, an estimate (see below)
-registers                       8.80 mW       run s4 on r10
-clock network                   6.16 mW       run s4 on r10
-combinational logic             4.50 mW       run s4 on r10
-leakage, included above         2.55 mW       run s4 on r10
-energy over the workload        3,148 nJ      run s4 on r10
+total at the workload           78.64 mW      run s5, ``func`` mode, TT, 40,064 ns, activity
+                                              on 100% of 505,623 pins
+SRAM macros                     59.12 mW      run s5, an estimate (see below)
+registers                       8.81 mW       run s5
+clock network                   6.16 mW       run s5
+combinational logic             4.56 mW       run s5
+leakage, included above         2.55 mW       run s5
+energy over the workload        3,151 nJ      run s5
 =============================== ============= ===============================================
-
-Run s5 measured the power of r11 and passed, but its report was not yet
-written when these notes were refreshed.
 
 The activity comes from a simulation without cell delays, so glitch power is
 not counted. The macros' figure is an estimate. It adds the 11.6 mW that the
@@ -542,9 +537,9 @@ exception must match exactly one entry and every entry must match.
 
 On the final database of r11, ``make views`` ran the check without
 ``SIGNOFF_REPORT`` and printed the following (slack in ps). The sign-off
-column is the worst slack of run s5's slack check on the same layout, from
-the per-endpoint slack lists in its timing folder, so the target did not make
-the 10 ps comparison with sign-off.
+column is the worst slack of run s5's slack check on the same layout, read
+from its report, so the target did not make the 10 ps comparison with
+sign-off.
 
 ====== ======= ====== ======== ======= ======== ================================
 Mode   Corner  Check  Hand-off Project Sign-off Largest port difference
