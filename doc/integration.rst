@@ -628,7 +628,7 @@ On r11 the check failed with two faults, both at the hold time that
     model comparison: FAIL, 2 faults
 
 At FF the same port differs by 0.1 ps. A hold figure is the hold time that
-the input asks for, so at SS_aged and TT the model asks 4.4 ps and 2.2 ps
+the input asks for, so at SS_aged and TT the model asks 4.4 ps and 2.1 ps
 more than flat timing does. That is the safe direction, because a top that
 times with the model sees less hold margin at the port than the block has.
 The difference misses the check's 2 ps tolerance, but it stays below 5 ps,
