@@ -207,3 +207,7 @@ cells. ``shift`` is limited only by the 1.25 ns bound of the ring-to-core
 crossing, timed as in ``func``, and has 656 ps to spare at SS_aged.
 ``fsw_*`` ports are bounded by ``set_max_delay`` alone and have no hold
 path.
+
+``runs/layout.png`` is the picture of r11 that the finish stage draws from
+the final DEF (``flow/picture.tcl``), scaled to 640 pixels and 64 colours
+with ImageMagick's ``convert``.
