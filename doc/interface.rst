@@ -452,8 +452,10 @@ Resets
 
 Each reset input is synchronized in its own domain, and acts on a clock edge
 for both assertion and release. The clocks must run during reset. A reset
-takes effect at most four cycles after the input falls, and ends at most four
-cycles after it rises.
+takes effect at most five rising edges after the input falls, and ends at
+most four cycles after it rises. The outputs that a core reset drops first
+(below) change on the fourth rising edge, and every other register on the
+fifth.
 
 A core reset alone:
 
