@@ -142,21 +142,22 @@ Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port register
                               min, mean, max   early arrival       mean arrival and
                               (ps)             (ps)                skew
 ============ ========= ====== ================ =================== ===================
-``core_clk`` SS_aged   14,778 409.7, 436.1,    352.6               not run on r11
+``core_clk`` SS_aged   14,778 409.7, 436.1,    352.6               406.0 (rel1)
                               453.2
-``core_clk`` FF        14,778 236.5, 251.0,    205.0               not run on r11
+``core_clk`` FF        14,778 236.5, 251.0,    205.0               235.1 (rel1)
                               265.0
-``ring_clk`` SS_aged   189    217.0, 219.6,    187.2               not run on r11
+``ring_clk`` SS_aged   189    217.0, 219.6,    187.2               203.6 (rel1)
                               221.8
-``ring_clk`` FF        189    119.8, 122.5,    103.9               not run on r11
+``ring_clk`` FF        189    119.8, 122.5,    103.9               114.3 (rel1)
                               125.5
 ============ ========= ====== ================ =================== ===================
 
 The insertion delays are those of ``make report-clocks`` on r11
 (``finish/reports/clock_insertion_SS_aged.txt`` and ``_FF.txt``), over every
 register and SRAM clock pin, with the early derate on the earliest pin and
-the late derate on the others. The mean arrival and skew at the port
-registers come from sign-off's clock check, which run s5 did not include.
+the late derate on the others. The mean arrival at the port
+registers comes from sign-off's clock check in run rel1, which measured a
+skew of 24.4 ps over them at the worst corner.
 
 The budgets below are the specification's limits as the sign-off
 configuration holds them (``signoff/swale_dmc.limits.toml`` and the port
@@ -361,14 +362,14 @@ its ideal voltage at those points.
 ======== ================ ============================================ ================
 Rail     Drop             Worst instance, at (um)                      Source
 ======== ================ ============================================ ================
-``VDD``  1.27%, 8.9 mV    ``u_ch0.u_queue.u_sram.u_macro``,            run s4 on r10,
-                          (7.092, 96.768)                              the same grid
-``VSS``  1.21%, 8.44 mV   ``u_ch0.u_queue.u_sram.u_macro``,            run s4 on r10,
-                          (7.092, 96.0)                                the same grid
+``VDD``  1.27%, 8.9 mV    ``u_ch0.u_queue.u_sram.u_macro``,            run rel1 on r11
+                          (7.092, 96.768)
+``VSS``  1.21%, 8.45 mV   ``u_ch0.u_queue.u_sram.u_macro``,            run rel1 on r11
+                          (7.092, 96)
 ======== ================ ============================================ ================
 
-r11 keeps the power grid and the landing points of r10. Run s5 did not
-include the IR check, so the drop has not yet been measured on r11 itself.
+r11 keeps the power grid and the landing points of r10, where run s4 gave
+1.27% and 1.21%.
 
 In a mirrored instance each ``VDD`` strap lies east of its ``VSS`` strap
 instead of west of it, and the pairs are centred at x = 14.624 + 20k um from

@@ -148,7 +148,8 @@ Worst paths of r11
 
 The worst paths below come from ``make report-paths`` on the final
 database, timed one corner and mode a session on the parasitics that
-sign-off extracted for r11 (run s5, below), in ps. The worst setup path of
+sign-off extracted for r11 in runs s5 and rel1 (below), which gave the same
+figures, in ps. The worst setup path of
 the mode agrees with the sign-off command's own slack check.
 
 ================================= ================ ================ ==================================
@@ -211,3 +212,70 @@ path.
 ``runs/layout.png`` is the picture of r11 that the finish stage draws from
 the final DEF (``flow/picture.tcl``), scaled to 640 pixels and 64 colours
 with ImageMagick's ``convert``.
+
+Run s5 on r11
+-------------
+
+``signoff run --only slack,placement,power,routing --record`` on r11 renewed
+the recorded figures that r11 moved away from s4's, so that the release's
+record check compares with r11::
+
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    figures: die_area_um2=44070 core_area_um2=42201 cell_area_um2=17787 wire_length_um=1.1642e+06 power_mw=78.642 period_ns=1.25 setup_slack_ns=0.11399 hold_slack_ns=0.011123
+
+Release run rel1 on r11
+-----------------------
+
+The release ran at commit b65ad64 from a clean checkout with an empty build
+folder: ``make signoff SIGNOFF_FLAGS=--release``, then ``make views`` and
+``make gds`` in the same build, 101 minutes in all. The flow
+rebuilt r11 exactly, with the same final DEF as the build that s5 read. A
+first start at df8bba1 was stopped after 27 minutes, because its checkout
+had no copy of the locked limits beside it and the lock check could only say
+N/A. Every check passed but the gate-level simulation, and the goals check held
+the die area to the frozen outline (``die_area_um2``: 44070, at most 44070)::
+
+    PASS  ir           2 of 2 items passed, 2503 s
+    PASS  drc          3 of 3 items passed, 4133 s
+    PASS  mutants      2 of 2 items passed, 5085 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    FAIL  gatesim      11 of 22 items passed, 2335 s
+            fail final/test=latency: fails from seed3: BENCH FAIL, after: [11447.870 ns] start sequence at set poi ...
+    SIGNOFF FAIL swale_dmc (not signed off): 28 passed; failed: gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 8 run, 0 failed
+    signoff: FAIL
+    make views: hand-off constraints check: PASS, 4 sessions without a warning, worst slack within 1.0 ps and 5376 port slacks within 25 ps of the project's constraints, sign-off's figures not given
+    make views: M7 abstract check: PASS, 26 M7 bands clear, M7 obstructed between them, M1 to M6 obstructed over the 294.624 x 149.58 um die
+    make gds: exit 0
+
+From the third random start the routed netlist's ``fsw_clk_req`` register
+held 1 until the block's reset reached it::
+
+    MISS 4.375 ns: clock controller: fsw_clk_req rose outside a switch request
+    MISS 9.375 ns: cycle 8: core_clk changes with dfi_init_start 0000 and dfi_init_complete 1111
+    MISS 24.375 ns: clock controller: fsw_clk_req fell before fsw_clk_ack
+
+The testbench's clock controller ignores its request input while a core
+reset takes effect, and it judged the interface's four cycles as four rising
+edges. A first mend ended that window at the falling edge after the fourth
+rising edge (f79131f), on the reading that the netlist's output buffers
+settled after the controller's count in that time step. The gate-level check
+alone on r11 with that mend (run g4) failed in the same runs, now at 5.0 ns.
+The core reset passes the two-flop synchronizer, the port block register and
+each unit's reset register, so the units' own registers take it on the fifth
+rising edge after ``core_rst_n`` falls, and only the port-blocked outputs
+change on the fourth. The interface now states both edges, and the
+controller waits for the falling edge after the fifth (9760772). The
+synthesized netlist passed from every start in rel1, and so did r10's routed
+netlist in s4, because their starts left ``fsw_clk_req`` at 0.
+The gate-level check alone on r11 at 9760772 (run g5, ``signoff run --only
+gatesim``) then passed all 22 of its items::
+
+    PASS  gatesim      22 of 22 items passed
+
+The release run is to be repeated at a commit that holds the mended
+testbench.
