@@ -146,7 +146,7 @@ global_route: $(GLOBAL_ROUTE_DB)
 # Detailed routing, antennas and repair on extracted wires
 SETTINGS_route := threads=$(THREADS)
 ROUTE_DB := $(ROUTE_DIR)/route.odb
-$(ROUTE_DB): $(call stamps,$(GLOBAL_ROUTE_DB) flow/corners.tcl flow/route.tcl flow/stage_reports.tcl \
+$(ROUTE_DB): $(call stamps,$(GLOBAL_ROUTE_DB) flow/corners.tcl flow/route.tcl flow/router_violations.tcl flow/stage_reports.tcl \
 		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/route.settings
 	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
 	STAGE_DIR=$(ROUTE_DIR) GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE_DB) SDC=$(FUNC_SDC) \
@@ -166,7 +166,7 @@ eco_timing = $(foreach corner,SS_aged FF,$(foreach sdc,$(ECO_MODES),\
 	CORNERS=$(corner) SDC=$(sdc) STAGE_DIR=$(ECO_DIR) TIMING_TAG=$(1) TIMING_DB=$(2) TIMING_TABLE=$(ECO_TABLE) \
 	    $(call run_layout,flow/eco_timing.tcl,$(ECO_DIR)/timing/$(1)_$(corner)_$(basename $(notdir $(sdc))).log) && \
 	$(call check_layout_log,$(ECO_DIR)/timing/$(1)_$(corner)_$(basename $(notdir $(sdc))).log) &&)) true
-$(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timing.tcl flow/stage_reports.tcl \
+$(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timing.tcl flow/router_violations.tcl flow/stage_reports.tcl \
 		$(ECO_MODES) constraints/swale_dmc.sdc) $(STAMP_DIR)/eco.settings
 	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)/timing $(ECO_DIR)/reports
 	$(call eco_timing,before,$(ROUTE_DB))
@@ -181,7 +181,8 @@ $(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timi
 eco: $(ECO_DB)
 
 # ECO checks that must fail on their bad inputs
-# A table without the shift figures at FF, and a mode with no clock.
+# A table without the shift figures at FF, a mode with no clock, and a router
+# report with one violation left, which the route and ECO stages stop on.
 .PHONY: test-eco-cases
 test-eco-cases: $(ECO_DB)
 	rm -rf $(FLOW_DIR)/cases/eco && mkdir -p $(FLOW_DIR)/cases/eco
@@ -194,12 +195,20 @@ test-eco-cases: $(ECO_DB)
 	    TIMING_DB=$(ECO_DB) TIMING_TABLE=$(FLOW_DIR)/cases/eco/unclocked.txt \
 	    $(call run_layout,flow/eco_timing.tcl,$(FLOW_DIR)/cases/eco/unclocked.log)
 	grep -E '^timing: FAIL, no path timed' $(FLOW_DIR)/cases/eco/unclocked.log
+	tclsh tests/cases/router_violation.tcl $(FLOW_DIR)/cases/eco/router_drc.rpt
+	for report in router_drc missing; do \
+	    printf 'source flow/router_violations.tcl\nstop_on_router_violations %s\n' \
+	        $(FLOW_DIR)/cases/eco/$$report.rpt > $(FLOW_DIR)/cases/eco/$$report.tcl; \
+	done
+	! tclsh $(FLOW_DIR)/cases/eco/router_drc.tcl > $(FLOW_DIR)/cases/eco/router.log
+	grep -E '^router violations left: 1$$' $(FLOW_DIR)/cases/eco/router.log
+	! tclsh $(FLOW_DIR)/cases/eco/missing.tcl
 
 # Fill, checks, and the final database, DEF and netlist
 SETTINGS_finish := threads=$(THREADS)
 FINAL_DB := $(FINISH_DIR)/swale_dmc.odb
 FINAL_DEF := $(FINISH_DIR)/swale_dmc.def
-$(FINAL_DB): $(call stamps,$(ECO_DB) flow/corners.tcl flow/finish.tcl flow/stage_reports.tcl \
+$(FINAL_DB): $(call stamps,$(ECO_DB) flow/corners.tcl flow/finish.tcl flow/router_violations.tcl flow/stage_reports.tcl \
 		$(FUNC_SDC) constraints/swale_dmc.sdc) $(STAMP_DIR)/finish.settings
 	rm -rf $(FINISH_DIR) && mkdir -p $(FINISH_DIR)
 	STAGE_DIR=$(FINISH_DIR) ROUTE_DB=$(ECO_DB) SDC=$(FUNC_SDC) \

@@ -263,10 +263,5 @@ report_slack "eco session after"
 source flow/stage_reports.tcl
 
 # Stop on violations the router left
-set report [open $drc_report]
-set left [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "router violations left: $left"
-if {$left} {
-    exit 1
-}
+source flow/router_violations.tcl
+stop_on_router_violations $drc_report

@@ -23,9 +23,8 @@ check_placement -verbose
 
 # Count what the router's checker finds, and faults of the wiring
 detailed_route -check_only -output_drc $out_dir/reports/drc.rpt
-set report [open $out_dir/reports/drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $report]]
-close $report
+source flow/router_violations.tcl
+set markers [router_violations $out_dir/reports/drc.rpt]
 set wiring [check_wiring]
 puts "router markers: $markers, wiring faults: $wiring"
 

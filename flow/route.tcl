@@ -61,12 +61,5 @@ if {$setup_slack < 0 || $hold_slack < 5 || $over} {
 source flow/stage_reports.tcl
 
 # Stop on violations the router left
-# The stage fails, so that no later stage or sign-off run takes a layout
-# that does not close. The DEF stays for inspection.
-set report [open $out_dir/reports/route_drc.rpt]
-set left [regexp -all -line {^\s*violation type} [read $report]]
-close $report
-puts "router violations left: $left"
-if {$left} {
-    exit 1
-}
+source flow/router_violations.tcl
+stop_on_router_violations $out_dir/reports/route_drc.rpt
