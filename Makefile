@@ -585,6 +585,55 @@ signoff-bench: $(AGED_LIBS)
 signoff-early: $(GLOBAL_DB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(GLOBAL_DIR)/global.def
 
+# Testbench checks that must fail on their bad inputs
+# The protocol checker runs alone in Verilator on short command streams, each
+# of which must fail and pass again with +legal. The watcher of the PHY wait
+# limit is judged by the sign-off command on the time-out run alone, which
+# must fail on an RTL copy with a longer limit and pass on the committed RTL.
+BENCH_CASES_DIR := build/cases/bench
+BENCH_CASE_JOBS := 3
+VERILATOR := verilator
+STREAM_CASE_OPTIONS := --binary --timing -j $(BENCH_CASE_JOBS) -Wno-fatal -Wno-lint -Wno-style
+LONG_WAIT_DIR := $(BENCH_CASES_DIR)/long_wait
+COMMITTED_DIR := $(BENCH_CASES_DIR)/committed
+WAIT_RUN_LOG := signoff/bench/run.test=switch_fail.log
+
+# Build a command stream case $(1), run it into $(1).log and with +legal into $(1).legal.log
+define run_stream_case
+	$(VERILATOR) $(STREAM_CASE_OPTIONS) --top-module $(1) -Mdir $(BENCH_CASES_DIR)/$(1) \
+	    model/swale_model_pkg.sv model/dram_protocol_pkg.sv tests/cases/$(1).sv > $(BENCH_CASES_DIR)/$(1).build.log 2>&1
+	! $(BENCH_CASES_DIR)/$(1)/V$(1) > $(BENCH_CASES_DIR)/$(1).log 2>&1
+	grep -E '^BENCH FAIL' $(BENCH_CASES_DIR)/$(1).log
+	$(BENCH_CASES_DIR)/$(1)/V$(1) +legal > $(BENCH_CASES_DIR)/$(1).legal.log 2>&1
+	grep -E '^0 misses, 0 expected' $(BENCH_CASES_DIR)/$(1).legal.log
+	grep -E '^BENCH PASS' $(BENCH_CASES_DIR)/$(1).legal.log
+endef
+
+.PHONY: test-bench-cases
+test-bench-cases: $(AGED_LIBS)
+	rm -rf $(BENCH_CASES_DIR) && mkdir -p $(BENCH_CASES_DIR)
+	$(call run_stream_case,early_second_slot)
+	grep -E 'MISS .* breaks tRCD' $(BENCH_CASES_DIR)/early_second_slot.log
+	grep -E 'MISS .* breaks tMRW' $(BENCH_CASES_DIR)/early_second_slot.log
+	$(call run_stream_case,owed_after_timeout)
+	grep -E 'MISS .*rank 0: refresh overdue at cycle' $(BENCH_CASES_DIR)/owed_after_timeout.log
+	grep -E 'MISS .*rank 1: refresh overdue at cycle' $(BENCH_CASES_DIR)/owed_after_timeout.log
+	python3 tests/cases/long_phy_wait.py design.json $(SIGNOFF_CONFIG) $(LONG_WAIT_DIR) 4
+	! $(SIGNOFF) run $(LONG_WAIT_DIR)/swale_dmc.toml --only design,bench -j $(BENCH_CASE_JOBS) \
+	    --out $(LONG_WAIT_DIR)/signoff > $(LONG_WAIT_DIR)/signoff.log 2>&1
+	grep -E '^PASS +design ' $(LONG_WAIT_DIR)/signoff.log
+	grep -E '^FAIL +bench ' $(LONG_WAIT_DIR)/signoff.log
+	grep -E '^BENCH FAIL' $(LONG_WAIT_DIR)/$(WAIT_RUN_LOG)
+	grep -E 'MISS .*dfi_init_start fell [0-9]+ cycles after it rose, PHY wait limit [0-9]+' \
+	    $(LONG_WAIT_DIR)/$(WAIT_RUN_LOG)
+	python3 tests/cases/long_phy_wait.py design.json $(SIGNOFF_CONFIG) $(COMMITTED_DIR) 0
+	$(SIGNOFF) run $(COMMITTED_DIR)/swale_dmc.toml --only design,bench -j $(BENCH_CASE_JOBS) \
+	    --out $(COMMITTED_DIR)/signoff > $(COMMITTED_DIR)/signoff.log 2>&1
+	grep -E '^PASS +bench ' $(COMMITTED_DIR)/signoff.log
+	grep -E '^BENCH PASS' $(COMMITTED_DIR)/$(WAIT_RUN_LOG)
+	! grep -E '^(MISS|BENCH FAIL)' $(COMMITTED_DIR)/$(WAIT_RUN_LOG)
+	@echo "test-bench-cases: 2 command streams and the PHY wait limit's watcher failed as they must"
+
 # Sign-off of the whole block: the build to GDS, the whole command and every
 # own check, outside CI. A run of this size needs four cores to fit in
 # memory. SKIP_SIGNOFF_RUN=1 leaves the command out while the checks are
@@ -623,5 +672,5 @@ report-paths: $(FINAL_DB)
 	$(call path_session,FF,shift,hold)
 
 # Everything CI runs, cheapest first
-ci: signoff-bench test-libs ci-flow equivalence test-cases signoff-early
+ci: signoff-bench test-bench-cases test-libs ci-flow equivalence test-cases signoff-early
 	@echo "ci: $(words $^) passed, 0 failed"
