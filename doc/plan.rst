@@ -672,6 +672,12 @@ mixed       mixed reads and writes, a write behind a read stream, a miss     bou
             behind hits, two-rank traffic
 =========== ================================================================ ===============================
 
+``make test-bench-cases`` shows the testbench's checkers failing on bad
+inputs. The protocol checker must refuse a command stream with a command a
+cycle early and one whose refreshes fall overdue after a recovery from a
+handshake time-out, and the ``switch_fail`` run must fail on a copy of the
+RTL whose PHY wait limit is four cycles longer.
+
 The frequency-switch handshake and the picker's state pipeline are also
 model-checked in two small Murphi models (``make model``), described in their
 own document.
