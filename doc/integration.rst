@@ -630,11 +630,39 @@ On r11 the check failed with two faults, both at the hold time that
 
 At FF the same port differs by 0.1 ps. A hold figure is the hold time that
 the input asks for, so at SS_aged and TT the model asks 4.4 ps and 2.1 ps
-more than flat timing does. That is the safe direction, because a top that
+more than flat timing does. That direction is safe, because a top that
 times with the model sees less hold margin at the port than the block has.
-The difference misses the check's 2 ps tolerance, but it stays below 5 ps,
-from which a difference would need an explanation. Its cause has not been
-found.
+
+The cause is in the layout tool's model writer, not in the derates, the slew
+at the port, clock reconvergence or the check. Timed edge by edge at SS_aged
+(``report_checks -rise_from`` and ``-fall_from req_valid[3] -path_delay
+min``), the falling edge agrees within 0.01 ps at 282.08 ps. The rising edge
+reaches ``u_ch3.u_intake.credit[2]`` through pin C2 of the AO332x1 cell
+``u_ch3._34774_``, and the model asks 286.52 ps for it against 279.57 ps
+flat, 6.95 ps more. With every derate removed the gap is 7.31 ps (a model of
+258.56 ps against 251.25 ps flat), and the port's slew is zero in both
+sessions. With only that cell's arc from C2 to Y disabled in both sessions
+(``set_disable_timing -from C2 -to Y``), the model and flat timing agree at
+249.11 ps. OpenROAD's ``write_timing_model``, which writes its checks without
+derates, gives 251.19 ps for the rising edge on the same netlist, SPEF and
+constraints. The layout tool's writer therefore times the fastest path
+through that cell about 7.3 ps faster than flat timing does, which the
+check cannot mend.
+
+The check compares the larger of the rise and fall figures of each input,
+so it shows this 6.95 ps as 4.4 ps and does not see every edge. Every input
+edge was also timed flat on its own (``find_timing_paths`` from each edge,
+in a session that is not part of the project) and compared with the models'
+tables at zero slew. The same cell of channel 1 gives 6.95 ps at the falling
+edges of ``req_desc[116]`` and ``req_desc[117]``. At the falling edge of
+``req_desc[121]``, which reaches ``u_ch1.u_intake.alloc_valid``, the model
+asks 2.83 ps less hold than flat timing, the unsafe direction. At TT these
+edges read +4.19 and -1.84 ps, and every other edge agrees within 0.13 ps at
+both corners. At FF the rising edge of ``req_valid[3]`` reads +3.28 ps, the
+falling edges of ``req_desc[184]``, ``req_desc[186]`` and ``req_desc[121]``
+-1.66, -0.97 and -0.70 ps, and every other edge of the request inputs within
+0.45 ps. When you time the block's hold by its models, keep 3 ps of hold
+margin at the request inputs.
 
 The clock-to-output arcs and the clock-tree paths are written without the
 derates. As written, the largest difference of each group is 16 to 42 ps too
