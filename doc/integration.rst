@@ -564,11 +564,42 @@ least slack (hold at FF in ``func``, 19.7 ps with the project's constraints),
 and it reads 3.1 ps more.
 
 The hand-off files read less setup slack than sign-off in ``shift`` at
-SS_aged, by 20.4 ps, so the check would fail its 10 ps sign-off tolerance
-there if it were given run s5's report. Sign-off's worst path there is the
-1,250 ps bound of the ring-to-core crossing, which ``make report-paths`` reads
-at +656.4 ps on sign-off's own parasitics. The cause of the gap has not been
-traced.
+SS_aged, by 20.4 ps, so the check fails its 10 ps sign-off tolerance there
+when it is given the report of rel1, which timed the same layout as s5.
+The hand-off files are not the cause, since the project's constraints read
+the same +648.7 ps. Both sessions and sign-off report the same worst path,
+the 1,250 ps bound of the ring-to-core crossing from ``u_ring.req_addr[2]``
+to ``u_regs.ring_rsp_rdata[1]``. The bound ignores clock latency, so clock
+propagation and uncertainty play no part, and the derates are the same. The
+gap was split by timing that path on each SPEF in each timer, with the
+project's ``shift`` constraints:
+
+================================  ===================  ==================
+Parasitics                        Layout tool's timer  OpenROAD's timer
+================================  ===================  ==================
+views' SPEF                       +648.7               +661.6
+sign-off's own extraction         +656.4               +669.1
+================================  ===================  ==================
+
+The views' SPEF puts about 2.5% more capacitance on the path's nets (1.065
+against 1.039 fF at the output of ``_3908_``), which costs 7.7 ps. The other
+12.7 ps come from the layout tool's timer. On sign-off's SPEF it gives the
+OA332x1 cell ``_3908_`` 63.6 ps from A2 to Y, where OpenROAD's timer gives
+57.5 ps, and the AO221x2 cell ``_3918_`` 62.3 ps against 56.3 ps. Both
+timers report the same input slew, the same effective load and 54.72 ps as
+the largest table value of that arc (``report_dcalc``), which the 5% derate
+takes to OpenROAD's 57.5 ps. The other cells of the path agree within
+0.4 ps. OpenROAD's timer on sign-off's parasitics reads 669.094 ps, which
+is sign-off's figure.
+
+Timing the hand-off file that way, on the sign-off run's own parasitics in
+OpenROAD's timer, matched sign-off within 0.9 ps in seven of the eight rows.
+In ``shift`` at FF, however, that session read +1,051.4 ps, where sign-off
+reads +967.6 ps, with the hand-off file and with the project's constraints
+alike. It left the D pin of ``u_regs.ring_rsp_rdata[1]`` without a setup
+check (an arrival of 648.6 ps and no required time), and the cause was not
+found. The check's method was therefore left as it is, and its comparison
+with sign-off's figures stays open.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
