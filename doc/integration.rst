@@ -597,9 +597,15 @@ OpenROAD's timer, matched sign-off within 0.9 ps in seven of the eight rows.
 In ``shift`` at FF, however, that session read +1,051.4 ps, where sign-off
 reads +967.6 ps, with the hand-off file and with the project's constraints
 alike. It left the D pin of ``u_regs.ring_rsp_rdata[1]`` without a setup
-check (an arrival of 648.6 ps and no required time), and the cause was not
-found. The check's method was therefore left as it is, and its comparison
-with sign-off's figures stays open.
+check (an arrival of 648.6 ps and no required time). That register is
+clocked through the clock gate ``u_regs.u_rsp_gate.u_cell`` (ICGx3), whose
+SE pin ``test_mode`` holds at 1 in ``shift``. The kit's fresh FF libraries
+keep the when condition on ENA and SE in the gate's clock arc, so OpenROAD's
+timer passes no clock edge through it, while the aged SS_aged copy drops
+that condition (``scripts/age_liberty.tcl``). A comparison in that timer
+would therefore need fresh libraries without the condition, which the
+project does not write yet. The check's method was left as it is, and its
+comparison with sign-off's figures stays open.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
