@@ -529,8 +529,8 @@ any of these:
 The port tolerance is wide because sign-off picks the reference pin at each
 corner on its own, and the clock reconvergence pessimism removed between the
 reference pin and a port's register changes with the pin. The sign-off
-tolerance covers sign-off's own extraction, which differs from the views'
-SPEF. ``make check-handoff-sdc`` runs the check again. ``make test-views``
+tolerance is meant to cover sign-off's own extraction, which differs from
+the views' SPEF, but not the difference between the timers described below. ``make check-handoff-sdc`` runs the check again. ``make test-views``
 requires it to fail on a copy of the files without the 600 ps output budget
 of the request and tag ports, and requires the files' generation to stop on
 a reasons table without its last entry, since every written case setting and
