@@ -529,8 +529,8 @@ any of these:
 The port tolerance is wide because sign-off picks the reference pin at each
 corner on its own, and the clock reconvergence pessimism removed between the
 reference pin and a port's register changes with the pin. The sign-off
-tolerance covers sign-off's own extraction, which differs from the views'
-SPEF. ``make check-handoff-sdc`` runs the check again. ``make test-views``
+tolerance is meant to cover sign-off's own extraction, which differs from
+the views' SPEF, but not the difference between the timers described below. ``make check-handoff-sdc`` runs the check again. ``make test-views``
 requires it to fail on a copy of the files without the 600 ps output budget
 of the request and tag ports, and requires the files' generation to stop on
 a reasons table without its last entry, since every written case setting and
@@ -564,11 +564,48 @@ least slack (hold at FF in ``func``, 19.7 ps with the project's constraints),
 and it reads 3.1 ps more.
 
 The hand-off files read less setup slack than sign-off in ``shift`` at
-SS_aged, by 20.4 ps, so the check would fail its 10 ps sign-off tolerance
-there if it were given run s5's report. Sign-off's worst path there is the
-1,250 ps bound of the ring-to-core crossing, which ``make report-paths`` reads
-at +656.4 ps on sign-off's own parasitics. The cause of the gap has not been
-traced.
+SS_aged, by 20.4 ps, so the check fails its 10 ps sign-off tolerance there
+when it is given the report of rel1, which timed the same layout as s5.
+The hand-off files are not the cause, since the project's constraints read
+the same +648.7 ps. Both sessions and sign-off report the same worst path,
+the 1,250 ps bound of the ring-to-core crossing from ``u_ring.req_addr[2]``
+to ``u_regs.ring_rsp_rdata[1]``. The bound ignores clock latency, so clock
+propagation and uncertainty play no part, and the derates are the same. The
+gap was split by timing that path on each SPEF in each timer, with the
+project's ``shift`` constraints:
+
+================================  ===================  ==================
+Parasitics                        Layout tool's timer  OpenROAD's timer
+================================  ===================  ==================
+views' SPEF                       +648.7               +661.6
+sign-off's own extraction         +656.4               +669.1
+================================  ===================  ==================
+
+The views' SPEF puts about 2.5% more capacitance on the path's nets (1.065
+against 1.039 fF at the output of ``_3908_``), which costs 7.7 ps. The other
+12.7 ps come from the layout tool's timer. On sign-off's SPEF it gives the
+OA332x1 cell ``_3908_`` 63.6 ps from A2 to Y, where OpenROAD's timer gives
+57.5 ps, and the AO221x2 cell ``_3918_`` 62.3 ps against 56.3 ps. Both
+timers report the same input slew, the same effective load and 54.72 ps as
+the largest table value of that arc (``report_dcalc``), which the 5% derate
+takes to OpenROAD's 57.5 ps. The other cells of the path agree within
+0.4 ps. OpenROAD's timer on sign-off's parasitics reads 669.094 ps, which
+is sign-off's figure.
+
+Timing the hand-off file that way, on the sign-off run's own parasitics in
+OpenROAD's timer, matched sign-off within 0.9 ps in seven of the eight rows.
+In ``shift`` at FF, however, that session read +1,051.4 ps, where sign-off
+reads +967.6 ps, with the hand-off file and with the project's constraints
+alike. It left the D pin of ``u_regs.ring_rsp_rdata[1]`` without a setup
+check (an arrival of 648.6 ps and no required time). That register is
+clocked through the clock gate ``u_regs.u_rsp_gate.u_cell`` (ICGx3), whose
+SE pin ``test_mode`` holds at 1 in ``shift``. The kit's fresh FF libraries
+keep the when condition on ENA and SE in the gate's clock arc, so OpenROAD's
+timer passes no clock edge through it, while the aged SS_aged copy drops
+that condition (``scripts/age_liberty.tcl``). A comparison in that timer
+would therefore need fresh libraries without the condition, which the
+project does not write yet. The check's method was left as it is, and its
+comparison with sign-off's figures stays open.
 
 Timing models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -630,11 +667,39 @@ On r11 the check failed with two faults, both at the hold time that
 
 At FF the same port differs by 0.1 ps. A hold figure is the hold time that
 the input asks for, so at SS_aged and TT the model asks 4.4 ps and 2.1 ps
-more than flat timing does. That is the safe direction, because a top that
+more than flat timing does. That direction is safe, because a top that
 times with the model sees less hold margin at the port than the block has.
-The difference misses the check's 2 ps tolerance, but it stays below 5 ps,
-from which a difference would need an explanation. Its cause has not been
-found.
+
+The cause is in the layout tool's model writer, not in the derates, the slew
+at the port, clock reconvergence or the check. Timed edge by edge at SS_aged
+(``report_checks -rise_from`` and ``-fall_from req_valid[3] -path_delay
+min``), the falling edge agrees within 0.01 ps at 282.08 ps. The rising edge
+reaches ``u_ch3.u_intake.credit[2]`` through pin C2 of the AO332x1 cell
+``u_ch3._34774_``, and the model asks 286.52 ps for it against 279.57 ps
+flat, 6.95 ps more. With every derate removed the gap is 7.31 ps (a model of
+258.56 ps against 251.25 ps flat), and the port's slew is zero in both
+sessions. With only that cell's arc from C2 to Y disabled in both sessions
+(``set_disable_timing -from C2 -to Y``), the model and flat timing agree at
+249.11 ps. OpenROAD's ``write_timing_model``, which writes its checks without
+derates, gives 251.19 ps for the rising edge on the same netlist, SPEF and
+constraints. The layout tool's writer therefore times the fastest path
+through that cell about 7.3 ps faster than flat timing does, which the
+check cannot mend.
+
+The check compares the larger of the rise and fall figures of each input,
+so it shows this 6.95 ps as 4.4 ps and does not see every edge. Every input
+edge was also timed flat on its own (``find_timing_paths`` from each edge,
+in a session that is not part of the project) and compared with the models'
+tables at zero slew. The same cell of channel 1 gives 6.95 ps at the falling
+edges of ``req_desc[116]`` and ``req_desc[117]``. At the falling edge of
+``req_desc[121]``, which reaches ``u_ch1.u_intake.alloc_valid``, the model
+asks 2.83 ps less hold than flat timing, the unsafe direction. At TT these
+edges read +4.19 and -1.84 ps, and every other edge agrees within 0.13 ps at
+both corners. At FF the rising edge of ``req_valid[3]`` reads +3.28 ps, the
+falling edges of ``req_desc[184]``, ``req_desc[186]`` and ``req_desc[121]``
+-1.66, -0.97 and -0.70 ps, and every other edge of the request inputs within
+0.45 ps. When you time the block's hold by its models, keep 3 ps of hold
+margin at the request inputs.
 
 The clock-to-output arcs and the clock-tree paths are written without the
 derates. As written, the largest difference of each group is 16 to 42 ps too
