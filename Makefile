@@ -353,18 +353,28 @@ check-models: $(VIEWS_LEF)
 	done
 	python3 scripts/compare_models.py $(MODELS_DIR) $(VIEW_CORNERS) | tee $(MODELS_DIR)/comparison.txt
 
-# A model without the clock-to-output arcs of one port must fail the comparison
+# A model without the clock-to-output arcs of one port must fail the
+# comparison, and so must a model whose smaller hold edge of one input is
+# lowered by 5 ps, which a comparison of the larger edge alone would pass
 test-models: check-models
-	rm -rf $(CASES_DIR)/models && mkdir -p $(CASES_DIR)/models
+	rm -rf $(CASES_DIR)/models && mkdir -p $(CASES_DIR)/models/arcs $(CASES_DIR)/models/edge
 	python3 tests/cases/model_without_arcs.py $(VIEWS_DIR)/swale_dmc_FF.lib 'dfi_cs[7]' \
-	    $(CASES_DIR)/models/swale_dmc_FF.lib
-	cp $(MODELS_DIR)/flat_FF.txt $(CASES_DIR)/models/
-	for view in model derated; do \
-	    $(call model_session,FF,$${view},$(CASES_DIR)/models/swale_dmc_FF.lib,$(CASES_DIR)/models) || true; \
+	    $(CASES_DIR)/models/arcs/swale_dmc_FF.lib
+	python3 tests/cases/model_edge_offset.py $(VIEWS_DIR)/swale_dmc_FF.lib 'req_valid[0]' 5 \
+	    $(CASES_DIR)/models/edge/swale_dmc_FF.lib
+	for case in arcs edge; do \
+	    cp $(MODELS_DIR)/flat_FF.txt $(CASES_DIR)/models/$$case/ && \
+	    for view in model derated; do \
+	        $(call model_session,FF,$${view},$(CASES_DIR)/models/$$case/swale_dmc_FF.lib,$(CASES_DIR)/models/$$case) \
+	            || true; \
+	    done; \
 	done
-	! python3 scripts/compare_models.py $(CASES_DIR)/models FF > $(CASES_DIR)/models/comparison.txt
-	grep -E '^model comparison: FAIL' $(CASES_DIR)/models/comparison.txt
-	grep -E '^FAIL: .*dfi_cs\[7\]' $(CASES_DIR)/models/comparison.txt
+	! python3 scripts/compare_models.py $(CASES_DIR)/models/arcs FF > $(CASES_DIR)/models/arcs/comparison.txt
+	grep -E '^model comparison: FAIL' $(CASES_DIR)/models/arcs/comparison.txt
+	grep -E '^FAIL: .*dfi_cs\[7\]' $(CASES_DIR)/models/arcs/comparison.txt
+	! python3 scripts/compare_models.py $(CASES_DIR)/models/edge FF > $(CASES_DIR)/models/edge/comparison.txt
+	grep -E '^model comparison: FAIL' $(CASES_DIR)/models/edge/comparison.txt
+	grep -E '^FAIL: FF: hold at req_valid\[0\], (rise|fall) edge' $(CASES_DIR)/models/edge/comparison.txt
 
 # Clock layers and clock transitions of the final layout, one corner at a time
 CLOCK_CORNERS := SS_aged TT FF

@@ -48,7 +48,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 }
 puts "constrained the ports of the $view view at $corner"
 
-# Write each port's figures and the clock latency
+# Write each port's figures by edge and the clock latency
 set result [open $::env(RESULT) w]
 foreach clock {core_clk ring_clk} {
     set period [get_property [get_clocks $clock] period]
@@ -60,8 +60,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
         continue
     }
     if {[get_property $port direction] eq "input"} {
-        puts $result "$name setup_slack [get_property $port slack_max]"
-        puts $result "$name hold_slack [get_property $port slack_min]"
+        foreach edge {rise fall} {
+            puts $result "$name setup_slack_$edge [get_property $port slack_max_$edge]"
+            puts $result "$name hold_slack_$edge [get_property $port slack_min_$edge]"
+        }
     } else {
         foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
             puts $result "$name $property [get_property $port $property]"
