@@ -238,13 +238,6 @@ VIEW_CORNERS := SS_aged TT FF
 FINAL_NETLIST := $(FINISH_DIR)/swale_dmc.v
 view_session = CORNERS=$(1) VIEWS_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) SDC=$(VIEWS_WORK)/func.sdc \
 	$(call run_layout,flow/views.tcl,$(VIEWS_WORK)/views_$(1).log)
-
-# Write the timing models in OpenROAD, after the abstract and SPEF
-# The layout tool's own model writer timed one complex-cell arc 7 ps faster
-# than its flat timing, so OpenROAD writes the models from the same SPEF.
-model_writer_session = CORNERS=$(1) NETLIST=$(VIEWS_DIR)/swale_dmc.v SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
-	SDC=$(VIEWS_WORK)/func.sdc MODEL=$(VIEWS_DIR)/swale_dmc_$(1).lib \
-	openroad -exit -no_init flow/timing_model.tcl > $(VIEWS_WORK)/timing_model_$(1).log 2>&1
 VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
 .PHONY: views test-views check-handoff-sdc
 
@@ -272,7 +265,7 @@ check_handoff_sdc = rm -rf $(2) && mkdir -p $(2) && \
 	    done; \
 	done && SIGNOFF_REPORT=$(SIGNOFF_REPORT) python3 scripts/compare_slack.py $(2)
 
-$(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/timing_model.tcl flow/m7_abstract.py \
+$(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_abstract.py \
 		scripts/clock_layers.tcl $(FUNC_SDC) constraints/shift.sdc constraints/swale_dmc.sdc \
 		flow/handoff_sdc.tcl scripts/handoff_sdc.py constraints/reasons.txt scripts/time_netlist.tcl \
 		scripts/compare_slack.py)
@@ -288,8 +281,6 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/tim
 	$(call view_session,TT)
 	$(call view_session,FF)
 	$(foreach corner,$(VIEW_CORNERS),$(call check_layout_log,$(VIEWS_WORK)/views_$(corner).log) &&) true
-	$(foreach corner,$(VIEW_CORNERS),$(call model_writer_session,$(corner)) && \
-	    $(call check_layout_log,$(VIEWS_WORK)/timing_model_$(corner).log) &&) true
 	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(mode)) && \
 	    $(call check_layout_log,$(VIEWS_WORK)/handoff_$(mode).log) &&) true
 	python3 scripts/handoff_sdc.py constraints/reasons.txt $(VIEWS_WORK) $(VIEWS_DIR) $(HANDOFF_MODES)

@@ -4,8 +4,8 @@ source flow/corners.tcl
 set out_dir $::env(VIEWS_DIR)
 
 # Take exactly one corner
-# Each corner's SPEF is extracted in a session of its own, and the timing
-# model is written from it in a later session of one corner as well.
+# With several corners loaded, the model of a fast corner gets the clock to
+# output of the slow one, which hides hold at the top.
 if {[llength $corners] != 1} {
     error "views are written one corner a session, not with $corners loaded"
 }
@@ -43,3 +43,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/swale_dmc_$corner.spef
 read_spef $out_dir/swale_dmc_$corner.spef
 puts "wrote and read the SPEF of $corner"
+
+# Write the timing model of this corner
+write_timing_model -scene $corner -cell_name swale_dmc -library_name swale_dmc_$corner \
+    $out_dir/swale_dmc_$corner.lib
+puts "wrote the timing model of $corner"
