@@ -615,91 +615,100 @@ instance, once as written and once with the block's 5% derates on its delay
 arcs, and times the final netlist flat on the same corner's SPEF. All three
 read the constraints that the models were written from, less the exceptions
 on the asynchronous ports, with zero uncertainty and every port delay at
-zero against its own clock's port. The target prints, for each port group,
-the worst setup and hold at the inputs and clock to output in both
-directions, and the insertion delay of each clock. It fails if the derated
-model is more than 2 ps from flat timing at any port, or lacks a setup or
+zero against its own clock's port. Every port is compared at its rising and
+its falling edge on its own: setup and hold at the inputs, and the latest and
+earliest clock to output at the outputs. The target prints the worst figure
+of each port group, the insertion delay of each clock, and writes every edge
+to ``build/flow/views/work/models/edges.txt``. It fails if the derated model
+is more than 2 ps from flat timing at any edge, or lacks a setup or
 clock-to-output arc that flat timing has. ``make test-models`` requires it
-to fail on a model without the arcs of ``dfi_cs[7]``.
+to fail on a model without the arcs of ``dfi_cs[7]``, and on a model whose
+smaller hold edge of ``req_valid[0]`` is lowered by 5 ps, which a comparison
+of the larger edge alone would pass.
 
-These are the worst figures of each group on the final database of r11 (ps,
-from ``make check-models``). The difference is that of the port with the
-largest one, model less flat.
+The table gives, for every corner, figure and edge, the range of the derated
+model less flat timing over all ports and the number of edges over 2 ps. It
+comes from the run check-models on r11 at commit e15287f. There are 366
+inputs with a setup or hold figure and 304 outputs.
 
-======== ====== ================ ====== ======= ====== ========== ============
-Corner   Ports  Figure           Model  Derated Flat   Difference Derated
-                                                                  difference
-======== ====== ================ ====== ======= ====== ========== ============
-SS_aged  req\_  setup            78.1   78.1    78.0   +0.5       +0.5
-SS_aged  req\_  hold             314.6  314.6   314.6  +4.4       +4.4
-SS_aged  req\_  clock to output  700.4  735.4   734.8  -34.4      +0.7
-SS_aged  tag\_  clock to output  762.3  800.4   800.2  -38.0      +0.6
-SS_aged  dfi\_  clock to output  770.7  809.2   808.9  -38.2      +0.7
-SS_aged  phy\_  clock to output  603.9  634.1   633.7  -29.8      +0.5
-SS_aged  ring\_ setup            674.3  674.3   674.3  0.0        0.0
-SS_aged  ring\_ clock to output  686.1  720.4   720.1  -34.0      +0.5
-SS_aged  fsw\_  clock to output  790.1  829.6   829.1  -39.0      +0.5
-SS_aged  scan\_ clock to output  855.4  898.2   897.6  -42.2      +0.8
-TT       req\_  hold             224.4  224.4   224.4  +2.1       +2.1
-FF       req\_  setup            13.2   13.2    13.2   +0.3       +0.3
-FF       req\_  hold             191.4  191.4   191.4  +0.1       +0.1
-FF       dfi\_  clock to output  291.5  276.9   277.0  +19.4      -0.3
-                 (min)
-FF       ring\_ hold             41.7   41.7    42.7   0.0        0.0
-FF       fsw\_  clock to output  375.5  356.7   356.8  +20.0      -0.3
-                 (min)
-FF       scan\_ clock to output  272.1  258.5   258.7  +21.2      -0.4
-                 (min)
-======== ====== ================ ====== ======= ====== ========== ============
+======== ======================= ====== ========= ========= ===========
+Corner   Figure                  Edge   Least     Most      Over 2 ps
+======== ======================= ====== ========= ========= ===========
+SS_aged  setup                   rise   -0.01     +0.47     0
+SS_aged  setup                   fall   -0.01     +0.47     0
+SS_aged  hold                    rise   -0.13     +6.95     1
+SS_aged  hold                    fall   -2.83     +6.95     3
+SS_aged  clock to output, max    rise   -0.16     +0.79     0
+SS_aged  clock to output, max    fall   -0.16     +0.80     0
+SS_aged  clock to output, min    rise   -0.68     +0.00     0
+SS_aged  clock to output, min    fall   -0.63     +0.03     0
+TT       setup                   rise   -0.01     +0.25     0
+TT       setup                   fall   -0.01     +0.27     0
+TT       hold                    rise   +0.00     +4.19     1
+TT       hold                    fall   -1.84     +4.19     2
+TT       clock to output, max    rise   -0.02     +0.87     0
+TT       clock to output, max    fall   -0.14     +0.90     0
+TT       clock to output, min    rise   -0.44     +0.02     0
+TT       clock to output, min    fall   -0.45     +0.02     0
+FF       setup                   rise   -0.01     +0.24     0
+FF       setup                   fall   -0.01     +0.27     0
+FF       hold                    rise   -0.09     +3.28     1
+FF       hold                    fall   -1.66     +0.45     0
+FF       clock to output, max    rise   +0.00     +0.41     0
+FF       clock to output, max    fall   +0.00     +0.40     0
+FF       clock to output, min    rise   -0.38     +0.01     0
+FF       clock to output, min    fall   -0.39     +0.02     0
+======== ======================= ====== ========= ========= ===========
 
-Clock to output is the latest arrival unless marked (min). The full table,
-with every corner and group, is written to
-``build/flow/views/work/models/comparison.txt``. Setup agrees within 0.5 ps
-at every corner, and hold within 0.1 ps except at the request inputs, because
-the models write their checks with the derates of the block's constraints.
+The check fails on r11 with eight faults, all at the hold time of a request
+input::
 
-On r11 the check failed with two faults, both at the hold time that
-``req_valid[3]`` asks for::
+    FAIL: SS_aged: hold at req_desc[116], fall edge, is 161.93 ps in the derated model and 154.98 ps flat
+    FAIL: SS_aged: hold at req_desc[117], fall edge, is 159.62 ps in the derated model and 152.67 ps flat
+    FAIL: SS_aged: hold at req_desc[121], fall edge, is 230.94 ps in the derated model and 233.77 ps flat
+    FAIL: SS_aged: hold at req_valid[3], rise edge, is 286.52 ps in the derated model and 279.57 ps flat
+    FAIL: TT: hold at req_desc[116], fall edge, is 130.10 ps in the derated model and 125.91 ps flat
+    FAIL: TT: hold at req_desc[117], fall edge, is 128.56 ps in the derated model and 124.37 ps flat
+    FAIL: TT: hold at req_valid[3], rise edge, is 211.05 ps in the derated model and 206.86 ps flat
+    FAIL: FF: hold at req_valid[3], rise edge, is 180.04 ps in the derated model and 176.76 ps flat
+    model comparison: FAIL, 8 faults
 
-    FAIL: SS_aged: hold at req_valid[3] is 286.5 ps in the derated model and 282.1 ps flat
-    FAIL: TT: hold at req_valid[3] is 211.1 ps in the derated model and 208.9 ps flat
-    model comparison: FAIL, 2 faults
-
-At FF the same port differs by 0.1 ps. A hold figure is the hold time that
-the input asks for, so at SS_aged and TT the model asks 4.4 ps and 2.1 ps
-more than flat timing does. That direction is safe, because a top that
-times with the model sees less hold margin at the port than the block has.
+A hold figure is the hold time that the input asks for. Where the model asks
+more than flat timing, the direction is safe, because a top that times with
+the model sees less hold margin at the port than the block has. At the
+falling edge of ``req_desc[121]``, which reaches
+``u_ch1.u_intake.alloc_valid``, the SS_aged model asks 2.83 ps less, the
+unsafe direction. When you time the block's hold by its models, keep 3 ps of
+hold margin at the request inputs.
 
 The cause is in the layout tool's model writer, not in the derates, the slew
-at the port, clock reconvergence or the check. Timed edge by edge at SS_aged
-(``report_checks -rise_from`` and ``-fall_from req_valid[3] -path_delay
-min``), the falling edge agrees within 0.01 ps at 282.08 ps. The rising edge
-reaches ``u_ch3.u_intake.credit[2]`` through pin C2 of the AO332x1 cell
-``u_ch3._34774_``, and the model asks 286.52 ps for it against 279.57 ps
-flat, 6.95 ps more. With every derate removed the gap is 7.31 ps (a model of
-258.56 ps against 251.25 ps flat), and the port's slew is zero in both
-sessions. With only that cell's arc from C2 to Y disabled in both sessions
-(``set_disable_timing -from C2 -to Y``), the model and flat timing agree at
-249.11 ps. OpenROAD's ``write_timing_model``, which writes its checks without
-derates, gives 251.19 ps for the rising edge on the same netlist, SPEF and
-constraints. The layout tool's writer therefore times the fastest path
-through that cell about 7.3 ps faster than flat timing does, which the
-check cannot mend.
+at the port, clock reconvergence or the check. The rising edge of
+``req_valid[3]`` reaches ``u_ch3.u_intake.credit[2]`` through pin C2 of the
+AO332x1 cell ``u_ch3._34774_``, and the model asks 286.52 ps for it against
+279.57 ps flat at SS_aged. With every derate removed the gap is 7.31 ps (a
+model of 258.56 ps against 251.25 ps flat), and the port's slew is zero in
+both sessions. With only that cell's arc from C2 to Y disabled in both
+sessions (``set_disable_timing -from C2 -to Y``), the model and flat timing
+agree at 249.11 ps. The same cell of channel 1 gives the 6.95 ps at the
+falling edges of ``req_desc[116]`` and ``req_desc[117]``. The writer
+therefore times the fastest path through that cell about 7 ps faster than
+flat timing does, which the check cannot mend.
 
-The check compares the larger of the rise and fall figures of each input,
-so it shows this 6.95 ps as 4.4 ps and does not see every edge. Every input
-edge was also timed flat on its own (``find_timing_paths`` from each edge,
-in a session that is not part of the project) and compared with the models'
-tables at zero slew. The same cell of channel 1 gives 6.95 ps at the falling
-edges of ``req_desc[116]`` and ``req_desc[117]``. At the falling edge of
-``req_desc[121]``, which reaches ``u_ch1.u_intake.alloc_valid``, the model
-asks 2.83 ps less hold than flat timing, the unsafe direction. At TT these
-edges read +4.19 and -1.84 ps, and every other edge agrees within 0.13 ps at
-both corners. At FF the rising edge of ``req_valid[3]`` reads +3.28 ps, the
-falling edges of ``req_desc[184]``, ``req_desc[186]`` and ``req_desc[121]``
--1.66, -0.97 and -0.70 ps, and every other edge of the request inputs within
-0.45 ps. When you time the block's hold by its models, keep 3 ps of hold
-margin at the request inputs.
+OpenROAD's ``write_timing_model`` was tried in place of the layout tool's
+writer, one corner a session, on the same netlist, SPEF and constraints (the
+run check-models on r11 at commit 01ffa3e, and a flat session without
+derates at SS_aged and FF that is not part of the project). It
+gives 251.19 ps for the rising edge of ``req_valid[3]`` without derates, in
+agreement with flat timing, but it misses elsewhere by far more. Its models
+have one clock-to-output arc a port, from the latest path, so the earliest
+arrival reads more than 2 ps late at both edges of all 304 outputs, and up to
+131.7 ps late at SS_aged, which is unsafe for hold at the top. They write
+setup and hold without the block's derates, and even against flat timing
+without derates their setup and hold differ by up to 14.1 ps (the falling
+edge of ``ring_in_data[41]`` at SS_aged) and their latest clock to output by
+up to 3.2 ps. The same check found 6294 edges over 2 ps on
+them against 8 on the layout tool's, so the hand-off models are still written
+by the layout tool.
 
 The clock-to-output arcs and the clock-tree paths are written without the
 derates. As written, the largest difference of each group is 16 to 42 ps too
