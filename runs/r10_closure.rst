@@ -279,3 +279,36 @@ gatesim``) then passed all 22 of its items::
 
 The release run is to be repeated at a commit that holds the mended
 testbench.
+
+Release run rel2 on r11
+-----------------------
+
+The release ran again at commit b9f9a54, which holds the mended testbench,
+in the same way: a clean checkout with a copy of the locked limits beside it,
+an empty build folder, ``make signoff SIGNOFF_FLAGS=--release``, then ``make
+views`` and ``make gds``, 93 minutes in all at eight threads and four
+sign-off jobs. The flow rebuilt r11 exactly (the final DEF and the
+synthesized netlist are byte for byte those of rel1). Every check passed, and
+the own checks and both checks of the views passed too::
+
+    PASS  gatesim      22 of 22 items passed, 2695 s
+    PASS  drc          3 of 3 items passed, 3816 s
+    PASS  routing      6 of 6 items passed, 4276 s
+    PASS  mutants      2 of 2 items passed, 4692 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS swale_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 8 run, 0 failed
+    signoff: PASS
+    make views: hand-off constraints check: PASS, 4 sessions without a warning, worst slack within 1.0 ps and 5376 port slacks within 25 ps of the project's constraints, sign-off's figures not given
+    make views: M7 abstract check: PASS, 26 M7 bands clear, M7 obstructed between them, M1 to M6 obstructed over the 294.624 x 149.58 um die
+    make gds: exit 0
+
+The figures equal rel1's, since the layout is the same: setup +114.0 ps at
+SS_aged, hold +11.1 ps at FF, 87,047 cells synthesized, die area 44,070 um2
+and 78.64 mW. The not-applicable rows are the same as in rel1, each with the
+command's own reason: nothing is frozen or listed as rebuilt, the kit has no
+antenna rules, no macro is a hardened block, and the run lists no fault.
+The project's own model comparison (``make check-models``) is not part of
+the release run and still fails on this layout (``signoff/pending``,
+``model_comparison``).
