@@ -609,12 +609,14 @@ signoff-early: $(GLOBAL_DB)
 # of which must fail and pass again with +legal. The watcher of the PHY wait
 # limit is judged by the sign-off command on the time-out run alone, which
 # must fail on an RTL copy with a longer limit and pass on the committed RTL.
+# The same run must fail on a copy whose core reset keeps fsw_clk_req.
 BENCH_CASES_DIR := build/cases/bench
 BENCH_CASE_JOBS := 3
 VERILATOR := verilator
 STREAM_CASE_OPTIONS := --binary --timing -j $(BENCH_CASE_JOBS) -Wno-fatal -Wno-lint -Wno-style
 LONG_WAIT_DIR := $(BENCH_CASES_DIR)/long_wait
 COMMITTED_DIR := $(BENCH_CASES_DIR)/committed
+CLOCK_REQ_DIR := $(BENCH_CASES_DIR)/clock_req_kept
 WAIT_RUN_LOG := signoff/bench/run.test=switch_fail.log
 
 # Build a command stream case $(1), run it into $(1).log and with +legal into $(1).legal.log
@@ -651,7 +653,15 @@ test-bench-cases: $(AGED_LIBS)
 	grep -E '^PASS +bench ' $(COMMITTED_DIR)/signoff.log
 	grep -E '^BENCH PASS' $(COMMITTED_DIR)/$(WAIT_RUN_LOG)
 	! grep -E '^(MISS|BENCH FAIL)' $(COMMITTED_DIR)/$(WAIT_RUN_LOG)
-	@echo "test-bench-cases: 2 command streams and the PHY wait limit's watcher failed as they must"
+	python3 tests/cases/clock_req_kept.py design.json $(SIGNOFF_CONFIG) $(CLOCK_REQ_DIR)
+	! $(SIGNOFF) run $(CLOCK_REQ_DIR)/swale_dmc.toml --only design,bench -j $(BENCH_CASE_JOBS) \
+	    --out $(CLOCK_REQ_DIR)/signoff > $(CLOCK_REQ_DIR)/signoff.log 2>&1
+	grep -E '^PASS +design ' $(CLOCK_REQ_DIR)/signoff.log
+	grep -E '^FAIL +bench ' $(CLOCK_REQ_DIR)/signoff.log
+	grep -E '^BENCH FAIL' $(CLOCK_REQ_DIR)/$(WAIT_RUN_LOG)
+	grep -E 'MISS .*core reset after a silent clock controller, core_rst_n [01]: .*fsw_clk_req 1' \
+	    $(CLOCK_REQ_DIR)/$(WAIT_RUN_LOG)
+	@echo "test-bench-cases: 2 command streams, the PHY wait limit's watcher and the silent clock controller's checks failed as they must"
 
 # Sign-off of the whole block: the build to GDS, the whole command and every
 # own check, outside CI. A run of this size needs four cores to fit in
