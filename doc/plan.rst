@@ -672,6 +672,10 @@ mixed       mixed reads and writes, a write behind a read stream, a miss     bou
             behind hits, two-rank traffic
 =========== ================================================================ ===============================
 
+In ``switch_fail`` the clock controller also leaves one ``fsw_clk_req``
+unanswered past the PHY wait limit, and a core reset alone must end that
+switch before the block starts and switches again.
+
 ``make test-bench-cases`` shows the testbench's checkers failing on bad
 inputs. The protocol checker must refuse a command stream with a command a
 cycle early and one whose refreshes fall overdue after a recovery from a
