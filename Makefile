@@ -653,6 +653,17 @@ test-bench-cases: $(AGED_LIBS)
 	! grep -E '^(MISS|BENCH FAIL)' $(COMMITTED_DIR)/$(WAIT_RUN_LOG)
 	@echo "test-bench-cases: 2 command streams and the PHY wait limit's watcher failed as they must"
 
+# Workload throughput with rotating and scattered addresses, at the built
+# queue depth and at 32, in Verilator outside the sign-off bench. The deeper
+# case runs on a copy of the top in the build folder, so the RTL stays as built.
+THROUGHPUT_DIR := build/throughput
+THROUGHPUT_JOBS := 3
+.PHONY: report-throughput
+report-throughput:
+	rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
+	python3 scripts/throughput.py design.json $(SIGNOFF_CONFIG) $(THROUGHPUT_DIR) --depths 24 32 --patterns rotating scattered \
+	    --jobs $(THROUGHPUT_JOBS) | tee $(THROUGHPUT_DIR)/report.txt
+
 # Sign-off of the whole block: the build to GDS, the whole command and every
 # own check, outside CI. A run of this size needs four cores to fit in
 # memory. SKIP_SIGNOFF_RUN=1 leaves the command out while the checks are
