@@ -424,9 +424,37 @@ Run s4 simulated RTL 340ae3f, the RTL of r11, and run s5 did not include the
 testbench.
 
 The workload rotates over the bank groups and walks each row, which is the
-pattern that a shallow queue serves best. No run measures the throughput with
-scattered addresses, or at a depth of 32, so the cost of the smaller queue to
-the row-hit rate of such traffic is not known.
+pattern that a shallow queue serves best. ``make report-throughput`` runs the
+same workload with scattered addresses as well (``+pattern=scattered``), in
+which every read draws its rank, bank group, bank and 18-bit row uniformly
+from the testbench's own generator with a fixed seed. It runs each pattern at
+a depth of 24 and of 32, the deeper queue on a copy of the top in the build
+folder, and reads the depth back from the ``ID`` register. Latency is counted
+in ``core_clk`` cycles from acceptance to the tag, over the 20,000 measured
+cycles. The table below comes from make report-throughput at commit cdfac98.
+
+========== ===== =============== ============== ============ ===========
+Pattern    Depth Bus utilization ACTs per       Mean latency Max latency
+                                 column command (cycles)     (cycles)
+========== ===== =============== ============== ============ ===========
+rotating   24    96.6%           0.017          50.7         195
+scattered  24    42.6%           1.000          113.5        915
+rotating   32    96.8%           0.017          67.1         208
+scattered  32    45.5%           1.001          141.6        887
+========== ===== =============== ============== ============ ===========
+
+With scattered addresses every read is a row miss and needs its own PREpb and
+ACT, so the ratio is 1 and no read hits an open row. Four ACTs fit in one tFAW of 16 cycles, so no more than half of
+the cycles can carry a BL16 burst. The rotating workload hits the open row in
+98.3% of its reads at either depth. The queue of 32 raises the utilization by
+2.9 points on scattered traffic and by 0.2 points on the rotating workload,
+and it raises the mean latency by 25% and 32% respectively. The specification
+sets its 85% limit on its own workload alone (sections Throughput and
+Verification) and gives no limit for scattered traffic or for another depth,
+so the scattered figures characterize the block and are not a requirement.
+The scattered runs skip only that limit, and every other check of the
+testbench passed in all four runs. The report is not part of the sign-off
+bench.
 
 Hand-off views
 --------------
