@@ -107,7 +107,9 @@ def main():
     models = [path for name in design["macros"] for path in models[name]]
 
     # Add the kit's cell models as a library, for the clock gate cell that the RTL instantiates
-    cell_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+    if "FLOW_HOME" not in os.environ:
+        fail("FLOW_HOME is not set")
+    cell_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
     cells = sorted(glob.glob(os.path.join(cell_dir, "asap7sc7p5t_*_RVT_TT_*.v")))
     if not cells:
         fail(f"no cell models in {cell_dir}")
