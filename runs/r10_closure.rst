@@ -312,3 +312,31 @@ antenna rules, no macro is a hardened block, and the run lists no fault.
 The project's own model comparison (``make check-models``) is not part of
 the release run and still fails on this layout (``signoff/pending``,
 ``model_comparison``).
+
+Release run rel3 on r11
+-----------------------
+
+rel3 ran at commit 861a5f7 in the same way, in 92 minutes. Against b9f9a54
+the commit mends the testbench's refresh checker after a recovery from a
+handshake time-out, adds bad-input cases for the testbench's checkers and the
+router-violation stop, and compares the timing models edge by edge. The route,
+ECO and finish stages now share one router-violation procedure, and the flow
+still rebuilt r11 byte for byte. Every check passed with the figures of rel2,
+including the mutants check's 27 of 30 with one more proved equivalent::
+
+    PASS  gatesim      22 of 22 items passed, 2739 s
+    PASS  drc          3 of 3 items passed, 4135 s
+    PASS  mutants      2 of 2 items passed, 4671 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS swale_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 8 run, 0 failed
+    signoff: PASS
+    make views: hand-off constraints check: PASS, 4 sessions without a warning, worst slack within 1.0 ps and 5376 port slacks within 25 ps of the project's constraints, sign-off's figures not given
+    make views: M7 abstract check: PASS, 26 M7 bands clear, M7 obstructed between them, M1 to M6 obstructed over the 294.624 x 149.58 um die
+    make gds: exit 0
+
+``make test-eco-cases`` then passed in rel3's checkout, with the router report
+of one violation stopped as required (``router violations left: 1``). That
+run used four threads, so it rebuilt the flow's stages up to the ECO in that
+build folder after the release run had read them; its ECO figures were the
+same (135 cells added, hold at FF +8.7 to +12.0 ps).
