@@ -5,10 +5,11 @@ Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
 Its outline was frozen with the RTL (run r08), and the layout described here
 is that of run r11, built from RTL 340ae3f by flow 062886e. Sign-off figures
 of r11 come from run s5, which ran the slack, placement, power and routing
-checks on it. The release run rel3 built the same layout byte for byte from
-a clean checkout of commit 861a5f7, ended in SIGNOFF PASS, and gave the same
-figures. The figures below from s5 and rel1 on r11 therefore stand for rel3
-too, as do the testbench figures of s4, which simulated the same RTL.
+checks on it. Release 1.0 is commit 6bfa7e0, whose release run rel4 built
+the same layout byte for byte from a clean checkout, ended in SIGNOFF PASS,
+and gave the same figures. The figures below from s5 and rel1 on r11
+therefore stand for rel4 too, as do the testbench figures of s4, which
+simulated the same RTL.
 The PHY abuts the south edge, the controller front end sits across a routing
 channel to the north, the register ring enters at the west edge, and the SoC
 clock controller, resets and test signals connect at the east edge. Each

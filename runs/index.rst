@@ -122,7 +122,7 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 139,823
      - 17,700
    * - r11
-     - GDS, signed off (release runs rel2 and rel3)
+     - GDS, signed off (release runs rel2 to rel4, release 1.0)
      - 340ae3f, 062886e
      - +112.4 (after ECO)
      - 0
@@ -138,15 +138,16 @@ The one change since, at 340ae3f, refuses a ring write to a busy descriptor
 SRAM instead of letting it wait without bound (review row S7), and r10 and
 r11 are its layouts. Whole sign-off runs are recorded in
 ``runs/signoff.csv`` and described in the records: s1 on r08, s2 and s3 on
-r09, s4 on r10, and the release runs rel1, rel2 and rel3 on r11. s3, s4,
-rel2 and rel3 ended in SIGNOFF PASS, and rel1 failed only its gate-level
-check, on a fault of the testbench. s5 is a partial run on r11 that renewed the recorded slack,
-placement, power and routing figures, and g4 and g5 are runs of the
-gate-level check alone on r11.
+r09, s4 on r10, and the release runs rel1 to rel4 on r11. s3, s4 and rel2 to
+rel4 ended in SIGNOFF PASS, and rel1 failed only its gate-level check, on a
+fault of the testbench. rel4 built release 1.0 (commit 6bfa7e0). s5 is a
+partial run on r11 that renewed the recorded slack, placement, power and
+routing figures, and g4 and g5 are runs of the gate-level check alone on
+r11.
 
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
 ``r09_growth_and_clocks.rst`` (where the cells of r09 come from, and its
 clock insertion), ``eco_first_run.rst`` (the ECO stage on r09) and
 ``r10_closure.rst`` (r10, r11, the runs s4 and s5 and the release runs
-rel1 to rel3).
+rel1 to rel4).

@@ -340,3 +340,53 @@ of one violation stopped as required (``router violations left: 1``). That
 run used four threads, so it rebuilt the flow's stages up to the ECO in that
 build folder after the release run had read them; its ECO figures were the
 same (135 cells added, hold at FF +8.7 to +12.0 ps).
+
+Release run rel4 on r11, release 1.0
+------------------------------------
+
+rel4 ran at commit 6bfa7e0 in the same way, in 93 minutes. Against 861a5f7
+the commit adds a case to the ``switch_fail`` run, in which the clock
+controller never answers and a core reset ends the switch, and the throughput
+report with scattered addresses. The flow rebuilt r11 byte for byte, and
+every check passed with the figures of rel2 and rel3::
+
+    PASS  gatesim      22 of 22 items passed, 2209 s
+    PASS  drc          3 of 3 items passed, 4067 s
+    PASS  mutants      2 of 2 items passed, 4628 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS swale_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 8 run, 0 failed
+    signoff: PASS
+    make views: hand-off constraints check: PASS, 4 sessions without a warning, worst slack within 1.0 ps and 5376 port slacks within 25 ps of the project's constraints, sign-off's figures not given
+    make views: M7 abstract check: PASS, 26 M7 bands clear, M7 obstructed between them, M1 to M6 obstructed over the 294.624 x 149.58 um die
+    make gds: exit 0
+
+Release 1.0 is commit 6bfa7e0. Its figures, from rel4's report and logs:
+
+====================================  ==========================================
+Figure                                rel4 (commit 6bfa7e0, layout r11)
+====================================  ==========================================
+stage reached                         GDS, views written and checked
+setup WNS, ``func``                   +114.0 ps SS_aged, +359.4 ps FF
+setup WNS, ``shift``                  +669.1 ps SS_aged, +967.6 ps FF
+setup TNS                             0 at every corner and mode
+hold WNS                              +24.3 ps SS_aged, +11.1 ps FF
+global-route overflow                 0 (final congestion report)
+router violations, DRC markers        0, 0 (258 rules of the deck)
+die area, cell area                   44,070 um2, 17,787 um2
+utilization                           51.18%
+cells                                 87,047 synthesized, 139,762 placed
+IR drop at the landing points         1.27% (VDD)
+power at the workload                 78.64 mW (TT)
+coverage                              98.8% lines, 98.0% branches
+mutants                               27 of 30 caught, one more proved
+                                      equivalent; 18 of 20 in control logic
+testbench time, eleven runs           42.6 s in Verilator, under load
+run time                              93 minutes, eight threads, four jobs
+====================================  ==========================================
+
+The TNS and overflow rows come from the flow's finish and global-route logs,
+and the rest from the sign-off command's report. The testbench time is over
+the 40 s that keeps the netlist and mutant runs short, with CI running beside
+it. CI passed at 6bfa7e0 in 23 minutes.
