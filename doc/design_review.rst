@@ -323,3 +323,65 @@ Testbench runs are named as in the specification, section Verification.
        ports, each timed against the bound, and a write against a request
        offered 0 to 23 core cycles later. Refused words read back unchanged,
        and the tag scoreboard checks every queued request.
+
+Power recovery after release 1.0
+--------------------------------
+
+Release 1.0 drew 78.64 mW at the workload on layout r11, 59.12 mW of it
+charged to the SRAM macros by their typical-only views. The plan's section on
+power recovery first held five items (synthesis to the layout's limits, SRAM
+clock gates, scan chains stitched by clock branch, a shallower clock tree and
+a swap from LVT to RVT) with goals of 16,000 um² of cells and 60 mW. It was
+reviewed once by reading, against the requirements and the records of
+release 1.0, and the findings below left four items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - 16,000 um² needs 1,787 um² out of 17,787. The buffers of nets that
+       break no limit are 374 um², every hold cell 559 um² and the whole
+       clock tree 643 um², and a swap of threshold voltage changes no area.
+       Most placement buffers drive wires over the 90 ps transition limit
+       (r09 growth record), so synthesis to the layout's limits would move
+       them into the synthesized netlist, not remove them.
+     - high
+     - The synthesis item is dropped, and the area goal is set from what the
+       buffers of nets that break no limit allow: 17,500 um².
+     - ``make report-growth`` at global placement before and after; the
+       sign-off goals check (``cell_area_um2``)
+   * - P2
+     - Stitching scan chains by clock branch leaves most scan hold cells in
+       place: 6,265 of the 7,470 scan-path pins of r09 join neighbouring
+       flops with less than 10 ps of skew, in one branch. Joining branches
+       in order of insertion sends data from early to late clocks.
+     - medium
+     - The item is dropped.
+     - none
+   * - P3
+     - The 59.12 mW of the macros is 45.2 mW of clock-pin energy on the 21
+       macro clock pins, 2.2 mW of leakage and the specification's 11.6 mW,
+       which no gate removes. Gating the 13 idle macros removes about 28 mW
+       and gating the descriptor ports about 9 mW more, so a 60 mW goal is
+       met by any nine gates and checks nothing, and nothing holds the
+       logic's share.
+     - medium
+     - The split is stated as above. The total goal is set near what all 21
+       gates give (45 mW), and a second goal holds the logic's share (total
+       less the macros' figure) at 17.5 mW.
+     - the sign-off power check's split before and after; the macro clock
+       pins' edges in the workload on the final netlist
+   * - P4
+     - RVT is about 1.27 times slower than LVT at SS, so a 600 ps path with
+       60 ps of slack ends near -105 ps after the swap, and the swap's rule
+       rechecked only hold and transition. It saves about 0.33 mW of
+       leakage.
+     - medium
+     - The item is dropped.
+     - none
