@@ -491,7 +491,7 @@ CHECK_NETLIST ?= $(FINISH_DIR)/swale_dmc.v
 CHECK_LAYOUT ?= $(FINAL_DEF)
 CHECK_FLOORPLAN_DEF ?= $(FLOORPLAN_DIR)/floorplan.def
 CHECKS_DIR := $(FLOW_DIR)/checks
-.PHONY: check-scan-shift check-reset check-utilization check-slvt check-m7 own-checks test-own-checks
+.PHONY: check-scan-shift check-reset check-utilization check-slvt check-m7 check-sram-clocks own-checks test-own-checks
 
 # Take a simulation's verdict from its log; a run that left none fails
 check_verdict = status=$$?; grep -E '^$(1) check: ' $(2) || echo "$(1) check: FAIL, no verdict in $(2)"; \
@@ -523,6 +523,16 @@ check-m7:
 	mkdir -p $(CHECKS_DIR)
 	python3 scripts/m7_reservation.py $(CHECK_LAYOUT) | tee $(CHECKS_DIR)/m7_reservation.log
 
+# Edges at the 21 SRAM clock pins in the workload on the final netlist, from
+# the switching activity of the whole sign-off run
+SRAM_CLOCK_PINS := 21
+SRAM_ACTIVITY ?= $(SIGNOFF_RUN_DIR)/activity/activity.tcl
+SRAM_WORKLOAD_LOG ?= $(SIGNOFF_RUN_DIR)/activity/run.log
+check-sram-clocks:
+	mkdir -p $(CHECKS_DIR)
+	python3 scripts/macro_clock_edges.py $(SRAM_ACTIVITY) $(SRAM_WORKLOAD_LOG) $(SRAM_CLOCK_PINS) \
+	    | tee $(CHECKS_DIR)/sram_clocks.log; exit $${PIPESTATUS[0]}
+
 # Static IR drop at the landing points, from a power table per instance
 # IR_POWER is the table of instance powers that sign-off writes for its ir
 # check (instances.tsv). IR_GRID=flow/pdn.tcl rebuilds the grid on the
@@ -544,7 +554,7 @@ ir-estimate:
 	    [ $$status -eq 0 ] && grep -qE '^IR estimate: 0 of 2' $(IR_DIR)/ir_estimate.log
 
 # Run every own check and every bad-input case, then fail if any failed
-OWN_CHECKS := check-scan-shift check-reset check-utilization check-slvt check-m7 check-clocks
+OWN_CHECKS := check-scan-shift check-reset check-utilization check-slvt check-m7 check-clocks check-sram-clocks
 OWN_CASES := test-own-checks test-clock-checks
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
@@ -583,6 +593,10 @@ test-own-checks:
 	python3 tests/cases/wire_in_band.py $(CHECK_LAYOUT) $(CASES_DIR)/own/wire_in_band.def
 	! python3 scripts/m7_reservation.py $(CASES_DIR)/own/wire_in_band.def > $(CASES_DIR)/own/m7_reservation.log
 	grep -E '^M7 reservation check: FAIL' $(CASES_DIR)/own/m7_reservation.log
+	python3 tests/cases/ungated_sram_clock.py $(SRAM_ACTIVITY) $(CASES_DIR)/own/ungated_sram_clock.tcl
+	! python3 scripts/macro_clock_edges.py $(CASES_DIR)/own/ungated_sram_clock.tcl $(SRAM_WORKLOAD_LOG) \
+	    $(SRAM_CLOCK_PINS) > $(CASES_DIR)/own/sram_clocks.log
+	grep -E '^SRAM clock edge check: FAIL' $(CASES_DIR)/own/sram_clocks.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
