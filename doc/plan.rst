@@ -136,7 +136,9 @@ SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrapper
 modules (``dmc_sram_*``, ``dmc_icg``, ``dmc_sync``, ``dmc_reset_sync``). A
 clock gate with a test enable stands in front of every register group that
 shares a load enable of 16 bits or more, such as the entry tags, the bank row
-registers and the shadow timing words.
+registers and the shadow timing words. Since release 1.1 a gate also stands in
+front of every SRAM clock pin and of each unit that is idle in ordinary
+traffic, as the sections SRAM clock gates and Clock gates for power describe.
 
 The queue depth is the top-level parameter ``QUEUE_DEPTH``. One
 ``fakeregfile_32x46`` holds 32 descriptors, so with one macro per channel the
@@ -428,6 +430,77 @@ A channel's macros cover 102.1 + 351.1 + 375.1 + 61.7 = 890.0 um², and the
 four channels with the timing table 3,647.9 um². The power column is the
 figure assumed for IR analysis, an estimate.
 
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin is driven through a clock gate (``dmc_icg``) inside its
+wrapper, and the gate is placed beside the pin. The gate's enable is the pin's
+own access enable, so the macro sees a rising edge in exactly the cycles in
+which release 1.0 enabled it and in no other. Its test enable is the block's
+clock test enable (``test_mode`` or ``scan_en``), as for every other gate, so
+every macro is clocked in each cycle in ``shift``. The gate takes the
+free-running ``core_clk`` even where its unit is gated as a whole, so each pin
+is one gate away from the register tree. In the table, ``u_chN`` is the
+channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 31 20 30
+
+   * - Pin
+     - Gate
+     - Enable
+     - High in
+   * - ``fakeregfile_32x46`` ``rclk``
+     - ``u_chN.u_queue.u_sram.u_read_gate``
+     - ``read_pending`` or ``access_read``
+     - the cycle after the registered grant of a column command, and the
+       cycle in which the queue takes a ring read
+   * - ``fakeregfile_32x46`` ``wclk``
+     - ``u_chN.u_queue.u_sram.u_write_gate``
+     - ``alloc_valid`` or ``access_write``
+     - the cycle after the intake accepts a request, and the cycle in which
+       the queue takes a ring write
+   * - ``fakeram7_256x34`` ``clk``
+     - ``u_chN.u_command.u_mrw.u_sram.u_gate``
+     - ``fsm_read`` or ``access_start``
+     - each cycle of the image check that reads a word, each READ step, and
+       the cycle in which the MR writer takes a ring access
+   * - ``fakeram7_256x32`` ``clk``
+     - ``u_chN.u_train.u_delay.u_gate``
+     - ``delay_enable``
+     - the training engine's ACC_READ step of a trained-delay access, its
+       CHECK_READ and LOAD_READ steps and its four centring steps
+   * - ``fakeram7_64x21`` ``clk``
+     - ``u_chN.u_train.u_log.u_gate``
+     - ``log_enable``
+     - the ACC_READ step of a sweep-log access, SWEEP_LOG and BACK_READ
+   * - ``fakeram7_64x28`` ``clk``
+     - ``u_fsw.u_tt.u_gate``
+     - ``tt_enable``
+     - the sequencer's ACC_READ step and the eight cycles of ``reader_busy``
+
+A gate passes the rising edge that ends the cycle in which its enable is high,
+which is the edge at which the macro performs the access, as before. The
+macros' models leave the output undefined after an edge without a read, so
+every reader already takes the data only in the cycle after the read: the tag
+register (``tag_read_valid``), the MR writer's check (``check_pending``) and
+LOOK step, the training engine's CHECK_DATA, LOAD_DATA, BACK_DATA and ACC_DATA
+steps, the sequencer's ``reader_valid`` cycle and every ring read
+(``access_read_data``, or ACC_DATA). A gated macro keeps its last output
+instead, which no reader takes. Every enable comes from registers of its unit
+or of the register block, and the section Clock gates for power gives its
+timing.
+
+The macro views charge 1.345 pJ at every edge of a clock pin, enabled or not,
+which is 2.15 mW a pin at 800 MHz and 45.2 mW for the 21 pins of release 1.0.
+In the workload the 13 macros outside the descriptor queues see no edge once
+the start sequence has ended, and each descriptor port sees one in about two
+cycles. The gates therefore remove about 28 mW at the idle macros and 9 mW at
+the descriptor ports, about 37 mW in all. That figure rests on the
+typical-only views and is an estimate, because a compiled SRAM gates much of
+its own clock when it is disabled.
+
 Floorplan
 ---------
 
@@ -612,6 +685,271 @@ clock-layer report of the routed design lists the layers of every clock net.
 LVT is the default flavour. SLVT is allowed on at most 25% of the instances
 (about 12,000 of 48,000), and RVT is used for hold buffers.
 
+Clock gates for power
+~~~~~~~~~~~~~~~~~~~~~
+
+Four kinds of unit are idle in ordinary traffic and are gated as a whole: the
+training engine and the MR writer of each channel, the sequencer and the
+register block. Each has one gate (``u_unit_gate``) at the root of its gated
+tree, placed in the unit's own region, with the block's clock test enable as
+its test enable. The gate's enable, ``unit_enable``, is high while the unit is
+busy, in the cycle in which its start arrives, while a ring access to it is
+open, throughout its reset, and in the few cycles in which one of its
+registers must still settle. The ring node is not gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 32 52
+
+   * - Unit
+     - Gate
+     - Terms of ``unit_enable``
+   * - training engine
+     - ``u_chN.u_train.u_unit_gate``
+     - ``rst``, ``ctl_train_start``, ``acc_req``, ``busy``, ``busy_q``,
+       ``acc_armed`` low, ``delay_inject_used`` with ``inj_delay`` low,
+       ``log_inject_used`` with ``inj_log`` low
+   * - MR writer
+     - ``u_chN.u_command.u_mrw.u_unit_gate``
+     - ``rst``, ``start`` (``ctl_mrw_start``), ``acc_req``, ``busy``,
+       ``busy_q``
+   * - sequencer
+     - ``u_fsw.u_unit_gate``
+     - ``rst``, ``start_req``, ``req_sync``, ``acc_req`` (``tt_acc_req``),
+       ``busy``, ``busy_q``, ``acc_armed`` low, ``tt_inject_used`` with
+       ``inj_tt`` low
+   * - register block
+     - ``u_regs.u_unit_gate``
+     - ``rst``, ``req_sync``, ``ring_ack_valid``, ``waiting``, any bit of
+       ``error_set`` or ``inject_done``
+
+Each term comes from a register and holds the gate open as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Term
+     - Source
+     - Open
+   * - ``rst``
+     - the unit's stage of the core reset tree (``core_rst_unit``)
+     - from the first edge of the reset to the edge at which it ends, so every
+       register takes its synchronous reset at each of those edges
+   * - start
+     - ``ctl_train_start`` and ``ctl_mrw_start`` of the sequencer,
+       ``start_req`` of the register block, each high for one cycle
+     - in that cycle, so the unit takes the start at its end
+       (``start_pending``, or the MR writer's CHECK step) as before
+   * - ``acc_req``
+     - the register block's request of the unit's memory, which the channel
+       qualifies with the memory field of ``SRAM_ADDR``
+     - from the cycle after the register block takes the ring access to the
+       cycle of the unit's ``acc_ack``, so an access takes no cycle more
+   * - ``busy``
+     - the unit's state is not IDLE, or a start is pending
+     - while the unit works
+   * - ``busy_q``
+     - ``busy``, registered in the unit
+     - one cycle after the unit returns to IDLE, in which its one-cycle outputs
+       (``ctl_train_done``, ``ctl_mrw_done``, ``ctl_mrw_error``, ``acc_ack``)
+       fall and the sequencer's copies for the channels (``ctl_intake_open``,
+       ``ctl_quiesce``, ``ctl_dfi_reset_n`` and the others) take the values of
+       its last step
+   * - ``acc_armed`` low
+     - the unit's own flag, cleared when it takes a ring access
+     - until ``acc_req`` has fallen after the acknowledge, so the unit
+       re-arms for the next access
+   * - injection flags
+     - the flag that stops a second parity injection, set by the injected
+       write
+     - until the register block has cleared the ``PARITY_INJECT`` bit and the
+       flag has followed it
+   * - ``req_sync``
+     - the unit's request synchronizer (``fsw_req`` for the sequencer, the
+       ring node's request for the register block)
+     - while the request is high
+   * - ``ring_ack_valid``
+     - the register block's acknowledge to the ring node
+     - until the acknowledge has fallen after the request
+   * - ``waiting``
+     - the register block's SRAM access in flight
+     - until the access completes, also when a ring reset has dropped its
+       request and no answer is sent
+   * - ``error_set``, ``inject_done``
+     - one-cycle outputs of the channels and the sequencer, 26 ``ERROR`` bits
+       and 17 ``PARITY_INJECT`` clears
+     - in the cycle of each pulse, so both registers take it as before
+
+The synchronizers of the sequencer (``fsw_req``, ``fsw_point`` and
+``fsw_clk_ack``) and the request synchronizer of the register block stay on the
+free-running clock, because a request must be seen while its unit is stopped.
+The PHY port registers of the training engine (``phy_dly_load``,
+``phy_dly_select``, ``phy_dly_code``, ``phy_probe_req`` and the registered
+``phy_probe_done`` and ``phy_probe_pass``) stay there too, so that each port
+path keeps its register on the tree and the probe inputs are sampled in every
+cycle as before. In IDLE their next values equal their present ones. The
+group gates inside a gated unit take the unit's gated clock. These are the
+read-data gates of the training engine and the sequencer, the sequencer's
+frequency, initialization-time and broadcast gates, and the register block's
+response and write-data gates. Each of their enables implies ``unit_enable``
+(a step other than IDLE, ``reader_valid`` inside TABLE_READ, ``rst`` or a ring
+request), so no group gate is asked for an edge that its unit gate stops. The
+enable of each SRAM gate implies its unit's enable in the same way, although
+that gate takes the free-running clock.
+
+A stopped unit keeps its function because, with ``unit_enable`` low, no
+register behind its gate would change in release 1.0, with one exception. In
+any step other than IDLE the unit is busy. In IDLE a register changes only on
+a start, a ring access, a re-arm, an injection flag, a request, a pulse or a
+reset, and each of these is a term. Every output that another unit reads is a
+register or is decoded from registers, so it holds.
+
+- In the training engine nothing else changes in IDLE.
+- The MR writer holds ``mr_address`` and ``mr_operand``, which the command
+  encoder reads only with an MRW grant, and ``busy``.
+- The exception is the sequencer's step counter ``count``, which in release
+  1.0 counted on in IDLE. It is cleared whenever the step changes, so leaving
+  IDLE clears it, and IDLE never reads it. ``fsw_ack``, ``fsw_error``,
+  ``fsw_clk_req`` and every ``ctl_`` and ``tt_`` output are registers.
+- The register block holds ``CONTROL``, ``AGE_LIMIT``, ``PARITY_INJECT``,
+  ``SRAM_ADDR`` and ``SRAM_WDATA`` and the outputs taken from them.
+  ``STATUS`` is read from the other units during an access, while the block
+  is clocked. ``start_req`` falls in the cycle after the write, in which
+  ``ring_ack_valid`` is high.
+
+Enable timing
+^^^^^^^^^^^^^
+
+Each enable must be settled at its gate's latch before the rising edge at the
+gate. A gate stands at the root of what it clocks, so that edge comes ahead of
+the edge at the clocked pins by the gate, the buffer beside it and, for a unit
+gate, the gated tree below. The figures below are estimates at SS_aged from
+the aged libraries. They assume the ICGx3 and the BUFx12f after it that the
+clock-tree step places (about 45 ps from clock to gated clock and about 65 ps
+of setup on the enable), 90 ps from a register's clock to its output, the
+30 ps uncertainty, the 5% derate and 40 ps for a loaded LVT gate with its
+wire. A term launched from behind the unit gate starts late by the gate, its
+buffer and the gated tree, about 120 ps in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 10 22
+
+   * - Gate
+     - Latest term and its source
+     - Levels
+     - Time left for logic and wire
+   * - descriptor read
+     - ``access_read`` from the register block's ``acc_req``, ``acc_write``
+       and ``SRAM_ADDR`` (west edge) and the queue's ``acc_ack`` and
+       ``read_pending``
+     - 4
+     - about 1,010 ps
+   * - descriptor write
+     - ``access_write`` through ``empty``, from the queue's ``valid``,
+       ``held``, ``read_pending`` and ``tag_read_valid`` and the intake's
+       ``alloc_valid``
+     - 6
+     - about 1,010 ps
+   * - MR image, trained delays, sweep log, timing table
+     - the unit's state, and for an access the register block's ``acc_req``
+       and ``SRAM_ADDR``
+     - 2 to 4
+     - about 900 ps from the state, 1,010 ps from the register block
+   * - training engine, MR writer, sequencer
+     - ``busy`` from the unit's own state, the other terms from registers
+       of the sequencer and the register block through one OR level
+     - 4
+     - about 900 ps from the state, 1,010 ps less the wire from the others
+   * - register block
+     - ``error_set`` and ``inject_done``, 43 one-cycle registers across the
+       block
+     - 4
+     - about 1,010 ps less the wire from channel 3's slice (about 250 um)
+
+A macro pin took its enable about 55 ps (50 ps and the 10% derate) before its
+edge, which came one buffer after a leaf of the tree. Its gate needs the
+enable about 65 ps before an edge that comes about 70 ps earlier, so every
+SRAM enable has about 80 ps less than in release 1.0. The terms from other
+units reach the training engines and MR writers from the centre column
+(about 110 um to an outer slice) and from the register block at the west edge
+(about 250 um to channel 3). Placed timing decides, and sign-off times every
+gate's setup and hold.
+
+Every gate
+^^^^^^^^^^
+
+The block holds 236 clock gates, 205 of them from release 1.0. All are
+``dmc_icg`` with the clock test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 30 24
+
+   * - Gate
+     - Count
+     - Clocks
+     - Enable
+   * - ``u_chN.u_queue.g_entry[i].u_gate``
+     - 96
+     - an entry's tags
+     - ``alloc[i]``
+   * - ``u_chN.u_intake.u_request_gate``
+     - 4
+     - the request register
+     - ``accept``
+   * - ``u_chN.g_bank[b].u_bank.u_row_gate``
+     - 64
+     - a bank's open row
+     - ``row_write``
+   * - ``u_chN.u_timing.g_word_gate[w].u_gate``
+     - 24
+     - a shadow timing word
+     - ``word_write[w]``
+   * - ``u_chN.u_timing.u_active_gate``
+     - 4
+     - the active timings
+     - ``tt_swap`` or ``rst``
+   * - ``u_chN.u_train.u_rdata_gate``
+     - 4
+     - ring read data, behind the unit gate
+     - ``acc_done_next``
+   * - ``u_fsw.u_frequency_gate``, ``u_init_time_gate``,
+       ``u_rdata_gate``, ``u_broadcast_gate``
+     - 4
+     - table fields and ring read data, behind the unit gate
+     - ``frequency_load``, ``init_time_load``, ``acc_done_next``,
+       ``reader_valid``
+   * - ``u_regs.u_rsp_gate``, ``u_regs.u_wdata_gate``
+     - 2
+     - ring response and ``SRAM_WDATA``, behind the unit gate
+     - ``rsp_load``, ``wdata_load``
+   * - ``u_ring.u_hold_gate``, ``u_launch_gate``, ``u_store_gate``
+     - 3
+     - the ring node's held access, launch and stored response (``ring_clk``)
+     - ``local_accept``, ``launch``, ``store_load``
+   * - SRAM gates (new), see SRAM clock gates
+     - 21
+     - one macro clock pin each
+     - the pin's access enable
+   * - ``u_chN.u_train.u_unit_gate`` (new)
+     - 4
+     - the training engine
+     - ``unit_enable``
+   * - ``u_chN.u_command.u_mrw.u_unit_gate`` (new)
+     - 4
+     - the MR writer
+     - ``unit_enable``
+   * - ``u_fsw.u_unit_gate`` (new)
+     - 1
+     - the sequencer
+     - ``unit_enable``
+   * - ``u_regs.u_unit_gate`` (new)
+     - 1
+     - the register block
+     - ``unit_enable``
+
 Scan
 ----
 
@@ -681,6 +1019,14 @@ inputs. The protocol checker must refuse a command stream with a command a
 cycle early and one whose refreshes fall overdue after a recovery from a
 handshake time-out, and the ``switch_fail`` run must fail on a copy of the
 RTL whose PHY wait limit is four cycles longer.
+
+The clock gates of release 1.1 change no port, so the eleven runs hold them
+to the behaviour of release 1.0. Every run writes the SRAMs over the ring and
+starts the block, which opens every unit gate for ring accesses and for a
+start. ``core_reset`` resets every gated unit in mid-traffic, ``switch`` and
+``switch_fail`` take the sequencer, the MR writers and the training engines
+through their steps, and ``parity`` and ``switch_fail`` set ``ERROR`` bits and
+clear ``PARITY_INJECT`` bits through the register block's gate.
 
 The frequency-switch handshake and the picker's state pipeline are also
 model-checked in two small Murphi models (``make model``), described in their
