@@ -323,3 +323,73 @@ Testbench runs are named as in the specification, section Verification.
        ports, each timed against the bound, and a write against a request
        offered 0 to 23 core cycles later. Refused words read back unchanged,
        and the tag scoreboard checks every queued request.
+
+Clock gates after release 1.0
+-----------------------------
+
+The clock gates of release 1.1 (specification, sections SRAM clock gates and
+Clock gates for power) were reviewed once by reading, against the
+requirements, the RTL of release 1.0, the clock-tree step and the records of
+r09 and r11. The specification was changed as the table says before the RTL
+was written. The row Units records a case that the plan's review left to the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Units
+     - A unit whose gate opens only while it is busy misses its synchronous
+       reset, which every register needs a clock for, and a ring access to
+       its SRAM, which starts while it is idle.
+     - high
+     - ``rst`` and ``acc_req`` are terms of every unit gate, and each start
+       opens the gate in the cycle in which it arrives.
+     - runs ``core_reset`` (every unit reset in mid-traffic) and the ring
+       loads of every run
+   * - G1
+     - The group gates inside a gated unit would stand behind the unit gate.
+       The clock-tree step builds every gated net in one pass, balanced
+       against the rest but not against a tree inside another, so the
+       sequencer's broadcast gate would launch ``tt_index`` and ``tt_data``
+       (120 registers) to all four slices about 130 ps late, and their
+       captures from ``reader_index`` and the timing table would need hold
+       cells for the same skew.
+     - medium
+     - Every group gate takes the free-running ``core_clk``. Its enable
+       implies the unit's, so it passes no edge while the unit is stopped,
+       and only ten gate clock pins keep toggling.
+     - the eleven runs; clock insertion by gate group, setup at SS_aged and
+       hold at FF on the paths from ``tt_data`` and ``tt_index`` after the
+       clock trees are built
+   * - G2
+     - The enable timing gave about 1,010 ps to the terms from other units
+       and to the descriptor gates, as if a gate were clocked with the
+       free-running leaves. The trees are balanced, so every leaf comes 120
+       to 210 ps after a unit gate's clock pin, and the aged ICGx3 needs 65 to
+       97 ps of setup, not 65 ps. The register block's ``acc_req`` into
+       ``u_ch3.u_train.u_unit_gate`` has about 890 ps, and about 810 ps at
+       the earliest gate of r09.
+     - low
+     - The timing is restated with the lead of each kind of gate and the
+       aged setup, which leaves 780 to 950 ps against at most about 480 ps
+       needed. Gate setup is judged after the clock trees with propagated
+       clocks, not at global placement, where the clocks are ideal.
+     - setup at SS_aged on every gate enable and macro enable after the
+       clock trees are built, the worst slack of each kind against r11
+   * - G3
+     - The saving of 37 mW took each descriptor port as clocked in half the
+       cycles, as in the 20,000 measured cycles. The power check averages
+       over the whole workload run of 32,052 cycles, in which the ring
+       loads, the start sequence and the drain leave the ports idle.
+     - low
+     - The estimate is restated for the whole run from the counted enables:
+       33% for each descriptor port, 27.9 mW at the idle macros and 11.5 mW
+       at the descriptor ports, 39 mW in all.
+     - power at the workload after the clock trees with the macros' figure
+       split out, against 45.2 mW and the counted share of each pin

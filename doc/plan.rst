@@ -494,12 +494,16 @@ timing.
 
 The macro views charge 1.345 pJ at every edge of a clock pin, enabled or not,
 which is 2.15 mW a pin at 800 MHz and 45.2 mW for the 21 pins of release 1.0.
-In the workload the 13 macros outside the descriptor queues see no edge once
-the start sequence has ended, and each descriptor port sees one in about two
-cycles. The gates therefore remove about 28 mW at the idle macros and 9 mW at
-the descriptor ports, about 37 mW in all. That figure rests on the
-typical-only views and is an estimate, because a compiled SRAM gates much of
-its own clock when it is disabled.
+The power check averages over the whole workload run, 32,052 cycles. In that
+run the 13 macros outside the descriptor queues are enabled in 624 cycles in
+all, during the ring loads and the start sequence, and each descriptor port in
+10,647 cycles, which is 33% of the run and 48% of its 20,000 measured cycles.
+These counts come from the simulator on the RTL of release 1.0, with a counter
+on each wrapper's enable that is not part of the project. The gates therefore
+remove about 27.9 mW at the idle macros and 11.5 mW at the descriptor ports,
+about 39 mW of the 45.2 mW. That figure rests on the typical-only views and is
+an estimate, because a compiled SRAM gates much of its own clock when it is
+disabled.
 
 Floorplan
 ---------
@@ -788,15 +792,21 @@ The PHY port registers of the training engine (``phy_dly_load``,
 ``phy_dly_select``, ``phy_dly_code``, ``phy_probe_req`` and the registered
 ``phy_probe_done`` and ``phy_probe_pass``) stay there too, so that each port
 path keeps its register on the tree and the probe inputs are sampled in every
-cycle as before. In IDLE their next values equal their present ones. The
-group gates inside a gated unit take the unit's gated clock. These are the
-read-data gates of the training engine and the sequencer, the sequencer's
-frequency, initialization-time and broadcast gates, and the register block's
-response and write-data gates. Each of their enables implies ``unit_enable``
-(a step other than IDLE, ``reader_valid`` inside TABLE_READ, ``rst`` or a ring
-request), so no group gate is asked for an edge that its unit gate stops. The
-enable of each SRAM gate implies its unit's enable in the same way, although
-that gate takes the free-running clock.
+cycle as before. In IDLE their next values equal their present ones.
+
+The group gates inside a gated unit also take the free-running clock, never
+the unit's gated clock. These are the read-data gates of the training engine
+and the sequencer, the sequencer's frequency, initialization-time and
+broadcast gates, and the register block's response and write-data gates. A
+gate behind a gate would be a plain leaf of the outer gated tree to the
+clock-tree step, which balances each gated tree against the rest but not a
+tree inside another, so its registers would be clocked late by the inner gate,
+its buffer and its tree. The broadcast gate's 120 registers, for example,
+launch the timing words to all four slices. Each group gate's enable implies
+``unit_enable`` (a step other than IDLE, ``reader_valid`` inside TABLE_READ,
+``rst`` or a ring request), and so does the enable of each SRAM gate, so none
+of them passes an edge while its unit is stopped. Only their clock pins keep
+toggling.
 
 A stopped unit keeps its function because, with ``unit_enable`` low, no
 register behind its gate would change in release 1.0, with one exception. In
@@ -822,66 +832,77 @@ Enable timing
 ^^^^^^^^^^^^^
 
 Each enable must be settled at its gate's latch before the rising edge at the
-gate. A gate stands at the root of what it clocks, so that edge comes ahead of
-the edge at the clocked pins by the gate, the buffer beside it and, for a unit
-gate, the gated tree below. The figures below are estimates at SS_aged from
-the aged libraries. They assume the ICGx3 and the BUFx12f after it that the
-clock-tree step places (about 45 ps from clock to gated clock and about 65 ps
-of setup on the enable), 90 ps from a register's clock to its output, the
-30 ps uncertainty, the 5% derate and 40 ps for a loaded LVT gate with its
-wire. A term launched from behind the unit gate starts late by the gate, its
-buffer and the gated tree, about 120 ps in all.
+gate. The clock-tree step balances every gated tree against the rest, so the
+edge at a gate's clock pin leads every register leaf, in its own unit or
+elsewhere, by the gate, the buffer beside it and the tree below. The lead is
+about 70 to 120 ps for an SRAM gate, whose load is the buffer to its pin, and
+about 120 to 210 ps for a unit gate (the gates of r09 led their leaves by 60 to
+211 ps at SS_aged). The aged ICGx3 needs 65 to 97 ps of setup on its enable
+for slews of 5 to 80 ps. With 90 ps from a register's clock to its output, the
+30 ps uncertainty and the 5% derate, the time left for logic and wire at
+SS_aged is as below, where a loaded LVT gate with its wire takes about 40 ps.
+These figures are estimates from the aged libraries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 44 10 22
+   :widths: 22 42 9 9 18
 
    * - Gate
      - Latest term and its source
      - Levels
-     - Time left for logic and wire
+     - Lead (ps)
+     - Time left
    * - descriptor read
      - ``access_read`` from the register block's ``acc_req``, ``acc_write``
        and ``SRAM_ADDR`` (west edge) and the queue's ``acc_ack`` and
        ``read_pending``
      - 4
-     - about 1,010 ps
+     - 70 to 120
+     - about 870 to 950 ps
    * - descriptor write
      - ``access_write`` through ``empty``, from the queue's ``valid``,
        ``held``, ``read_pending`` and ``tag_read_valid`` and the intake's
        ``alloc_valid``
      - 6
-     - about 1,010 ps
+     - 70 to 120
+     - about 870 to 950 ps
    * - MR image, trained delays, sweep log, timing table
      - the unit's state, and for an access the register block's ``acc_req``
        and ``SRAM_ADDR``
      - 2 to 4
-     - about 900 ps from the state, 1,010 ps from the register block
+     - 70 to 120
+     - about 870 to 950 ps
    * - training engine, MR writer, sequencer
-     - ``busy`` from the unit's own state, the other terms from registers
-       of the sequencer and the register block through one OR level
+     - ``busy`` from the unit's own state, the other terms from registers of
+       the sequencer and the register block through one OR level
      - 4
-     - about 900 ps from the state, 1,010 ps less the wire from the others
+     - 120 to 210
+     - about 780 to 900 ps
    * - register block
      - ``error_set`` and ``inject_done``, 43 one-cycle registers across the
        block
      - 4
-     - about 1,010 ps less the wire from channel 3's slice (about 250 um)
+     - 120 to 210
+     - about 780 to 900 ps
 
-A macro pin took its enable about 55 ps (50 ps and the 10% derate) before its
-edge, which came one buffer after a leaf of the tree. Its gate needs the
-enable about 65 ps before an edge that comes about 70 ps earlier, so every
-SRAM enable has about 80 ps less than in release 1.0. The terms from other
-units reach the training engines and MR writers from the centre column
-(about 110 um to an outer slice) and from the register block at the west edge
-(about 250 um to channel 3). Placed timing decides, and sign-off times every
-gate's setup and hold.
+The deepest term needs about 240 ps of logic, and the longest wire runs about
+250 um from channel 3's slice to the register block at the west edge. The
+terms from the sequencer reach an outer slice over about 110 um. A macro pin
+took its enable about 55 ps (50 ps and the 10% derate) before its edge, which
+came one buffer after a leaf. Its gate needs the enable 65 to 97 ps before an
+edge that leads the leaves by 70 to 120 ps, so every SRAM enable has about 100
+to 190 ps less than in release 1.0. The layout of release 1.0 reports no slack
+for those paths alone, so the margin left on them is known only once the trees
+are built. The gates' setup can be judged only after the clock trees, with
+propagated clocks, because at global placement the clocks are ideal and the
+gate's early edge does not show. Sign-off times every gate's setup and hold.
 
 Every gate
 ^^^^^^^^^^
 
 The block holds 236 clock gates, 205 of them from release 1.0. All are
-``dmc_icg`` with the clock test enable.
+``dmc_icg`` with the clock test enable, and all but the ring node's three take
+the free-running ``core_clk``, so no gate stands behind another.
 
 .. list-table::
    :header-rows: 1
@@ -913,17 +934,17 @@ The block holds 236 clock gates, 205 of them from release 1.0. All are
      - ``tt_swap`` or ``rst``
    * - ``u_chN.u_train.u_rdata_gate``
      - 4
-     - ring read data, behind the unit gate
+     - ring read data of the training engine
      - ``acc_done_next``
    * - ``u_fsw.u_frequency_gate``, ``u_init_time_gate``,
        ``u_rdata_gate``, ``u_broadcast_gate``
      - 4
-     - table fields and ring read data, behind the unit gate
+     - table fields, timing words and ring read data of the sequencer
      - ``frequency_load``, ``init_time_load``, ``acc_done_next``,
        ``reader_valid``
    * - ``u_regs.u_rsp_gate``, ``u_regs.u_wdata_gate``
      - 2
-     - ring response and ``SRAM_WDATA``, behind the unit gate
+     - ring response and ``SRAM_WDATA``
      - ``rsp_load``, ``wdata_load``
    * - ``u_ring.u_hold_gate``, ``u_launch_gate``, ``u_store_gate``
      - 3
