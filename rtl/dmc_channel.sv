@@ -467,6 +467,7 @@ module dmc_channel #(
   dmc_command u_command (
     .clk                    (clk),
     .rst                    (rst),
+    .test_mode              (test_mode),
     .granted_valid          (granted_valid),
     .granted_cas            (granted_cas),
     .granted_act            (granted_act),

@@ -3,6 +3,7 @@
 module dmc_command (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // registered grant and its fields
   input  logic        granted_valid,
@@ -194,6 +195,7 @@ module dmc_command (
   dmc_mrw u_mrw (
     .clk           (clk),
     .rst           (rst),
+    .test_mode     (test_mode),
     .start         (ctl_mrw_start),
     .commit        (ctl_mrw_commit),
     .cancel        (mrw_cancel),

@@ -640,6 +640,7 @@ module dmc_fsw (
 
   dmc_sram_tt u_tt (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (tt_enable),
     .write      (tt_write_enable),
     .addr       (tt_addr),

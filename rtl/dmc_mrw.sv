@@ -3,6 +3,7 @@
 module dmc_mrw (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // sequencer: start checks the image words, commit writes them, cancel drops a check
   input  logic        start,
@@ -260,6 +261,7 @@ module dmc_mrw (
 
   dmc_sram_mr u_sram (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (fsm_read || access_start),
     .write      (access_write),
     .addr       (fsm_read ? {point_q, index} : acc_addr),

@@ -428,6 +428,7 @@ module dmc_queue #(
 
   dmc_sram_desc u_sram (
     .clk          (clk),
+    .test_mode    (test_mode),
     .read_enable  (read_pending || access_read),
     .read_addr    (read_pending ? read_addr : acc_addr),
     .read_data    (read_data),

@@ -2,6 +2,7 @@
 
 module dmc_sram_delay (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -9,8 +10,18 @@ module dmc_sram_delay (
   output logic [31:0] read_data
 );
 
+  logic macro_clk;
+
+  // clock the macro only in the cycles it is enabled
+  dmc_icg u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

@@ -2,6 +2,7 @@
 
 module dmc_sram_log (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  addr,
@@ -9,8 +10,18 @@ module dmc_sram_log (
   output logic [20:0] read_data
 );
 
+  logic macro_clk;
+
+  // clock the macro only in the cycles it is enabled
+  dmc_icg u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x21 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (addr),

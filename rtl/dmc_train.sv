@@ -602,6 +602,7 @@ module dmc_train (
 
   dmc_sram_delay u_delay (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (delay_enable),
     .write      (delay_write),
     .addr       (delay_addr),
@@ -611,6 +612,7 @@ module dmc_train (
 
   dmc_sram_log u_log (
     .clk        (clk),
+    .test_mode  (test_mode),
     .enable     (log_enable),
     .write      (log_write),
     .addr       (log_addr),
