@@ -171,6 +171,12 @@ module dmc_fsw (
   logic        count_restart;
   logic        drain_guard;
 
+  // clock gate of the sequencer
+  logic        busy;
+  logic        busy_q;
+  logic        unit_enable;
+  logic        unit_clk;
+
   // synchronize the request and its point
   dmc_sync #(.WIDTH(1)) u_req_sync (
     .clk      (clk),
@@ -189,6 +195,35 @@ module dmc_fsw (
     .async_in (fsw_clk_ack),
     .sync_out (clk_ack_sync)
   );
+
+  // Stop the sequencer's clock while it is idle. The synchronizers above stay
+  // on the free-running clock, so that a request is seen. The gate opens for a
+  // start, a switch request, a ring access and the reset, and stays open one
+  // cycle after the sequencer returns to IDLE, so that the channels' copies
+  // take the last step's values and the one-cycle outputs fall. It also stays
+  // open until the sequencer re-arms after an access and until the injection
+  // flag follows its register bit back to 0. The step counter stops with the
+  // clock in IDLE, which never reads it, and leaving IDLE clears it.
+  assign busy        = (state != IDLE) || start_pending;
+  assign unit_enable = rst || start_req || req_sync || acc_req || busy || busy_q || !acc_armed
+                    || (tt_inject_used && !inj_tt);
+
+  dmc_icg u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (unit_clk)
+  );
+
+  // The flag resets to 1, so that the gate also passes the first edge after
+  // the reset, at which ctl_fsp_target takes 1 from fsp_in_use as before.
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy_q <= 1'b1;
+    end else begin
+      busy_q <= busy;
+    end
+  end
 
   assign all_seen          = (seen == 4'hf);
 
@@ -367,7 +402,7 @@ module dmc_fsw (
   // restart the cycle counter at every step
   assign count_restart = (state_next != state);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       count <= 16'd0;
     end else if (count_restart) begin
@@ -379,7 +414,7 @@ module dmc_fsw (
 
   // hold a start request until the sequencer is free; once started, or while
   // a start runs, a start write is ignored
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       start_pending <= 1'b0;
     end else if ((state == IDLE) && start_pending) begin
@@ -390,7 +425,7 @@ module dmc_fsw (
   end
 
   // track the sequence
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       state        <= IDLE;
       start_run    <= 1'b0;
@@ -484,7 +519,7 @@ module dmc_fsw (
   end
 
   // open or close each channel's intake
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       intake_open    <= 4'h0;
       channel_failed <= 4'h0;
@@ -501,7 +536,7 @@ module dmc_fsw (
   end
 
   // drive the frequency change and DRAM reset
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       quiesce      <= 1'b1;
       init_start   <= 1'b0;
@@ -595,7 +630,7 @@ module dmc_fsw (
   assign reader_start = (state_next == TABLE_READ) && (state != TABLE_READ);
   assign reader_done  = !reader_busy && !reader_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       reader_busy  <= 1'b0;
       reader_word  <= 3'd0;
@@ -653,7 +688,7 @@ module dmc_fsw (
   // registers lower their request a cycle after the acknowledge.
   assign acc_done_next = (state == ACC_DATA);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       acc_armed      <= 1'b1;
       acc_ack        <= 1'b0;
@@ -691,7 +726,7 @@ module dmc_fsw (
   end
 
   // copy the control outputs for each channel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       ctl_intake_open    <= 4'h0;
       ctl_quiesce        <= 4'hf;
@@ -743,7 +778,7 @@ module dmc_fsw (
   end
 
   // answer the clock controller
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       fsw_ack       <= 1'b0;
       fsw_error     <= 1'b0;

@@ -71,6 +71,29 @@ module dmc_mrw (
   logic        access_write;
   logic        access_read_data;
   logic        access_parity;
+  logic        busy_q;
+  logic        unit_enable;
+  logic        unit_clk;
+
+  // Stop the writer's clock while it is idle. The gate opens for a start, a
+  // ring access and the reset, and stays open one cycle after the writer
+  // returns to IDLE, so that done and error fall.
+  assign unit_enable = rst || start || acc_req || busy || busy_q;
+
+  dmc_icg u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
 
   assign parity_error = ^read_data;
 
@@ -80,7 +103,7 @@ module dmc_mrw (
   // are the ones written.
   assign fsm_read = (state == CHECK && !check_issued) || (state == READ);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       state         <= IDLE;
       point_q       <= '0;
@@ -223,7 +246,7 @@ module dmc_mrw (
   end
 
   // request a write slot when the rank's tMRW has passed
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       request <= 1'b0;
     end else begin
@@ -241,7 +264,7 @@ module dmc_mrw (
 
   assign access_parity = (^acc_wdata) ^ inj_mr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       access_read_data <= 1'b0;
       acc_ack          <= 1'b0;

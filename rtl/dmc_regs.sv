@@ -101,6 +101,8 @@ module dmc_regs #(
   logic        wdata_load;
   logic        rsp_clk;
   logic        wdata_clk;
+  logic        unit_enable;
+  logic        unit_clk;
 
   // register contents
   logic        refresh_enable;
@@ -116,6 +118,20 @@ module dmc_regs #(
     .clk      (clk),
     .async_in (ring_req_valid),
     .sync_out (req_sync)
+  );
+
+  // Stop the block's clock outside a ring access. The request synchronizer
+  // stays on the free-running clock, so that a request is seen. The gate also
+  // opens for the reset, until the acknowledge has fallen, while an SRAM
+  // access is in flight, and for every error and injection pulse from the
+  // other units.
+  assign unit_enable = rst || req_sync || ring_ack_valid || waiting || (|error_set) || (|inject_done);
+
+  dmc_icg u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (unit_clk)
   );
 
   // take a new access from the ring
@@ -193,7 +209,7 @@ module dmc_regs #(
 
   // The acknowledge follows the request during a core reset, so that an
   // access in flight gets the error response that is loaded here.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       ring_ack_valid <= req_sync;
       ring_rsp_error <= 1'b1;
@@ -224,7 +240,7 @@ module dmc_regs #(
 
   // run an SRAM access
   // A request that a ring reset drops still completes here, without an answer.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       waiting    <= 1'b0;
       aborted    <= 1'b0;
@@ -256,7 +272,7 @@ module dmc_regs #(
   assign inject_done = {inj_tt_done, inj_log_done, inj_mr_done, inj_delay_done, inj_desc_done};
   assign error_set   = {err_request, err_phy_wait, err_train, err_tt_parity, err_log_parity, err_mr_parity, err_delay_parity, err_desc_parity};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       refresh_enable <= 1'b0;
       start_point    <= 3'd0;

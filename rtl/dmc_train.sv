@@ -132,6 +132,36 @@ module dmc_train (
   logic        probe_done_q;
   logic [1:0]  probe_pass_q;
 
+  // clock gate of the engine
+  logic        busy;
+  logic        busy_q;
+  logic        unit_enable;
+  logic        unit_clk;
+
+  // Stop the engine's clock while it is idle. The gate opens for a start, a
+  // ring access and the reset, and stays open one cycle after the engine
+  // returns to IDLE, so that its one-cycle outputs fall. It also stays open
+  // until the engine re-arms after an access and until an injection flag
+  // follows its register bit back to 0.
+  assign busy        = (state != IDLE) || start_pending;
+  assign unit_enable = rst || ctl_train_start || acc_req || busy || busy_q || !acc_armed
+                    || (delay_inject_used && !inj_delay) || (log_inject_used && !inj_log);
+
+  dmc_icg u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (test_mode),
+    .gated_clk   (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= busy;
+    end
+  end
+
   // register the PHY inputs at the port
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,7 +309,7 @@ module dmc_train (
   assign fail_wait         = (state == SWEEP_WAIT) && !probe_done_q && (wait_count == cfg_phy_wait);
 
   // hold a start that arrives during a register access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       start_pending <= 1'b0;
       point         <= 3'd0;
@@ -292,7 +322,7 @@ module dmc_train (
   end
 
   // step through ranks, registers and codes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       state      <= IDLE;
       rank       <= 1'b0;
@@ -368,7 +398,7 @@ module dmc_train (
   end
 
   // find each lane's window in the sweep log
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       found0 <= 1'b0;
       found1 <= 1'b0;
@@ -433,30 +463,39 @@ module dmc_train (
   assign probe_next = (state == SWEEP_PROBE);
   assign done_next  = (state == FINISH);
 
+  // The PHY port registers stay on the free-running clock, so that each port
+  // path keeps its register on the tree. In IDLE they keep their values.
   always_ff @(posedge clk) begin
     if (rst) begin
-      phy_dly_load     <= 1'b0;
-      phy_dly_select   <= 4'd0;
-      phy_dly_code     <= 7'd0;
-      phy_probe_req    <= 1'b0;
+      phy_dly_load   <= 1'b0;
+      phy_dly_select <= 4'd0;
+      phy_dly_code   <= 7'd0;
+      phy_probe_req  <= 1'b0;
+    end else begin
+      phy_dly_load  <= load_next;
+      phy_probe_req <= probe_next;
+      if (load_next) begin
+        phy_dly_select <= select_next;
+        phy_dly_code   <= code_next;
+      end
+    end
+  end
+
+  // report the outcome and the faults
+  always_ff @(posedge unit_clk) begin
+    if (rst) begin
       ctl_train_done   <= 1'b0;
       ctl_train_error  <= 1'b0;
       err_delay_parity <= 1'b0;
       err_log_parity   <= 1'b0;
       err_train        <= 1'b0;
     end else begin
-      phy_dly_load     <= load_next;
-      phy_probe_req    <= probe_next;
       ctl_train_done   <= done_next;
       err_delay_parity <= bad_delay_word;
       err_log_parity   <= fail_log_parity;
       err_train        <= fail_window;
       if (done_next) begin
         ctl_train_error <= failed;
-      end
-      if (load_next) begin
-        phy_dly_select <= select_next;
-        phy_dly_code   <= code_next;
       end
     end
   end
@@ -540,7 +579,7 @@ module dmc_train (
   assign log_wdata = {(^log_wpayload) ^ log_inject, log_wpayload};
 
   // report and disarm parity injection
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       delay_inject_used <= 1'b0;
       log_inject_used   <= 1'b0;
@@ -567,7 +606,7 @@ module dmc_train (
   // registers lower their request a cycle after the acknowledge.
   assign acc_done_next = (state == ACC_DATA);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst) begin
       acc_armed <= 1'b1;
       acc_ack   <= 1'b0;
