@@ -200,13 +200,13 @@ module dmc_fsw (
   // on the free-running clock, so that a request is seen. The gate opens for a
   // start, a switch request, a ring access and the reset, and stays open one
   // cycle after the sequencer returns to IDLE, so that the channels' copies
-  // take the last step's values and the one-cycle outputs fall. It also stays
-  // open until the sequencer re-arms after an access and until the injection
-  // flag follows its register bit back to 0. The step counter stops with the
-  // clock in IDLE, which never reads it, and leaving IDLE clears it.
+  // take the last step's values and the one-cycle outputs fall, and until it
+  // re-arms after an access. The injection flag needs no term, because its
+  // register bit clears while the access is still requested. The step counter
+  // stops with the clock in IDLE, which never reads it, and leaving IDLE
+  // clears it.
   assign busy        = (state != IDLE) || start_pending;
-  assign unit_enable = rst || start_req || req_sync || acc_req || busy || busy_q || !acc_armed
-                    || (tt_inject_used && !inj_tt);
+  assign unit_enable = rst || start_req || req_sync || acc_req || busy || busy_q || !acc_armed;
 
   dmc_icg u_unit_gate (
     .clk         (clk),

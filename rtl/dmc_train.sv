@@ -140,12 +140,11 @@ module dmc_train (
 
   // Stop the engine's clock while it is idle. The gate opens for a start, a
   // ring access and the reset, and stays open one cycle after the engine
-  // returns to IDLE, so that its one-cycle outputs fall. It also stays open
-  // until the engine re-arms after an access and until an injection flag
-  // follows its register bit back to 0.
+  // returns to IDLE, so that its one-cycle outputs fall, and until it re-arms
+  // after an access. An injection flag needs no term, because its register
+  // bit clears while the engine is busy or its access is still requested.
   assign busy        = (state != IDLE) || start_pending;
-  assign unit_enable = rst || ctl_train_start || acc_req || busy || busy_q || !acc_armed
-                    || (delay_inject_used && !inj_delay) || (log_inject_used && !inj_log);
+  assign unit_enable = rst || ctl_train_start || acc_req || busy || busy_q || !acc_armed;
 
   dmc_icg u_unit_gate (
     .clk         (clk),
