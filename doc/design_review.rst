@@ -351,7 +351,7 @@ design.
      - ``rst`` and ``acc_req`` are terms of every unit gate, and each start
        opens the gate in the cycle in which it arrives.
      - runs ``core_reset`` (every unit reset in mid-traffic) and the ring
-       loads of every run
+       loads of every run, and a comparison with release 1.0 (row Copy)
    * - G1
      - The group gates inside a gated unit would stand behind the unit gate.
        The clock-tree step builds every gated net in one pass, balanced
@@ -393,3 +393,25 @@ design.
        at the descriptor ports, 39 mW in all.
      - power at the workload after the clock trees with the macros' figure
        split out, against 45.2 mW and the counted share of each pin
+   * - Copy
+     - The sequencer's ``ctl_fsp_target`` resets to 0 and copies 1 from
+       ``fsp_in_use`` at the first edge after the reset. With its gate closed
+       from the end of the reset, it stayed 0 until the next switch or start.
+       No port showed it, because the MR writer takes the target only at a
+       start, after the copies have been refreshed.
+     - note
+     - ``busy_q`` resets to 1 in the sequencer, so its gate passes the first
+       edge after the reset.
+     - every port and every output of the gated units compared with release
+       1.0's RTL cycle by cycle in the eleven runs, in the simulator outside
+       the project, which found this case and then no difference at e28ab5b
+   * - Flags
+     - The flags that stop a second parity injection had terms of their own
+       in the training engine's and the sequencer's enables. Such a flag
+       follows its ``PARITY_INJECT`` bit in the cycle of the ring
+       acknowledge, while ``acc_req`` is still high, or while the training
+       engine is busy, so the terms never opened a gate alone in the eleven
+       runs and no mutant of them could be caught.
+     - note
+     - The terms are dropped, and the specification gives the reason.
+     - the comparison with release 1.0 (row Copy)

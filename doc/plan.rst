@@ -711,8 +711,7 @@ registers must still settle. The ring node is not gated.
    * - training engine
      - ``u_chN.u_train.u_unit_gate``
      - ``rst``, ``ctl_train_start``, ``acc_req``, ``busy``, ``busy_q``,
-       ``acc_armed`` low, ``delay_inject_used`` with ``inj_delay`` low,
-       ``log_inject_used`` with ``inj_log`` low
+       ``acc_armed`` low
    * - MR writer
      - ``u_chN.u_command.u_mrw.u_unit_gate``
      - ``rst``, ``start`` (``ctl_mrw_start``), ``acc_req``, ``busy``,
@@ -720,8 +719,7 @@ registers must still settle. The ring node is not gated.
    * - sequencer
      - ``u_fsw.u_unit_gate``
      - ``rst``, ``start_req``, ``req_sync``, ``acc_req`` (``tt_acc_req``),
-       ``busy``, ``busy_q``, ``acc_armed`` low, ``tt_inject_used`` with
-       ``inj_tt`` low
+       ``busy``, ``busy_q``, ``acc_armed`` low
    * - register block
      - ``u_regs.u_unit_gate``
      - ``rst``, ``req_sync``, ``ring_ack_valid``, ``waiting``, any bit of
@@ -754,21 +752,18 @@ Each term comes from a register and holds the gate open as follows.
      - the unit's state is not IDLE, or a start is pending
      - while the unit works
    * - ``busy_q``
-     - ``busy``, registered in the unit
+     - ``busy``, registered in the unit, reset to 1 in the sequencer and to 0
+       elsewhere
      - one cycle after the unit returns to IDLE, in which its one-cycle outputs
        (``ctl_train_done``, ``ctl_mrw_done``, ``ctl_mrw_error``, ``acc_ack``)
        fall and the sequencer's copies for the channels (``ctl_intake_open``,
        ``ctl_quiesce``, ``ctl_dfi_reset_n`` and the others) take the values of
-       its last step
+       its last step, and in the sequencer one cycle after its reset, in which
+       ``ctl_fsp_target`` takes 1 from ``fsp_in_use``
    * - ``acc_armed`` low
      - the unit's own flag, cleared when it takes a ring access
      - until ``acc_req`` has fallen after the acknowledge, so the unit
        re-arms for the next access
-   * - injection flags
-     - the flag that stops a second parity injection, set by the injected
-       write
-     - until the register block has cleared the ``PARITY_INJECT`` bit and the
-       flag has followed it
    * - ``req_sync``
      - the unit's request synchronizer (``fsw_req`` for the sequencer, the
        ring node's request for the register block)
@@ -811,9 +806,14 @@ toggling.
 A stopped unit keeps its function because, with ``unit_enable`` low, no
 register behind its gate would change in release 1.0, with one exception. In
 any step other than IDLE the unit is busy. In IDLE a register changes only on
-a start, a ring access, a re-arm, an injection flag, a request, a pulse or a
-reset, and each of these is a term. Every output that another unit reads is a
-register or is decoded from registers, so it holds.
+a start, a ring access, a re-arm, a request, a pulse or a reset, and each of
+these is a term. The flag that stops a second parity injection
+(``delay_inject_used``, ``log_inject_used``, ``tt_inject_used``) follows its
+``PARITY_INJECT`` bit back to 0 two cycles after the injected write. After a
+ring write that is the cycle of the acknowledge, in which ``acc_req`` is still
+high, and after a write of the training engine's own the engine is still busy,
+so the flag needs no term. Every output that another unit reads is a register
+or is decoded from registers, so it holds.
 
 - In the training engine nothing else changes in IDLE.
 - The MR writer holds ``mr_address`` and ``mr_operand``, which the command
@@ -821,12 +821,45 @@ register or is decoded from registers, so it holds.
 - The exception is the sequencer's step counter ``count``, which in release
   1.0 counted on in IDLE. It is cleared whenever the step changes, so leaving
   IDLE clears it, and IDLE never reads it. ``fsw_ack``, ``fsw_error``,
-  ``fsw_clk_req`` and every ``ctl_`` and ``tt_`` output are registers.
+  ``fsw_clk_req`` and every ``ctl_`` and ``tt_`` output are registers. Only
+  ``ctl_fsp_target`` resets to a value other than the one it copies, so the
+  sequencer's gate passes the first edge after the reset.
 - The register block holds ``CONTROL``, ``AGE_LIMIT``, ``PARITY_INJECT``,
   ``SRAM_ADDR`` and ``SRAM_WDATA`` and the outputs taken from them.
   ``STATUS`` is read from the other units during an access, while the block
   is clocked. ``start_req`` falls in the cycle after the write, in which
   ``ring_ack_valid`` is high.
+
+The synthesized netlist of e28ab5b puts 862 of its 14,955 flops behind the ten
+unit gates. The workload run lasts 32,052 cycles, and no unit gate passes an
+edge in its 20,000 measured cycles. The edges below come from the ring loads
+and the start sequence before them. They were counted in the simulator on the
+RTL of e28ab5b, with a counter on each gate that is not part of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Gate
+     - Flops
+     - Edges passed in the workload run
+   * - ``u_chN.u_train.u_unit_gate``
+     - 82 each
+     - 243 each
+   * - ``u_chN.u_command.u_mrw.u_unit_gate``
+     - 72 each
+     - 323 to 326
+   * - ``u_fsw.u_unit_gate``
+     - 163
+     - 719
+   * - ``u_regs.u_unit_gate``
+     - 83
+     - 4,958
+
+Release 1.0 drew 8.81 mW in its registers and 6.16 mW in its clock network
+(run s5) for 14,946 flops. In that proportion the stopped flops and their
+share of the tree save at most about 0.9 mW, an estimate until the power check
+has run on a layout with the gates.
 
 Enable timing
 ^^^^^^^^^^^^^
@@ -1047,7 +1080,9 @@ starts the block, which opens every unit gate for ring accesses and for a
 start. ``core_reset`` resets every gated unit in mid-traffic, ``switch`` and
 ``switch_fail`` take the sequencer, the MR writers and the training engines
 through their steps, and ``parity`` and ``switch_fail`` set ``ERROR`` bits and
-clear ``PARITY_INJECT`` bits through the register block's gate.
+clear ``PARITY_INJECT`` bits through the register block's gate. No run resets
+the ring while the register block waits for an SRAM, which is the only case
+in which ``waiting`` alone holds that gate open.
 
 The frequency-switch handshake and the picker's state pipeline are also
 model-checked in two small Murphi models (``make model``), described in their
