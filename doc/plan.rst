@@ -787,7 +787,7 @@ The PHY port registers of the training engine (``phy_dly_load``,
 ``phy_dly_select``, ``phy_dly_code``, ``phy_probe_req`` and the registered
 ``phy_probe_done`` and ``phy_probe_pass``) stay there too, so that each port
 path keeps its register on the tree and the probe inputs are sampled in every
-cycle as before. In IDLE their next values equal their present ones.
+cycle as before. In IDLE the four output registers keep their values.
 
 The group gates inside a gated unit also take the free-running clock, never
 the unit's gated clock. These are the read-data gates of the training engine
@@ -832,8 +832,8 @@ or is decoded from registers, so it holds.
 
 The synthesized netlist of e28ab5b puts 862 of its 14,955 flops behind the ten
 unit gates. The workload run lasts 32,052 cycles, and no unit gate passes an
-edge in its 20,000 measured cycles. The edges below come from the ring loads
-and the start sequence before them. They were counted in the simulator on the
+edge in its 20,000 measured cycles. The edges below come from the reset, the
+ring loads and the start sequence before them. They were counted in the simulator on the
 RTL of e28ab5b, with a counter on each gate that is not part of the project.
 
 .. list-table::
@@ -1168,4 +1168,27 @@ any pending start (``failed``)               every start clears it as training l
                                              The bank's row has not changed since, and entries
                                              taken later were compared with the same row, so
                                              every row-hit flag stays the same.
+============================================ ==================================================
+
+The mutants check on the RTL of e28ab5b, with the clock gates, caught 26 of 30
+drawn mutants and 17 of 20 in control logic, and proved one more equivalent.
+Besides four of the five above it left three survivors. A flipped bit of the
+``ERROR`` write mask (``dmc_regs``, bit 12, the sweep-log parity of channel 0)
+would need a run that writes 0 to a set bit of ``ERROR``, which the testbench
+does not do. The other two come from the clock gates and change no port in
+functional operation.
+
+============================================ ==================================================
+Mutant                                       Why no port-level test sees it
+============================================ ==================================================
+``dmc_sram_desc``: a macro's enable pin      The pin's gate passes an edge only while the
+stuck at 1 (``wen_in`` of channel 3)         enable is high, so the macro sees the pin high at
+                                             every edge it gets. The pin differs only with the
+                                             test enable high.
+``dmc_mrw``: the reset term of the unit      Outside a reset the gate then stays open, as the
+gate's enable inverted (``rst``)             clock did in release 1.0. During a reset an idle
+                                             writer is not clocked, so ``index``, ``point_q``,
+                                             ``mr_address``, ``mr_operand`` and ``acc_rdata``
+                                             keep their values, and each is loaded again before
+                                             it is read (at a start, a commit or a ring read).
 ============================================ ==================================================
