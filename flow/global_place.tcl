@@ -15,10 +15,13 @@ source flow/scan_stitch.tcl
 
 # Buffer the ports, then place again, timing-driven, with the chains in
 # The port buffers are placed here with the rest, so that each stands by
-# its pin. scan_en reaches every scan flop, and timing-driven placement
-# builds its buffer tree with the other repairs of slew and load.
+# its pin. The placer's repairs only weight the nets and are taken back.
+# Kept, they buffered 4,458 nets that break no limit once placement has
+# spread their cells (7,640 cells, 376.9 um2), so the slew and load trees,
+# scan_en's included, are left to the repair of the placement stage.
 buffer_ports
-global_placement -timing_driven -incremental -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -keep_resize_below_overflow 0 -incremental \
+    -density $::env(PLACE_DENSITY)
 
 source flow/flow_checks.tcl
 
