@@ -131,6 +131,16 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 0
      - 139,762
      - 17,787
+   * - r12
+     - finish, sign-off slack and electrical passed
+     - 340ae3f, 9a93ed4
+     - +41.5 (after ECO)
+     - 0
+     - +12.0 (FF, after ECO)
+     - 0
+     - 0
+     - 128,615
+     - 17,087
 
 The RTL was frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -148,6 +158,7 @@ r11.
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
 ``r09_growth_and_clocks.rst`` (where the cells of r09 come from, and its
-clock insertion), ``eco_first_run.rst`` (the ECO stage on r09) and
+clock insertion), ``eco_first_run.rst`` (the ECO stage on r09),
 ``r10_closure.rst`` (r10, r11, the runs s4 and s5 and the release runs
-rel1 to rel4).
+rel1 to rel4) and ``r12_placement_buffers.rst`` (r12, the global
+placement's buffers on nets that break no limit).
