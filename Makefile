@@ -449,6 +449,21 @@ report-clocks:
 	    [ $$status -eq 0 ] || exit 1; \
 	done
 
+# Clock tree cells by level, insertion and clock power of a stage, one corner a session
+# The reports go to build/flow/tree/STAGE, named after the database's stage.
+TREE_CORNERS := SS_aged TT FF
+TREE_DB ?= $(CTS_DB)
+TREE_DIR = $(FLOW_DIR)/tree/$(basename $(notdir $(TREE_DB)))
+.PHONY: report-tree
+report-tree:
+	mkdir -p $(TREE_DIR)
+	for corner in $(TREE_CORNERS); do \
+	    CORNERS=$$corner TREE_DIR=$(TREE_DIR) TREE_DB=$(TREE_DB) SDC=$(FUNC_SDC) \
+	        $(call run_layout,scripts/clock_tree.tcl,$(TREE_DIR)/clock_tree_$$corner.log); \
+	    status=$$?; grep -E '^clock tree report:' $(TREE_DIR)/clock_tree_$$corner.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	done
+
 # Floorplan and scan targets, on the placed design and the flow's settings
 CHECK_DEF ?= $(PLACE_DIR)/place.def
 CHECK_CHAINS ?= $(GLOBAL_DIR)/chains.txt
