@@ -49,50 +49,95 @@ foreach iterm $macro_pins {
 }
 puts "took [llength $macro_pins] SRAM clock pins off core_clk, [llength $sinks] sinks stay"
 
-# Place the trunk up the centre column
-# The root buffer stands at the clock pin on the south edge and drives the
-# trunk north to the branch buffer, level with the centroid of the sinks.
-# The branch net takes every sink, and the tree builder grows from it.
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set pin_box [[$block findBTerm core_clk] getBBox]
-set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax] - [$trunk_master getWidth]) / 2}]
+# Split the sinks among the four slices
+# Each sink joins the slice nearest to it across the die, so the centre
+# column's registers go to ch1 or ch2 and the ring node's side to ch0.
+# The slices are cut as the floorplan cuts them, on the site grid around a
+# centre column of 24 um.
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set slice_width [expr {$site_width * (([$core dx] - [ord::microns_to_dbu 24.0]) / 4 / $site_width)}]
+set column_width [expr {[$core dx] - 4 * $slice_width}]
+set slice_x {}
+foreach channel {0 1 2 3} {
+    lappend slice_x [expr {[$core xMin] + $channel * $slice_width + $slice_width / 2 \
+        + ($channel >= 2 ? $column_width : 0)}]
+}
+set slice_sinks [lrepeat 4 {}]
 set sum_y 0
 foreach iterm $sinks {
     set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set nearest 0
+    foreach channel {1 2 3} {
+        if {abs($x - [lindex $slice_x $channel]) < abs($x - [lindex $slice_x $nearest])} {
+            set nearest $channel
+        }
+    }
+    lset slice_sinks $nearest [concat [lindex $slice_sinks $nearest] [list $iterm]]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
 }
+
+# Build the trunk and the branches
+# The root buffer stands at the clock pin on the south edge and drives the
+# trunk north up the centre column to two branch buffers, level with the
+# centroid of the sinks. Each drives its branch, west or east, to the buffer
+# at the centre of the inner slice and to a repeater midway to the outer
+# slice, which drives the outer slice's buffer. The tree of a slice grows
+# from its buffer. Over the 112 um to an outer slice, one buffer left 63 ps
+# there after routing.
+set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set pin_box [[$block findBTerm core_clk] getBBox]
+set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set row_height [$trunk_master getHeight]
 set branch_y [expr {$row_height * round(double($sum_y) / [llength $sinks] / $row_height)}]
 set root_y [[$block getCoreArea] yMin]
 
 # Name buffers apart from nets: a parasitics file reads NAME:N as a pin of
 # the instance NAME, so a net named like an instance loses its wires.
-foreach name {clock_trunk clock_branch} {
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
+set trunk_buffers [list \
+    clock_root_buffer $trunk_x $root_y core_clk clock_trunk \
+    clock_branch_buffer_west $trunk_x $branch_y clock_trunk clock_branch_west \
+    clock_branch_buffer_east $trunk_x [expr {$branch_y + $row_height}] clock_trunk clock_branch_east]
+foreach channel {0 3} side {west east} {
+    lappend trunk_buffers clock_repeater_buffer_$channel [expr {($trunk_x + [lindex $slice_x $channel]) / 2}] \
+        $branch_y clock_branch_$side clock_repeater_$channel
 }
-foreach {name y input output} [list clock_root_buffer $root_y core_clk clock_trunk \
-        clock_branch_buffer $branch_y clock_trunk clock_branch] {
+foreach channel {0 1 2 3} feed {clock_repeater_0 clock_branch_west clock_branch_east clock_repeater_3} {
+    lappend trunk_buffers clock_slice_buffer_$channel [lindex $slice_x $channel] $branch_y $feed \
+        clock_slice_$channel
+}
+foreach {name x y input output} $trunk_buffers {
+    if {[$block findNet $output] eq "NULL"} {
+        [odb::dbNet_create $block $output] setSigType CLOCK
+    }
     set inst [odb::dbInst_create $block $trunk_master $name]
-    $inst setLocation $trunk_x $y
+    $inst setLocation [expr {$x - [$trunk_master getWidth] / 2}] $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect [$block findNet $input]
     [$inst findITerm Y] connect [$block findNet $output]
 }
-set branch_net [$block findNet clock_branch]
-foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $branch_net
+set slice_nets {}
+foreach channel {0 1 2 3} {
+    set net [$block findNet clock_slice_$channel]
+    foreach iterm [lindex $slice_sinks $channel] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend slice_nets clock_slice_$channel
+    puts [format "slice ch%d: %d sinks below its branch buffer at x %.2f um" $channel \
+        [llength [lindex $slice_sinks $channel]] [ord::dbu_to_microns [lindex $slice_x $channel]]]
 }
 global_connect
-puts [format "trunk at x %.2f um from y %.2f to %.2f um" \
-    [ord::dbu_to_microns [expr {$trunk_x + [$trunk_master getWidth] / 2}]] \
+puts [format "trunk at x %.2f um from y %.2f to %.2f um" [ord::dbu_to_microns $trunk_x] \
     [ord::dbu_to_microns $root_y] [ord::dbu_to_microns $branch_y]]
 
 # Size the clock gates up
-# The RTL's ICGx1 drives the root buffer of its gated tree with 72 ps of
-# slew at SS_aged, over the 60 ps limit. ICGx3 has the same pins.
-set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+# Each gate drives the root of its gated tree straight, with no buffer
+# beside it, and that root stands among its registers. The RTL's ICGx1 is
+# far too weak for the wire, and ICGx3 reached 76 ps at SS_aged over global
+# routes. ICGx5 has the same pins.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -101,45 +146,105 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Buffer each gate's output beside the gate
-# The root of a gated tree stands among its registers, which can lie 20 um
-# from the gate, and over global routes that wire broke 60 ps again.
-set gate_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# List the gated nets
 set gated_nets {}
 foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set index [llength $gated_nets]
-    set buffer [odb::dbInst_create $block $gate_buffer_master clock_gate_buffer_$index]
-    $buffer setLocation {*}[$gate getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_gated_$index]
-    $net setSigType CLOCK
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    [$buffer findITerm A] connect $gated
-    [$buffer findITerm Y] connect $net
-    lappend gated_nets clock_gated_$index
+    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-global_connect
 
 # Build the trees behind the clock gates first
 # Built in the same pass as the rest, gated branches are not balanced
 # against the others. Built first, their delays are known to the next pass.
-# A queue entry's registers spread over most of its slice. With 40 um
-# between tree cells, one such root drove eight leaves 34 um away and
-# reached 60 ps after routing, so no cell stands over 25 um from its driver.
+# A queue entry's registers spread over most of its slice. With no bound on
+# the distance between tree cells, such a root drove six leaves over 170 um
+# of wire and reached 74 ps after routing. With 25 um the gated trees took
+# 1,942 cells and set the depth of the whole tree, so 30 um is the bound.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30 \
-    -distance_between_buffers 25
+    -distance_between_buffers 30
 
-# Build the tree below the branch buffer, and ring_clk's own
-clock_tree_synthesis -clk_nets {clock_branch ring_clk} -buf_list $clock_buffers -max_skew 30 \
-    -no_tree_balance
+# Size up the gates whose gated root spreads wide
+# A gate that drives its tree's first cells over more than 25 um of span
+# reached 62 ps with ICGx5 over global routes. ICGx8DC has the same pins.
+set strong_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set strong_gates 0
+foreach gate $gates {
+    set box [[[$gate findITerm GCLK] getNet] getTermBBox]
+    if {[$box dx] + [$box dy] > [ord::microns_to_dbu 25.0]} {
+        $gate swapMaster $strong_gate_master
+        incr strong_gates
+    }
+}
+puts "$strong_gates of [llength $gates] clock gates sized up to [$strong_gate_master getName]"
+
+# Build each slice's tree below its branch buffer, and ring_clk's own
+clock_tree_synthesis -clk_nets [concat $slice_nets ring_clk] -buf_list $clock_buffers -max_skew 30
+
+# Pad the early slices to the latest
+# The slices' trees come out as deep as their gated branches make them, and
+# the inner slices hang closer to the branch buffer. Each slice is delayed
+# ahead of its branch buffer, one buffer at a time, while that brings its
+# mean arrival at SS_aged nearer to the latest slice's.
+proc slice_arrival {net_name} {
+    set queue [list [get_nets $net_name]]
+    set sum 0.0
+    set count 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|ICG)} [get_property $cell ref_name]]} {
+                lappend queue {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$sum / $count}]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrival {}
+foreach name $slice_nets {
+    dict set arrival $name [slice_arrival $name]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set pad_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pads 0
+foreach name $slice_nets {
+    set buffer_input [[$block findInst [string map {clock_slice_ clock_slice_buffer_} $name]] findITerm A]
+    set before [dict get $arrival $name]
+    while {1} {
+        set feed [$buffer_input getNet]
+        set pad [odb::dbInst_create $block $pad_master clock_pad_buffer_$pads]
+        $pad setLocation {*}[[$buffer_input getInst] getLocation]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_pad_$pads]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $net
+        $buffer_input disconnect
+        $buffer_input connect $net
+        global_connect
+        estimate_parasitics -placement
+        set after [slice_arrival $name]
+        if {abs($latest - $after) >= abs($latest - $before)} {
+            $buffer_input disconnect
+            $buffer_input connect $feed
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+            estimate_parasitics -placement
+            break
+        }
+        incr pads
+        set before $after
+    }
+    puts [format "%s: mean arrival %.1f ps at SS_aged, %.1f ps before padding" $name $before \
+        [dict get $arrival $name]]
+}
+puts "$pads pad buffers ahead of the slice branch buffers"
 report_cts -out_file $out_dir/reports/cts.txt
 
 # Classify the clock nets below a source
@@ -193,7 +298,10 @@ proc leaf_buffers {net} {
 # two of them one buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaves [leaf_buffers $branch_net]
+set leaves {}
+foreach name $slice_nets {
+    lappend leaves {*}[leaf_buffers [$block findNet $name]]
+}
 set latency {}
 foreach leaf $leaves {
     dict set latency $leaf [get_property [get_pins [$leaf getName]/Y] arrival_max]
