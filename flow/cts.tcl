@@ -32,22 +32,46 @@ foreach bterm [$block getBTerms] {
 }
 puts "buffered $rebuffered ports again"
 
-# Take the SRAM clock pins off core_clk
-# Left on, the tree builder clocks the SRAMs on a tree of their own, well
-# ahead of the registers. They are hung on the register tree once it stands.
-set macro_pins {}
+# Place each SRAM gate beside its clock pin
+# Every macro clock pin is driven by a gate of its own, which must stand
+# beside the pin. The pin loads 25 fF, so its gate is the strongest, and it
+# stands just outside the macro's 2 um keep-out, level with the pin. The
+# tree then reaches it like any other gate.
 set sinks {}
 foreach iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_pins $iterm
-    } else {
-        lappend sinks $iterm
+        error "[[$iterm getInst] getName] takes core_clk with no gate of its own"
+    }
+    lappend sinks $iterm
+}
+set sram_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set keep_out [ord::microns_to_dbu 2.2]
+set row_height [[[ord::get_db] findMaster BUFx24_ASAP7_75t_L] getHeight]
+set core_y [[$block getCoreArea] yMin]
+set sram_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set macro [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$macro getMaster] isBlock]} continue
+        set pin [$iterm getBBox]
+        set macro_box [$macro getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $inst swapMaster $sram_gate_master
+        if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+            set x [expr {[$macro_box xMin] - $keep_out - [$sram_gate_master getWidth]}]
+        } else {
+            set x [expr {[$macro_box xMax] + $keep_out}]
+        }
+        set y [expr {$core_y + $row_height * round(double($pin_y - $core_y) / $row_height)}]
+        $inst setLocation $x $y
+        lappend sram_gates $inst
+        puts [format "%s stands at (%.2f, %.2f) um beside %s/%s" [$inst getName] [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y] [$macro getName] [[$iterm getMTerm] getName]]
     }
 }
-foreach iterm $macro_pins {
-    $iterm disconnect
-}
-puts "took [llength $macro_pins] SRAM clock pins off core_clk, [llength $sinks] sinks stay"
+puts "[llength $sram_gates] SRAM gates placed, [llength $sinks] sinks on core_clk"
 
 # Split the sinks among the four slices
 # Each sink joins the slice nearest to it across the die, so the centre
@@ -140,27 +164,22 @@ puts [format "trunk at x %.2f um from y %.2f to %.2f um" [ord::dbu_to_microns $t
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gates} {
         $inst swapMaster $gate_master
         lappend gates $inst
     }
-}
-
-# List the gated nets
-set gated_nets {}
-foreach gate $gates {
-    lappend gated_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
 # Build the trees behind the clock gates first
 # Built in the same pass as the rest, gated branches are not balanced
 # against the others. Built first, their delays are known to the next pass.
 # A queue entry's registers spread over most of its slice. With no bound on
-# the distance between tree cells, such a root drove six leaves over 170 um
+# the distance between tree cells, such a root drove five leaves over 169 um
 # of wire and reached 74 ps after routing. With 25 um the gated trees took
 # 1,942 cells and set the depth of the whole tree, so 30 um is the bound.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set gated_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers -max_skew 30 \
     -distance_between_buffers 30
 
@@ -179,7 +198,8 @@ foreach gate $gates {
 puts "$strong_gates of [llength $gates] clock gates sized up to [$strong_gate_master getName]"
 
 # Build each slice's tree below its branch buffer, and ring_clk's own
-clock_tree_synthesis -clk_nets [concat $slice_nets ring_clk] -buf_list $clock_buffers -max_skew 30
+clock_tree_synthesis -clk_nets [concat $slice_nets ring_clk] -buf_list $clock_buffers -max_skew 30 \
+    -no_tree_balance
 
 # Pad the early slices to the latest
 # The slices' trees come out as deep as their gated branches make them, and
@@ -269,80 +289,6 @@ proc upper_clock_nets {net} {
     }
     return $upper
 }
-proc leaf_buffers {net} {
-    set loads [lmap iterm [$net getITerms] {if {![$iterm isInputSignal]} continue; set iterm}]
-    set found {}
-    set leaf 0
-    foreach iterm $loads {
-        if {[tree_cell $iterm]} {
-            lappend found {*}[leaf_buffers [[[$iterm getInst] findITerm Y] getNet]]
-        } elseif {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-            set leaf 1
-        }
-    }
-    if {$leaf} {
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                lappend found [$iterm getInst]
-            }
-        }
-    }
-    return $found
-}
-
-# Hang each SRAM clock pin on the register tree
-# Each pin gets a buffer of its own beside a leaf buffer near by, fed from
-# the leaf's net, so that the SRAM is clocked with the registers around it.
-# Of the leaves within reach, the one nearest the median leaf latency is
-# taken. A clock pin loads 25 fF, which would slow the leaf net itself, and
-# two of them one buffer.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaves {}
-foreach name $slice_nets {
-    lappend leaves {*}[leaf_buffers [$block findNet $name]]
-}
-set latency {}
-foreach leaf $leaves {
-    dict set latency $leaf [get_property [get_pins [$leaf getName]/Y] arrival_max]
-}
-set median [lindex [lsort -real [dict values $latency]] [expr {[llength $leaves] / 2}]]
-set reach [expr {round(20 * [$block getDbUnitsPerMicron])}]
-set macro_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set macro_buffers {}
-foreach iterm $macro_pins {
-    set macro [$iterm getInst]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set ranked {}
-    foreach leaf $leaves {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        lappend ranked [list $leaf $distance [expr {abs([dict get $latency $leaf] - $median)}]]
-    }
-    set ranked [lsort -integer -index 1 $ranked]
-    set near [lmap entry $ranked {if {[lindex $entry 1] > $reach} continue; set entry}]
-    if {[llength $near]} {
-        set ranked [lsort -real -index 2 $near]
-    }
-    lassign [lindex $ranked 0] chosen distance
-    set feed [[$chosen findITerm A] getNet]
-    set index [llength $macro_buffers]
-    set buffer [odb::dbInst_create $block $macro_master clock_sram_buffer_$index]
-    $buffer setLocation {*}[$chosen getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    lappend macro_buffers $buffer
-    puts [format "%s/%s hangs on the net of %s, %.1f um away, %.1f ps off the median leaf" \
-        [$macro getName] [[$iterm getMTerm] getName] [$chosen getName] [ord::dbu_to_microns $distance] \
-        [expr {[dict get $latency $chosen] - $median}]]
-}
-global_connect
 
 # Keep the upper tree on M6 and M7
 set upper_nets [concat [upper_clock_nets $clock_net] [upper_clock_nets [$block findNet ring_clk]]]
