@@ -154,6 +154,9 @@ foreach sink $sinks {
     if {$branch ne "all"} {
         dict lappend arrivals [list $clock $branch] [list $early $late $level]
     }
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+        dict lappend arrivals [list $clock "SRAM pins"] [list $early $late $level]
+    }
 }
 emit ""
 emit "Insertion at the register and SRAM clock pins, rising edge, ps (early with the early derate, late with the late)"
