@@ -131,6 +131,26 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 0
      - 139,762
      - 17,787
+   * - r12
+     - routing, clock checks passed
+     - 340ae3f, 95b7624
+     - +87.2 (after ECO)
+     - 0
+     - +9.1 (FF, after ECO)
+     - 0
+     - 0 router violations, deck not run
+     - not taken
+     - not taken
+   * - r13
+     - routing, clock checks and sign-off slack and electrical passed
+     - 3782b0b, c00d1e4
+     - +108.7 (after ECO)
+     - 0
+     - +9.2 (FF, after ECO)
+     - 0
+     - 0 router violations, deck not run
+     - 139,274
+     - 17,552
 
 The RTL was frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -150,4 +170,6 @@ Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 ``r09_growth_and_clocks.rst`` (where the cells of r09 come from, and its
 clock insertion), ``eco_first_run.rst`` (the ECO stage on r09) and
 ``r10_closure.rst`` (r10, r11, the runs s4 and s5 and the release runs
-rel1 to rel4).
+rel1 to rel4) and ``r12_clock_tree.rst`` (r12 and r13, the shallower
+core_clk tree of release 1.1, on the 1.0 RTL and on the RTL with the SRAM
+and unit clock gates).
