@@ -127,8 +127,27 @@ routed, extracted   8.793       8.145       8.688
 
 On the same RTL the new tree draws 7.4% less by this estimate. r13 adds 31
 gates to the clock group, and the default activity ignores their enables, so
-its figure does not compare with the others. The sign-off power of r13 on
-the workload was not run.
+its figure does not compare with the others.
+
+Sign-off's power check on the workload (``signoff run signoff/swale_dmc.toml
+--only power --out build/sig_power -j 4``) passed on r13 in 13 minutes. Its
+clock group, the cells that drive clock nets, draws 5.61 mW against 6.16 mW
+in rel4, and the tree cells alone 5.47 mW against 6.10 mW, summed from
+``power/instances.tsv``. The gates draw 0.13 mW against 0.06 mW. The totals
+below are in mW at TT.
+
+==========================  ==========  ==========
+Figure                      rel4 (r11)  r13
+==========================  ==========  ==========
+total                       78.64       37.74
+clock network               6.16        5.61
+macros                      59.12       19.62
+logic (total less macros)   19.52       18.12
+==========================  ==========  ==========
+
+Most of the drop in the total comes from the SRAM gates, not from the tree.
+The logic's 18.12 mW is over the goal of 17.5 mW, and the total meets its
+goal of 45 mW.
 
 Checks on r13
 -------------
@@ -174,6 +193,9 @@ What stays open
   as the slices, allowed to wait for other trees, and r13 without waiting,
   as release 1.0 did. Which of this and the changed gates moved it was not
   read.
-* Only the slack and electrical checks of sign-off were run. The sign-off
-  power, IR drop, DRC and the rest were not, and no clock network power from
-  the workload is given for r12 or r13.
+* Only the slack, electrical and power checks of sign-off were run, each
+  on r13. IR drop, DRC, the goals check and the rest were not, and r12 has
+  no power from the workload.
+* The layouts do not include the global placement that keeps no repair
+  buffers, which the main branch has since taken, so the tree will be built
+  again on a different placement.
