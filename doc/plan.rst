@@ -867,10 +867,14 @@ Enable timing
 Each enable must be settled at its gate's latch before the rising edge at the
 gate. The clock-tree step balances every gated tree against the rest, so the
 edge at a gate's clock pin leads every register leaf, in its own unit or
-elsewhere, by the gate, the buffer beside it and the tree below. The lead is
-about 70 to 120 ps for an SRAM gate, whose load is the buffer to its pin, and
-about 120 to 210 ps for a unit gate (the gates of r09 led their leaves by 60 to
-211 ps at SS_aged). The aged ICGx3 needs 65 to 97 ps of setup on its enable
+elsewhere, by the gate and the tree below. The figures below were estimated
+for an ICGx3 with a BUFx12f after it, as release 1.0 built its gates. The
+clock-tree step of release 1.1 sizes every gate to an ICGx5, or an ICGx8DC
+where its tree spreads wide, and puts no buffer after it; each SRAM gate is an
+ICGx8DC beside its macro that drives the pin alone. The leads below are
+therefore upper bounds. The lead is about 70 to 120 ps for an SRAM gate and
+about 120 to 210 ps for a unit gate (the gates of r09 led their leaves by 60
+to 211 ps at SS_aged). The aged ICGx3 needs 65 to 97 ps of setup on its enable
 for slews of 5 to 80 ps. With 90 ps from a register's clock to its output, the
 30 ps uncertainty and the 5% derate, the time left for logic and wire at
 SS_aged is as below, where a loaded LVT gate with its wire takes about 40 ps.
