@@ -1176,7 +1176,12 @@ any pending start (``failed``)               every start clears it as training l
 
 The mutants check on the RTL of e28ab5b, with the clock gates, caught 26 of 30
 drawn mutants and 17 of 20 in control logic, and proved one more equivalent.
-Besides four of the five above it left three survivors. A flipped bit of the
+Run s8 repeated it on the RTL of 3782b0b with three times the default
+time-outs and drew the same result, the proof of the MR writer's
+cancel-branch state bit included. The all-draw bar of 26 is thus met
+exactly. The MR writer's busy flag is caught now, since it also opens the
+writer's clock gate. Besides the other four of the five above the check left
+three survivors. A flipped bit of the
 ``ERROR`` write mask (``dmc_regs``, bit 12, the sweep-log parity of channel 0)
 would need a run that writes 0 to a set bit of ``ERROR``, which the testbench
 does not do. The other two come from the clock gates and change no port in
