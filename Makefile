@@ -242,25 +242,28 @@ VIEWS_LEF := $(VIEWS_DIR)/swale_dmc.lef
 .PHONY: views test-views check-handoff-sdc
 
 # Hand-off constraints, one file a mode, and their check
-# Each mode's constraints are applied to the routed block with all corners
-# loaded and written out, then the reasons table adds a comment to every
-# case setting and exception. The check times the final netlist on its SPEF
+# Each mode's constraints are applied to the routed block one corner a
+# session, as sign-off applies them, and written out, one file a mode and
+# corner, then the reasons table adds a comment to every case setting and
+# exception. Sign-off picks the register clock pin that the port budgets
+# count from at each corner apart, so each file keeps its corner's pin. The check times the final netlist on its SPEF
 # at SS_aged and FF, once with the hand-off file alone and once with the
 # project's constraints read as sign-off reads them, and compares the slack.
 # SIGNOFF_REPORT may name the report.json of a sign-off run of the same
 # layout, whose worst slack the check then also compares.
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS_aged FF
+HANDOFF_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 SIGNOFF_REPORT ?=
-handoff_session = MODE=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FINAL_DB=$(FINAL_DB) \
-	$(call run_layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_$(1).log)
+handoff_session = MODE=$(1) CORNERS=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) FINAL_DB=$(FINAL_DB) \
+	$(call run_layout,flow/handoff_sdc.tcl,$(VIEWS_WORK)/handoff_$(1)_$(2).log)
 netlist_session = CORNERS=$(1) NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(1).spef \
 	BUILT_TREE=$(2) SDC=$(3) RESULT=$(4).txt $(call run_layout,scripts/time_netlist.tcl,$(4).log)
 check_handoff_sdc = rm -rf $(2) && mkdir -p $(2) && \
 	for mode in $(HANDOFF_MODES); do \
 	    for corner in $(HANDOFF_CORNERS); do \
 	        echo "timing $$mode at $$corner with the hand-off constraints of $(1) and the project's"; \
-	        $(call netlist_session,$$corner,0,$(1)/$$mode.sdc,$(2)/handoff_$${mode}_$$corner) || true; \
+	        $(call netlist_session,$$corner,0,$(1)/$${mode}_$$corner.sdc,$(2)/handoff_$${mode}_$$corner) || true; \
 	        $(call netlist_session,$$corner,1,constraints/$$mode.sdc,$(2)/project_$${mode}_$$corner) || true; \
 	    done; \
 	done && SIGNOFF_REPORT=$(SIGNOFF_REPORT) python3 scripts/compare_slack.py $(2)
@@ -281,9 +284,9 @@ $(VIEWS_LEF): $(call stamps,$(FINAL_DB) flow/corners.tcl flow/views.tcl flow/m7_
 	$(call view_session,TT)
 	$(call view_session,FF)
 	$(foreach corner,$(VIEW_CORNERS),$(call check_layout_log,$(VIEWS_WORK)/views_$(corner).log) &&) true
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_session,$(mode)) && \
-	    $(call check_layout_log,$(VIEWS_WORK)/handoff_$(mode).log) &&) true
-	python3 scripts/handoff_sdc.py constraints/reasons.txt $(VIEWS_WORK) $(VIEWS_DIR) $(HANDOFF_MODES)
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_session,$(mode),$(corner)) && \
+	    $(call check_layout_log,$(VIEWS_WORK)/handoff_$(mode)_$(corner).log) &&)) true
+	python3 scripts/handoff_sdc.py constraints/reasons.txt $(VIEWS_WORK) $(VIEWS_DIR) $(HANDOFF_FILES)
 	$(call check_handoff_sdc,$(VIEWS_DIR),$(VIEWS_WORK)/sdc_check)
 	python3 flow/m7_abstract.py fix $(VIEWS_WORK)/swale_dmc_raw.lef $(VIEWS_WORK)/m7_bands.txt $@
 	python3 flow/m7_abstract.py check $@ $(VIEWS_WORK)/m7_bands.txt
@@ -315,9 +318,9 @@ test-views: $(VIEWS_LEF)
 	grep -E '^M7 abstract check: FAIL' $(VIEWS_WORK)/raw_abstract_check.log
 	rm -rf $(CASES_DIR)/views && mkdir -p $(CASES_DIR)/views/sdc
 	sed '/^set_false_path -hold -to fsw_ack/,$$d' constraints/reasons.txt > $(CASES_DIR)/views/reasons.txt
-	! python3 scripts/handoff_sdc.py $(CASES_DIR)/views/reasons.txt $(VIEWS_WORK) $(CASES_DIR)/views $(HANDOFF_MODES) \
+	! python3 scripts/handoff_sdc.py $(CASES_DIR)/views/reasons.txt $(VIEWS_WORK) $(CASES_DIR)/views $(HANDOFF_FILES) \
 	    > $(CASES_DIR)/views/reasons.log
-	grep -E '^hand-off constraints: FAIL, 0 reasons .* match the func constraint: set_false_path -hold' \
+	grep -E '^hand-off constraints: FAIL, 0 reasons .* match the func_SS_aged constraint: set_false_path -hold' \
 	    $(CASES_DIR)/views/reasons.log
 	python3 tests/cases/sdc_missing_line.py $(VIEWS_DIR) $(CASES_DIR)/views/sdc
 	! { $(call check_handoff_sdc,$(CASES_DIR)/views/sdc,$(CASES_DIR)/views/sdc_check); } \
