@@ -2,14 +2,16 @@ Swale-DMC integration notes
 ===========================
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
-Its outline was frozen with the RTL (run r08), and the layout described here
-is that of run r11, built from RTL 340ae3f by flow 062886e. Sign-off figures
-of r11 come from run s5, which ran the slack, placement, power and routing
-checks on it. Release 1.0 is commit 6bfa7e0, whose release run rel4 built
-the same layout byte for byte from a clean checkout, ended in SIGNOFF PASS,
-and gave the same figures. The figures below from s5 and rel1 on r11
-therefore stand for rel4 too, as do the testbench figures of s4, which
-simulated the same RTL.
+Its outline was frozen with the RTL (run r08). The layout described here is
+that of run r16, built from RTL 3782b0b by flow 680d517 and measured by the
+whole sign-off run s9 in a clean checkout: the candidate for release 1.1. s9
+passed every check but the goal on the logic's power, which r16 misses by
+0.23 mW (README, What is open), so r16 is not signed off and release
+1.1 is not made. It gates the SRAM clock pins and
+the idle units, places without kept repair buffers and rebuilds the
+``core_clk`` tree, on the outline, ports and function of release 1.0 (commit
+6bfa7e0, layout r11), the latest release. Figures marked r11, s5 or rel1 are
+those of release 1.0 and are kept where r16 was not measured again.
 The PHY abuts the south edge, the controller front end sits across a routing
 channel to the north, the register ring enters at the west edge, and the SoC
 clock controller, resets and test signals connect at the east edge. Each
@@ -143,25 +145,26 @@ which the Liberty views carry in their clock-tree paths and arcs.
 
 ============ ========= ====== ================ =================== ===================
 Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port registers,
-                              min, mean, max   early arrival       mean arrival and
-                              (ps)             (ps)                skew
+                              min, mean, max   early arrival       mean arrival
+                              (ps)             (ps)                (ps)
 ============ ========= ====== ================ =================== ===================
-``core_clk`` SS_aged   14,778 409.7, 436.1,    352.6               406.0 (rel1)
-                              453.2
-``core_clk`` FF        14,778 236.5, 251.0,    205.0               235.1 (rel1)
-                              265.0
-``ring_clk`` SS_aged   189    217.0, 219.6,    187.2               203.6 (rel1)
-                              221.8
-``ring_clk`` FF        189    119.8, 122.5,    103.9               114.3 (rel1)
-                              125.5
+``core_clk`` SS_aged   14,787 373.4, 393.7,    318.6               364.3 (s9)
+                              414.4
+``core_clk`` FF        14,787 211.0, 227.8,    181.8               212.2 (s9)
+                              241.4
+``ring_clk`` SS_aged   189    199.7, 201.3,    171.4               186.7 (s9)
+                              202.7
+``ring_clk`` FF        189    111.8, 112.9,    96.7                106.1 (s9)
+                              114.1
 ============ ========= ====== ================ =================== ===================
 
-The insertion delays are those of ``make report-clocks`` on r11
+The insertion delays are those of ``make report-clocks`` on r16
 (``finish/reports/clock_insertion_SS_aged.txt`` and ``_FF.txt``), over every
 register and SRAM clock pin, with the early derate on the earliest pin and
-the late derate on the others. The mean arrival at the port
-registers comes from sign-off's clock check in run rel1, which measured a
-skew of 24.4 ps over them at the worst corner.
+the late derate on the others. On r11, the layout of release 1.0, the late
+mean was 436.1 ps at SS_aged and 251.0 ps at FF, over 14,778 pins. The mean
+arrival at the port registers comes from sign-off's clock check in run s9,
+which measured a skew of 17.2 ps over them at the worst corner.
 
 The budgets below are the specification's limits as the sign-off
 configuration holds them (``signoff/swale_dmc.limits.toml`` and the port
@@ -189,9 +192,9 @@ bounded by a ``set_max_delay`` of 1,250 ps without clock latency, from the
 pin to the first synchronizer stage for the inputs and from the register to
 the pin for the outputs (see Clocks and resets at the boundary).
 
-The margins left at the ports are below, from ``make report-paths`` on r11,
+The margins left at the ports are below, from ``make report-paths`` on r16,
 which times the final database one corner and mode a session on the
-parasitics that run s5 extracted (``build/flow/paths``). They include the
+parasitics that run s9 extracted (``build/flow/paths``). They include the
 30 ps and 150 ps setup uncertainty, the 10 ps hold uncertainty and the 5% OCV
 derate. A hold margin is counted with an external delay of 0 ps. For an input
 it is how much earlier than the mean clock arrival your side could change the
@@ -203,111 +206,21 @@ and tag ports together.
 Port group                   Setup at SS_aged,        Hold at FF,
                              in / out (ps)            in / out (ps)
 ============================ ======================== ========================
-``dfi_*``, ``phy_*``         +425.4 / +295.6          +19.3 / +23.1
-``req_*``, ``tag_*``         +115.5 / +239.8          +15.7 / +22.0
-``ring_*``, ``ring_rst_n``   +1,030.5 / +2,085.5      +55.1 / +84.0
-``scan_*``                   +327.9 / +205.0          +15.9 / +30.8
-``fsw_*``                    +970.7 / +843.0          no hold check
+``dfi_*``, ``phy_*``         +405.9 / +330.6          +16.5 / +11.7
+``req_*``, ``tag_*``         +32.8 / +158.5           +16.4 / +16.1
+``ring_*``, ``ring_rst_n``   +1,053.6 / +2,251.1      +30.3 / +80.3
+``scan_*``                   +259.4 / +263.0          +18.8 / +24.8
+``fsw_*``                    +1,045.0 / +959.4        no hold check
 ============================ ======================== ========================
 
 The ring's setup figure for inputs is that of ``ring_rst_n`` into its
 synchronizer, which is bounded by the 1,250 ps ``set_max_delay``, and so are
 the ``fsw_*`` figures. The worst setup path of the whole block in the
-``func`` mode runs from ``req_desc[163]`` to the intake's credit counter of
-channel 2 (+115.5 ps), so an overrun of the 600 ps request budget on your
-side would show there first. Run s5's own slack check found the same path,
-at +114.0 ps.
-
-Clocks and resets at the boundary
----------------------------------
-
-``core_clk`` enters at the centre of the south edge and ``ring_clk`` at the
-west edge. The block treats the two as asynchronous, even if your clock
-generator derives both from one source, and it needs no divided clock or
-clock phase from you. The ring master and every ring node must run on the
-same ``ring_clk`` and share ``ring_rst_n``, so that no flit is in flight
-across a ring reset.
-
-Your clock controller takes part in two four-phase handshakes with the
-block. ``fsw_req`` and ``fsw_point`` ask for a switch, which ``fsw_ack`` and
-``fsw_error`` end. Inside it, ``fsw_clk_req`` tells the controller that it may
-now change the period of ``core_clk``, and the controller raises
-``fsw_clk_ack`` once the new clock runs stable. It must change the period at
-no other time, and must not produce a pulse shorter than those of the
-800 MHz clock while it does. The block raises ``fsw_clk_req`` only while
-``dfi_init_start`` is high and ``dfi_init_complete`` is low on every channel,
-so the controller needs no view of the DFI. The interface document, section
-Clock change, gives the order of the four edges and the outcome of a PHY
-time-out. The block synchronizes ``fsw_req``, ``fsw_point`` and
-``fsw_clk_ack`` in two stages and takes ``fsw_point`` a cycle after it has
-seen ``fsw_req`` high, so ``fsw_point`` must not change while ``fsw_req`` is
-high.
-
-``core_rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
-synchronized inside its own domain, so both clocks must run during reset.
-``core_rst_n`` must be shared with the controller front end and the data-path
-block, because requests accepted before a core reset return no tag. After a
-core reset the block keeps intake closed until a start sequence has been
-written over the ring.
-
-In functional operation ``scan_en`` and ``test_mode`` must be 0. In shift both
-are 1 and both clock ports run at 100 MHz.
-
-Asynchronous outputs
-~~~~~~~~~~~~~~~~~~~~
-
-Three outputs go to your clock controller, which runs on a clock of its own.
-Each is driven from a single register in ``core_clk``, so it does not glitch,
-and the block bounds its route to the pin at 1,250 ps. Every other output is
-synchronous to ``core_clk`` or ``ring_clk``.
-
-=============== ============================= ==================== ======================================
-Output          Leaves                        Register to pin at   What your side does
-                                              SS_aged (ps)
-=============== ============================= ==================== ======================================
-``fsw_ack``     ``u_fsw.fsw_ack``             351.5                synchronizes it in two stages
-``fsw_error``   ``u_fsw.fsw_error``, written  407.0                takes it in the cycle in which the
-                on the same edge as                                synchronized ``fsw_ack`` is first
-                ``fsw_ack``                                        high, before lowering ``fsw_req``
-``fsw_clk_req`` ``u_fsw.fsw_clk_req``         368.4                synchronizes it in two stages
-=============== ============================= ==================== ======================================
-
-The delays are the 1,250 ps bound less the slack of run s5 at SS_aged in the
-``func`` mode (+898.5, +843.0 and +881.6 ps). ``fsw_error`` needs no
-synchronizer of its own, because the block sets and clears it together with
-``fsw_ack`` and holds it until it has seen ``fsw_req`` fall. Your route must then keep the skew
-between ``fsw_error`` and ``fsw_ack`` at your capturing registers below one
-period of your clock.
-
-The lines that your constraints must add for these three outputs are given
-below, under Hand-off views (Constraints for the asynchronous outputs).
-
-Routing over the block
-----------------------
-
-The block routes its signals on M2 to M7, uses M1 only for its rails and
-cell pins, and keeps M8 and M9 for its supply mesh. A third of the M7 tracks, in regular
-vertical bands, is reserved for your routes. The block puts no metal of its
-own in the bands, and the LEF abstract has no obstruction over them. Every
-other layer is obstructed over the whole die, so your routes can cross the
-block north to south on M7 inside the bands and nowhere else.
-
-The bands are the gaps in the abstract's M7 obstruction. Each spans the die's
-full height and holds 60 whole M7 tracks (1,560 of the 4,604). In a mirrored
-instance they lie at the mirrored places, which do not coincide with those of
-an R0 instance.
-
-.. The table below is printed by scripts/abstract_tables.py from
-   build/flow/views/swale_dmc.lef, which make views writes.
-
-The table is generated by ``scripts/abstract_tables.py`` from
-``views/swale_dmc.lef`` (``make views``).
-
-=====  ==========  ==========  ======================  ===================  ==================
-Bands  Width (um)  Pitch (um)  First starts at x (um)  Last ends at x (um)  Share of the width
-=====  ==========  ==========  ======================  ===================  ==================
-26     3.840       11.520      2.032                   293.872              33.9%
-=====  ==========  ==========  ======================  ===================  ==================
+``func`` mode runs from ``req_desc[197]`` to the intake's credit counter of
+channel 3 (+32.8 ps), so an overrun of the 600 ps request budget on your
+side would show there first. On r11 the same kind of path, into channel 2,
+had +115.5 ps. Run s9's own
+slack check gave +45.5 ps as the worst setup slack of the mode.
 
 Power and IR drop
 -----------------
@@ -316,23 +229,30 @@ The block draws its power at the workload below. The workload is the
 testbench run of back-to-back reads on all four ports, which also measures
 the throughput, simulated on the final netlist at 1.25 ns.
 
-=============================== ============= ===============================================
-Figure                          Value         Source
-=============================== ============= ===============================================
-total at the workload           78.64 mW      run s5, ``func`` mode, TT, 40,064 ns, activity
-                                              on 100% of 505,623 pins
-SRAM macros                     59.12 mW      run s5, an estimate (see below)
-registers                       8.81 mW       run s5
-clock network                   6.16 mW       run s5
-combinational logic             4.56 mW       run s5
-leakage, included above         2.55 mW       run s5
-energy over the workload        3,151 nJ      run s5
-=============================== ============= ===============================================
+=============================== ============= ============= =====================================
+Figure                          r16 (s9)      r11 (s5)      Note
+=============================== ============= ============= =====================================
+total at the workload           37.35 mW      78.64 mW      ``func`` mode, TT, 40,064 ns
+SRAM macros                     19.62 mW      59.12 mW      an estimate (see below)
+logic: total less macros        17.73 mW      19.52 mW      goal of release 1.1: at most 17.5 mW
+registers                       8.00 mW       8.81 mW
+clock network                   5.34 mW       6.16 mW
+combinational logic             4.39 mW       4.56 mW
+leakage, included above         2.48 mW       2.55 mW
+energy over the workload        1,496 nJ      3,151 nJ
+=============================== ============= ============= =====================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not counted. The macros' figure is an estimate. It adds the 11.6 mW that the
-specification assumes for them to the 47.52 mW that their typical-only
-Liberty views give at this activity.
+specification assumes for them to what their typical-only Liberty views give
+at this activity (8.02 mW on r16, 47.52 mW on r11). Those views
+charge 1.345 pJ at every edge of a clock pin, enabled or not. On r16 each
+SRAM clock pin is gated by its access enable, so in the workload the four
+sweep-log macros see no edge, the other nine outside the descriptor queues
+16 to 96 edges, and each descriptor port 10,647 of 32,051 cycles
+(``make check-sram-clocks``). A compiled SRAM gates much of its own clock
+when disabled, so the saving that these views show is larger than a real
+macro's would be.
 
 The block's supply pins are its M9 straps, which run in pairs of a ``VDD``
 and a ``VSS`` strap every 20 um.
@@ -363,17 +283,15 @@ configuration gives them to the IR check as its only feed points. The check
 computes the static drop at the workload's power, with each supply held at
 its ideal voltage at those points.
 
-======== ================ ============================================ ================
-Rail     Drop             Worst instance, at (um)                      Source
-======== ================ ============================================ ================
-``VDD``  1.27%, 8.9 mV    ``u_ch0.u_queue.u_sram.u_macro``,            run rel1 on r11
-                          (7.092, 96.768)
-``VSS``  1.21%, 8.45 mV   ``u_ch0.u_queue.u_sram.u_macro``,            run rel1 on r11
-                          (7.092, 96)
-======== ================ ============================================ ================
+The check of run s9 on r16 gave, per rail::
 
-r11 keeps the power grid and the landing points of r10, where run s4 gave
-1.27% and 1.21%.
+    PASS  drop/VDD  0.53829 % (at most 2), 3.77 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96.768)
+    PASS  drop/VSS  0.51843 % (at most 2), 3.63 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96)
+
+On r11, the layout of release 1.0, run rel1 gave 1.27% (8.9 mV) on ``VDD``
+and 1.21% (8.45 mV) on ``VSS``, both worst at ``u_ch0.u_queue.u_sram.u_macro``,
+whose assumed power the specification sets and no gate changes. r16 keeps the
+power grid and the landing points of r10 and r11.
 
 In a mirrored instance each ``VDD`` strap lies east of its ``VSS`` strap
 instead of west of it, and the pairs are centred at x = 14.624 + 20k um from
@@ -487,9 +405,10 @@ SPEF                ``views/swale_dmc_CORNER.spef``      ``make views``       pa
 netlist             ``views/swale_dmc.v``                ``make views``       the finish stage's Verilog netlist, with
                                                                               the scan chains stitched and without taps
                                                                               and fillers
-SDC                 ``views/func.sdc``, ``shift.sdc``    ``make views``       the block's constraints in ``func`` and
-                                                                              ``shift`` as applied to the routed
-                                                                              block, each of which reads alone
+SDC                 ``views/MODE_CORNER.sdc``            ``make views``       the block's constraints in ``func`` and
+                                                                              ``shift`` at SS_aged and FF as applied
+                                                                              to the routed block, each of which reads
+                                                                              alone
 clock-layer report  ``views/clock_layers.txt``           ``make views``       the layers of every clock net above the
                                                                               leaf buffers, each on M6 and M7 only,
                                                                               written from the final DEF
@@ -537,15 +456,26 @@ timed with.
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-``views/func.sdc`` and ``views/shift.sdc`` are written by ``make views``.
-Each mode's constraints are applied to the routed block with all three
-corners and their SPEF loaded, written out by the timer, and given a comment
-for every case setting and path exception from ``constraints/reasons.txt``.
-The files source nothing else, and they are in ps and fF. Each
-port budget is a number that counts from the clock's arrival at one register
-clock pin, named in the file and chosen as the pin nearest the mean arrival
-at every corner. The files therefore time the block's own netlist, not a top
-that reads the Liberty models.
+``make views`` writes one file a mode and corner: ``views/func_SS_aged.sdc``,
+``views/func_FF.sdc``, ``views/shift_SS_aged.sdc`` and
+``views/shift_FF.sdc``. Each mode's constraints are applied to the routed
+block with one corner and its SPEF loaded, written out by the timer, and
+given a comment for every case setting and path exception from
+``constraints/reasons.txt``. The files source nothing else, and they are in
+ps and fF. Each port budget is a number that counts from the clock's arrival
+at one register clock pin, named in the file and chosen as the pin nearest
+the mean arrival at that file's corner, as sign-off chooses it. Use the
+SS_aged file for setup and the FF file for hold. The files time the block's
+own netlist, not a top that reads the Liberty models.
+
+Release 1.0 wrote one file a mode, with the pin nearest the mean arrival at
+every corner. The tree of release 1.1 has one branch a slice, so the pin
+nearest the mean lies in another slice at each corner, and the clock paths
+of a port register and of a pin in another slice share only the trunk. One
+pin for every corner then moved port slacks by the derate on the paths that
+they do not share: on r16 the check failed with 166 ports up to 34.8 ps off
+at SS_aged, and with the SS_aged pin alone, the worst setup slack at FF was
+7.8 ps off.
 
 The target then checks the files. It times the final netlist on each
 corner's SPEF at SS_aged and FF, once with each hand-off file alone and once
@@ -567,6 +497,32 @@ requires it to fail on a copy of the files without the 600 ps output budget
 of the request and tag ports, and requires the files' generation to stop on
 a reasons table without its last entry, since every written case setting and
 exception must match exactly one entry and every entry must match.
+
+On the final database of r16, ``make views`` at commit 680d517 ran the check
+without ``SIGNOFF_REPORT``. Each hand-off file read the same worst slack and
+the same slack at every port as the project's constraints at its corner
+(slack in ps; the sign-off column is from s9's slack check):
+
+====== ======= ====== ======== ======= ========
+Mode   Corner  Check  Hand-off Project Sign-off
+====== ======= ====== ======== ======= ========
+func   SS_aged setup  +43.6    +43.6   +45.5
+func   SS_aged hold   +22.0    +22.0   +22.6
+func   FF      setup  +338.0   +338.0  +338.6
+func   FF      hold   +10.2    +10.2   +9.6
+shift  SS_aged setup  +685.1   +685.1  +695.3
+shift  SS_aged hold   +22.0    +22.0   +22.6
+shift  FF      setup  +977.4   +977.4  +981.5
+shift  FF      hold   +10.2    +10.2   +9.6
+====== ======= ====== ======== ======= ========
+
+The sign-off column's setup figures are s9's worst slack of each mode and
+corner; its hold figures are the worst of each mode at the corner. The
+target was not run with ``SIGNOFF_REPORT`` naming s9's report, so its 10 ps
+comparison with sign-off was not made on r16.
+
+The rest of this section describes the check on r11, with the files of
+release 1.0.
 
 On the final database of r11, ``make views`` ran the check without
 ``SIGNOFF_REPORT`` and printed the following (slack in ps). The sign-off
@@ -658,6 +614,16 @@ to fail on a model without the arcs of ``dfi_cs[7]``, and on a model whose
 smaller hold edge of ``req_valid[0]`` is lowered by 5 ps, which a comparison
 of the larger edge alone would pass.
 
+On r16, the layout of release 1.1, ``make check-models`` at commit 680d517
+fails with 145 faults, all at the hold time of a request input, against 8 on
+r11. The derated model asks up to 7.44 ps less hold than flat timing at
+SS_aged, 6.89 ps less at TT and 6.05 ps less at FF (31 edges at FF), the
+unsafe direction, and up to 6.23 ps more. Every setup and clock-to-output
+edge stays within 2 ps. These edges were not traced to their cells as the
+r11 edges below were. When you time the block's hold by its models, keep
+8 ps of hold margin at the request inputs (``req_valid`` and ``req_desc``).
+The rest of this section describes the check on r11.
+
 The table gives, for every corner, figure and edge, the range of the derated
 model less flat timing over all ports and the number of edges over 2 ps. It
 comes from the run check-models on r11 at commit e15287f. There are 366
@@ -710,8 +676,8 @@ more than flat timing, the direction is safe, because a top that times with
 the model sees less hold margin at the port than the block has. At the
 falling edge of ``req_desc[121]``, which reaches
 ``u_ch1.u_intake.alloc_valid``, the SS_aged model asks 2.83 ps less, the
-unsafe direction. When you time the block's hold by its models, keep 3 ps of
-hold margin at the request inputs.
+unsafe direction. For r11 a hold margin of 3 ps at the request inputs was
+enough.
 
 The cause is in the layout tool's model writer, not in the derates, the slew
 at the port, clock reconvergence or the check. The rising edge of
