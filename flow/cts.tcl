@@ -198,8 +198,18 @@ foreach gate $gates {
 puts "$strong_gates of [llength $gates] clock gates sized up to [$strong_gate_master getName]"
 
 # Build each slice's tree below its branch buffer, and ring_clk's own
-clock_tree_synthesis -clk_nets [concat $slice_nets ring_clk] -buf_list $clock_buffers -max_skew 30 \
-    -no_tree_balance
+# Every edge of these trees is drawn in every cycle, so their cells' own
+# power counts. Given the whole list, the builder put BUFx16f and BUFx24 on
+# leaves and low levels inside a slice of 66 um and filled the leaves with
+# 18 sinks on average: 425 leaves and 138 cells above them, which drew
+# 0.86 mW more than the single tree of release 1.0 (layout r16, by the flow's
+# power estimate at TT). With cells up to BUFx12f, which drive any span of a
+# slice, and clusters of up to 40 sinks, it built 362 leaves and 101 cells
+# above them, 0.57 mW less than r16, with the same skew and 8 ps more setup
+# slack after the tree (run record r17).
+set slice_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -clk_nets [concat $slice_nets ring_clk] -buf_list $slice_buffers -max_skew 30 \
+    -sink_clustering_size 40 -no_tree_balance
 
 # Pad the early slices to the latest
 # The slices' trees come out as deep as their gated branches make them, and

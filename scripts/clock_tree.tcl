@@ -211,5 +211,58 @@ foreach group {total sequential combinational clock macro} index {0 1 2 3 4} {
     set values [lrange $power [expr {4 * $index}] [expr {4 * $index + 3}]]
     emit [format "%-14s %9.3f %9.3f %9.3f %9.3f" $group {*}[lmap value $values {expr {1e3 * $value}}]]
 }
+
+# Price the part of the core_clk tree that no gate stops
+# From the port through buffers and inverters, up to the clock gates and
+# sinks: these cells switch in every cycle whatever the workload, so their
+# power at every edge is what a tree's build changes. A leaf drives at least
+# one gate or sink; the cells above drive only tree cells.
+set free {}
+set leaf_loads {}
+set gates_on_free {}
+set queue [list [$block findNet core_clk]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
+            lappend free $inst
+            lappend queue [[$inst findITerm Y] getNet]
+        } elseif {[string match ICG* $master]} {
+            lappend gates_on_free $inst
+        }
+    }
+}
+if {![llength $free]} {
+    fail "no buffer on core_clk ahead of its gates and sinks"
+}
+set classes {leaf {0 0.0 0.0 0} upper {0 0.0 0.0 0} gates {0 0.0 0.0 0}}
+foreach inst [concat $free $gates_on_free] {
+    set loads 0
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set class gates
+    } else {
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+                incr loads
+            }
+        }
+        set class [expr {$loads ? "leaf" : "upper"}]
+    }
+    lassign [sta::instance_power [sta::find_instance [$inst getName]] [sta::find_scene $corner]] internal switching
+    lassign [dict get $classes $class] count sum_internal sum_switching sum_loads
+    dict set classes $class [list [incr count] [expr {$sum_internal + $internal}] \
+        [expr {$sum_switching + $switching}] [expr {$sum_loads + $loads}]]
+}
+emit ""
+emit "core_clk ahead of its gates, every edge at $corner, mW: cells, internal, switching, total, loads a cell"
+foreach class {leaf upper gates} {
+    lassign [dict get $classes $class] count internal switching loads
+    emit [format "%-14s %6d %9.3f %9.3f %9.3f %6s" $class $count [expr {1e3 * $internal}] \
+        [expr {1e3 * $switching}] [expr {1e3 * ($internal + $switching)}] \
+        [expr {$class eq "leaf" ? [format %.1f [expr {double($loads) / $count}]] : "-"}]]
+}
 close $report
 puts "clock tree report: $corner written to $out_dir/clock_tree_$corner.txt"
