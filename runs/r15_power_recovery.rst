@@ -83,7 +83,7 @@ Figure                          r11, rel4       r14             r15, s6         
 clock buffers                   2,814           1,995           2,336           1,720
 their power (mW)                6.10            5.47            4.55            5.21
 clock gates                     205 ICGx3       236             236 ICGx3       174 ICGx5, 62 ICGx8DC
-their power (mW)                0.07            0.13            0.08            174 ICGx5, 62 ICGx8DCPOWER
+their power (mW)                0.07            0.13            0.08            0.13
 ==============================  ==============  ==============  ==============  ==============
 
 The tree of r16 has fewer cells than release 1.0's tree script on the same
