@@ -157,7 +157,9 @@ route: $(ROUTE_DB)
 # Timing ECO on the routed database
 # Each corner and mode is timed in a session of its own, as sign-off times
 # them, before the ECO and after it. The ECO repairs what misses the flow's
-# margins, or passes the routed database on unchanged.
+# margins, or passes the routed database on unchanged. A copy keeps the
+# routed database's date, which is older than the stamps that the stage
+# follows, so the database is touched once the stage has ended.
 SETTINGS_eco := threads=$(THREADS)
 ECO_DB := $(ECO_DIR)/eco.odb
 ECO_TABLE := $(ECO_DIR)/reports/timing.txt
@@ -178,6 +180,7 @@ $(ECO_DB): $(call stamps,$(ROUTE_DB) flow/corners.tcl flow/eco.tcl flow/eco_timi
 	grep -E '^(routed|eco|cells added|  added|  resized|nets rerouted|antenna violations|router violations left):? ' \
 	    $(ECO_DIR)/eco.log
 	cat $(ECO_TABLE)
+	touch $@
 eco: $(ECO_DB)
 
 # ECO checks that must fail on their bad inputs
