@@ -359,6 +359,40 @@ check-models: $(VIEWS_LEF)
 	done
 	python3 scripts/compare_models.py $(MODELS_DIR) $(VIEW_CORNERS) | tee $(MODELS_DIR)/comparison.txt
 
+# Hold edges where the models ask less than flat timing, as timed and with
+# the full adders' internal arcs left out of flat timing
+# The model writer times no path through the arc from a full adder's CON
+# output to its SN output, which flat timing follows. The flat view is timed
+# again without those arcs, and both comparisons' hold edges under flat
+# timing are counted. The comparison without the arcs fails on the edges
+# where the models ask more hold than flat timing; that is its expected
+# outcome, and only the count of edges under flat timing is reported.
+ADDERS_DIR := $(VIEWS_WORK)/models_adders
+.PHONY: report-models-adders
+report-models-adders:
+	test -f $(MODELS_DIR)/edges.txt
+	rm -rf $(ADDERS_DIR) && mkdir -p $(ADDERS_DIR)
+	cp $(MODELS_DIR)/model_*.txt $(MODELS_DIR)/derated_*.txt $(ADDERS_DIR)/
+	for corner in $(VIEW_CORNERS); do \
+	    ADDER_ARCS=off $(call model_session,$$corner,flat,,$(ADDERS_DIR)) || exit 1; \
+	    grep -E '^left out the CON to SN arcs of [0-9]+ FAx1 cells' $(ADDERS_DIR)/flat_$$corner.log || exit 1; \
+	done
+	python3 scripts/compare_models.py $(ADDERS_DIR) $(VIEW_CORNERS) > $(ADDERS_DIR)/comparison.txt || true
+	python3 scripts/unsafe_hold.py "as timed=$(MODELS_DIR)/edges.txt" \
+	    "adders' internal arcs left out=$(ADDERS_DIR)/edges.txt" | tee $(ADDERS_DIR)/unsafe_hold.txt
+
+# One input's hold, flat, with and without the full adders' internal arcs
+# After make check-models, on its constraints:
+# make report-port-hold PORT='req_desc[250]' CORNER=SS_aged
+PORT ?= req_desc[250]
+CORNER ?= SS_aged
+.PHONY: report-port-hold
+report-port-hold:
+	test -f $(MODELS_DIR)/func.sdc
+	CORNERS=$(CORNER) PORT='$(PORT)' NETLIST=$(FINAL_NETLIST) SPEF=$(VIEWS_DIR)/swale_dmc_$(CORNER).spef \
+	    SDC=$(MODELS_DIR)/func.sdc $(call run_layout,scripts/port_hold.tcl,$(MODELS_DIR)/port_hold.log)
+	grep -E '^port hold report:' $(MODELS_DIR)/port_hold.log
+
 # A model without the clock-to-output arcs of one port must fail the
 # comparison, and so must a model whose smaller hold edge of one input is
 # lowered by 5 ps, which a comparison of the larger edge alone would pass

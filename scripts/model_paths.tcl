@@ -28,6 +28,20 @@ if {$view eq "flat"} {
 # port, so that slack reads directly as setup, hold and clock to output.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Leave out the full adders' internal arcs where asked
+# FAx1 has an arc from its CON output to its SN output, and flat timing
+# follows it. ADDER_ARCS=off times the flat view without those arcs, so that
+# a comparison shows which edges of the models they account for (make
+# report-models-adders).
+if {$view eq "flat" && [info exists ::env(ADDER_ARCS)] && $::env(ADDER_ARCS) eq "off"} {
+    set adders [get_cells -quiet -hierarchical -filter "ref_name =~ FAx1*"]
+    if {![llength $adders]} {
+        error "no FAx1 cell in the netlist"
+    }
+    set_disable_timing -from CON -to SN $adders
+    puts "left out the CON to SN arcs of [llength $adders] FAx1 cells"
+}
 if {$view eq "model"} {
     unset_timing_derate
 }
