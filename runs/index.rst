@@ -172,7 +172,7 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 122,753
      - 16,709
    * - r16
-     - GDS, signed off (whole sign-off run s9), candidate for release 1.1
+     - GDS, whole sign-off run s9 failed on the logic's power goal
      - 3782b0b, 680d517
      - +38.8 (after ECO)
      - 0
@@ -181,6 +181,16 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 0
      - 120,962
      - 16,482
+   * - r17
+     - GDS, whole sign-off run s10 passed all but a stale pending row; candidate for release 1.1
+     - 3782b0b, 67ee99e
+     - +36.0 (ECO passed it on)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 120,578
+     - 16,441
 
 The RTL was frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -188,7 +198,7 @@ The first change since, at 340ae3f, refuses a ring write to a busy
 descriptor SRAM instead of letting it wait without bound (review row S7),
 and r10 and r11 are its layouts. The second, at 3782b0b, gates the SRAM
 clock pins and the idle units for the power report of release 1.0 (review
-table, Clock gates after release 1.0), and r14 to r16 are its layouts. Whole sign-off runs are recorded in
+table, Clock gates after release 1.0), and r14 to r17 are its layouts. Whole sign-off runs are recorded in
 ``runs/signoff.csv`` and described in the records: s1 on r08, s2 and s3 on
 r09, s4 on r10, and the release runs rel1 to rel4 on r11. s3, s4 and rel2 to
 rel4 ended in SIGNOFF PASS, and rel1 failed only its gate-level check, on a
@@ -201,7 +211,9 @@ from a clean checkout of 680d517, which recorded its figures. The release run
 rel5 on r16 built the layout and ended at its sign-off step, since the
 sign-off command refuses ``--release`` together with ``--record``; an earlier start of it, at 72d5217, was stopped
 during routing when the hand-off constraints check failed on r16 in another
-build, and 680d517 mended it.
+build, and 680d517 mended it. s10 is the whole sign-off run on r17, which
+recorded its figures and failed only on the pending row of the logic's
+power, which r17 meets.
 
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
@@ -213,4 +225,6 @@ placement's buffers on nets that break no limit) and ``r13_clock_tree.rst``
 (r13 and r14, the shallower core_clk tree of release 1.1, on the 1.0 RTL
 and on the RTL with the SRAM and unit clock gates) and
 ``r15_power_recovery.rst`` (r15 and r16, the runs s6 to s9 and the first
-release run rel5, with the power split of release 1.0 and r16).
+release run rel5, with the power split of release 1.0 and r16) and
+``r17_slice_trees.rst`` (trials t0 to t5 of the slice trees on r16's
+placement, r17 and s10, and the models' hold at the request inputs).

@@ -137,10 +137,11 @@ at most 17,500) passed. The nine own checks passed, the SRAM clock edge check
 among them. rel5, started before with ``--release`` and ``--record``
 together, built the flow and stopped at the sign-off command, which refuses
 that pair; its ``make views`` then passed both checks of the views on the
-same layout. ``runs/layout.png`` is the finish stage's picture of r16,
-scaled to 640 pixels and 64 colours.
+same layout. The finish stage's picture of r16 was
+``runs/layout.png`` until r17's replaced it.
 
 r15 met all three goals in its partial runs (s6, s7), with the clock-tree
 script of release 1.0. Either the slice trees of r16 are brought to draw no
 more than that tree, or release 1.1 takes that tree, before a whole run
-records the layout and the release run follows.
+records the layout and the release run follows. The record of r17 does the first: its slice trees
+draw 0.57 mW less than r16's, and its whole run s10 met the three goals.

@@ -5,17 +5,17 @@ swale_dmc,bench_max_request_latency_cycles,676
 swale_dmc,bench_refresh_most_owed_in_hot_switch,7
 swale_dmc,bench_refresh_owed_before_hot_switch,6
 swale_dmc,bench_refresh_owed_before_switch,2
-swale_dmc,cell_area_um2,16482.1
+swale_dmc,cell_area_um2,16441.3
 swale_dmc,core_area_um2,42200.9
 swale_dmc,die_area_um2,44069.9
 swale_dmc,excepted_endpoints,904
 swale_dmc,exceptions,12
-swale_dmc,hold_slack_ns,0.009619
-swale_dmc,logic_power_mw,17.731
+swale_dmc,hold_slack_ns,0.009453
+swale_dmc,logic_power_mw,17.1899
 swale_dmc,max_delays_ns,1.25
 swale_dmc,period_ns,1.25
-swale_dmc,power_mw,37.3475
-swale_dmc,setup_slack_ns,0.045478
+swale_dmc,power_mw,36.8065
+swale_dmc,setup_slack_ns,0.059498
 swale_dmc,synth_cells,86934
 swale_dmc,timed_endpoints,61914
-swale_dmc,wire_length_um,1.15291e+06
+swale_dmc,wire_length_um,1.15342e+06
