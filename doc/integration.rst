@@ -3,15 +3,13 @@ Swale-DMC integration notes
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
 Its outline was frozen with the RTL (run r08). The layout described here is
-that of run r16, built from RTL 3782b0b by flow 680d517 and measured by the
-whole sign-off run s9 in a clean checkout: the candidate for release 1.1. s9
-passed every check but the goal on the logic's power, which r16 misses by
-0.23 mW (README, What is open), so r16 is not signed off and release
-1.1 is not made. It gates the SRAM clock pins and
-the idle units, places without kept repair buffers and rebuilds the
-``core_clk`` tree, on the outline, ports and function of release 1.0 (commit
-6bfa7e0, layout r11), the latest release. Figures marked r11, s5 or rel1 are
-those of release 1.0 and are kept where r16 was not measured again.
+that of run r17, built from RTL 3782b0b by flow 67ee99e and measured by the
+whole sign-off run s10, which recorded its figures: the layout of release
+1.1 (README, Release 1.1). It gates the SRAM clock pins and the idle units,
+places without kept repair buffers and rebuilds the ``core_clk`` tree, on the
+outline, ports and function of release 1.0 (commit 6bfa7e0, layout r11).
+Figures marked r11, s5 or rel1 are those of release 1.0 and are kept where
+r17 was not measured again.
 The PHY abuts the south edge, the controller front end sits across a routing
 channel to the north, the register ring enters at the west edge, and the SoC
 clock controller, resets and test signals connect at the east edge. Each
@@ -148,23 +146,61 @@ Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port register
                               min, mean, max   early arrival       mean arrival
                               (ps)             (ps)                (ps)
 ============ ========= ====== ================ =================== ===================
-``core_clk`` SS_aged   14,787 373.4, 393.7,    318.6               364.3 (s9)
-                              414.4
-``core_clk`` FF        14,787 211.0, 227.8,    181.8               212.2 (s9)
-                              241.4
-``ring_clk`` SS_aged   189    199.7, 201.3,    171.4               186.7 (s9)
-                              202.7
-``ring_clk`` FF        189    111.8, 112.9,    96.7                106.1 (s9)
-                              114.1
+``core_clk`` SS_aged   14,787 329.2, 353.7,    279.0               327.2 (s10)
+                              381.1
+``core_clk`` FF        14,787 191.1, 203.9,    163.5               190.0 (s10)
+                              222.8
+``ring_clk`` SS_aged   189    220.7, 222.3,    191.2               206.4 (s10)
+                              225.3
+``ring_clk`` FF        189    119.5, 120.6,    104.6               113.3 (s10)
+                              121.5
 ============ ========= ====== ================ =================== ===================
 
-The insertion delays are those of ``make report-clocks`` on r16
+The insertion delays are those of ``make report-clocks`` on r17
 (``finish/reports/clock_insertion_SS_aged.txt`` and ``_FF.txt``), over every
 register and SRAM clock pin, with the early derate on the earliest pin and
 the late derate on the others. On r11, the layout of release 1.0, the late
-mean was 436.1 ps at SS_aged and 251.0 ps at FF, over 14,778 pins. The mean
-arrival at the port registers comes from sign-off's clock check in run s9,
-which measured a skew of 17.2 ps over them at the worst corner.
+mean was 436.1 ps at SS_aged and 251.0 ps at FF, over 14,778 pins, and on
+r16, the earlier candidate of release 1.1, 393.7 ps and 227.8 ps. The
+``ring_clk`` tree of r17 is built with the slice trees' cells and clusters,
+and arrives about 21 ps later at SS_aged than on r16 (201.3 ps mean). The mean
+arrival at the port registers comes from sign-off's clock check in run s10,
+which measured a skew of 17.4 ps over them at the worst corner.
+
+Release 1.1 rebuilt the ``core_clk`` tree: a BUFx24 trunk and branches on
+M6 and M7, one tree a slice of BUFx4 to BUFx12f, and clock gates that drive
+their gated trees with no buffer. Its tree against release 1.0's, from ``make
+report-tree`` and ``make report-clocks`` on each final database (extracted
+wires; the r11 figures are those of the record of r13 and r14) and from the
+sign-off power check at the workload (runs rel4 and s10). Insertion is the
+rising arrival at the register and SRAM clock pins, early with the 0.95
+derate and late with 1.05, in ps; the spread is the late maximum less the
+late minimum.
+
+================================  ==============  ==============
+Figure                            r11 (1.0)       r17 (1.1)
+================================  ==============  ==============
+``core_clk`` tree cells           2,788           1,586
+``ring_clk`` tree cells           25              33
+clock gates                       205 ICGx3       174 ICGx5,
+                                                  62 ICGx8DC
+clock network power (mW)          6.16            4.76
+of it, clock buffers (mW)         6.10            4.64
+================================  ==============  ==============
+
+=====================  ========  ========  ========  ========  ========  ========
+Insertion (ps)         Corner    Early     Late      Late      Late      Spread
+                                 minimum   minimum   mean      maximum
+=====================  ========  ========  ========  ========  ========  ========
+core_clk, r11          SS_aged   352.6     409.7     436.1     453.2     43.5
+core_clk, r17          SS_aged   279.0     329.2     353.7     381.1     51.9
+core_clk, r11          FF        205.0     236.5     251.0     265.0     28.5
+core_clk, r17          FF        163.5     191.1     203.9     222.8     31.7
+ring_clk, r11          SS_aged   187.2     217.0     219.6     221.8     4.8
+ring_clk, r17          SS_aged   191.2     220.7     222.3     225.3     4.6
+ring_clk, r11          FF        103.9     119.8     122.5     125.5     5.8
+ring_clk, r17          FF        104.6     119.5     120.6     121.5     2.0
+=====================  ========  ========  ========  ========  ========  ========
 
 The budgets below are the specification's limits as the sign-off
 configuration holds them (``signoff/swale_dmc.limits.toml`` and the port
@@ -192,9 +228,9 @@ bounded by a ``set_max_delay`` of 1,250 ps without clock latency, from the
 pin to the first synchronizer stage for the inputs and from the register to
 the pin for the outputs (see Clocks and resets at the boundary).
 
-The margins left at the ports are below, from ``make report-paths`` on r16,
+The margins left at the ports are below, from ``make report-paths`` on r17,
 which times the final database one corner and mode a session on the
-parasitics that run s9 extracted (``build/flow/paths``). They include the
+parasitics that run s10 extracted (``build/flow/paths``). They include the
 30 ps and 150 ps setup uncertainty, the 10 ps hold uncertainty and the 5% OCV
 derate. A hold margin is counted with an external delay of 0 ps. For an input
 it is how much earlier than the mean clock arrival your side could change the
@@ -206,21 +242,22 @@ and tag ports together.
 Port group                   Setup at SS_aged,        Hold at FF,
                              in / out (ps)            in / out (ps)
 ============================ ======================== ========================
-``dfi_*``, ``phy_*``         +405.9 / +330.6          +16.5 / +11.7
-``req_*``, ``tag_*``         +32.8 / +158.5           +16.4 / +16.1
-``ring_*``, ``ring_rst_n``   +1,053.6 / +2,251.1      +30.3 / +80.3
-``scan_*``                   +259.4 / +263.0          +18.8 / +24.8
-``fsw_*``                    +1,045.0 / +959.4        no hold check
+``dfi_*``, ``phy_*``         +438.7 / +333.6          +11.0 / +18.0
+``req_*``, ``tag_*``         +78.4 / +159.0           +16.9 / +25.3
+``ring_*``, ``ring_rst_n``   +1,055.5 / +2,253.8      +27.5 / +79.8
+``scan_*``                   +298.3 / +248.4          +16.4 / +28.4
+``fsw_*``                    +1,041.2 / +959.9        no hold check
 ============================ ======================== ========================
 
 The ring's setup figure for inputs is that of ``ring_rst_n`` into its
 synchronizer, which is bounded by the 1,250 ps ``set_max_delay``, and so are
 the ``fsw_*`` figures. The worst setup path of the whole block in the
-``func`` mode runs from ``req_desc[197]`` to the intake's credit counter of
-channel 3 (+32.8 ps), so an overrun of the 600 ps request budget on your
-side would show there first. On r11 the same kind of path, into channel 2,
-had +115.5 ps. Run s9's own
-slack check gave +45.5 ps as the worst setup slack of the mode.
+``func`` mode lies inside channel 3's picker (+55.2 ps). The worst port path
+runs from ``req_desc[106]`` to the intake's credit counter of channel 1
+(+78.4 ps), so an overrun of the 600 ps request budget on your side would
+show there first. On r11 the same kind of path, into channel 2, had
++115.5 ps, and on r16 +32.8 ps. Run s10's own slack check gave +59.5 ps as
+the worst setup slack of the mode.
 
 Power and IR drop
 -----------------
@@ -230,23 +267,23 @@ testbench run of back-to-back reads on all four ports, which also measures
 the throughput, simulated on the final netlist at 1.25 ns.
 
 =============================== ============= ============= =====================================
-Figure                          r16 (s9)      r11 (s5)      Note
+Figure                          r17 (s10)     r11 (s5)      Note
 =============================== ============= ============= =====================================
-total at the workload           37.35 mW      78.64 mW      ``func`` mode, TT, 40,064 ns
+total at the workload           36.81 mW      78.64 mW      ``func`` mode, TT, 40,064 ns
 SRAM macros                     19.62 mW      59.12 mW      an estimate (see below)
-logic: total less macros        17.73 mW      19.52 mW      goal of release 1.1: at most 17.5 mW
-registers                       8.00 mW       8.81 mW
-clock network                   5.34 mW       6.16 mW
+logic: total less macros        17.19 mW      19.52 mW      goal of release 1.1: at most 17.5 mW
+registers                       8.03 mW       8.81 mW
+clock network                   4.76 mW       6.16 mW
 combinational logic             4.39 mW       4.56 mW
 leakage, included above         2.48 mW       2.55 mW
-energy over the workload        1,496 nJ      3,151 nJ
+energy over the workload        1,475 nJ      3,151 nJ
 =============================== ============= ============= =====================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not counted. The macros' figure is an estimate. It adds the 11.6 mW that the
 specification assumes for them to what their typical-only Liberty views give
-at this activity (8.02 mW on r16, 47.52 mW on r11). Those views
-charge 1.345 pJ at every edge of a clock pin, enabled or not. On r16 each
+at this activity (8.02 mW on r17, 47.52 mW on r11). Those views
+charge 1.345 pJ at every edge of a clock pin, enabled or not. On r17 each
 SRAM clock pin is gated by its access enable, so in the workload the four
 sweep-log macros see no edge, the other nine outside the descriptor queues
 16 to 96 edges, and each descriptor port 10,647 of 32,051 cycles
@@ -283,14 +320,14 @@ configuration gives them to the IR check as its only feed points. The check
 computes the static drop at the workload's power, with each supply held at
 its ideal voltage at those points.
 
-The check of run s9 on r16 gave, per rail::
+The check of run s10 on r17 gave, per rail::
 
-    PASS  drop/VDD  0.53829 % (at most 2), 3.77 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96.768)
-    PASS  drop/VSS  0.51843 % (at most 2), 3.63 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96)
+    PASS  drop/VDD  0.53514 % (at most 2), 3.75 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96.768)
+    PASS  drop/VSS  0.51443 % (at most 2), 3.6 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96)
 
 On r11, the layout of release 1.0, run rel1 gave 1.27% (8.9 mV) on ``VDD``
 and 1.21% (8.45 mV) on ``VSS``, both worst at ``u_ch0.u_queue.u_sram.u_macro``,
-whose assumed power the specification sets and no gate changes. r16 keeps the
+whose assumed power the specification sets and no gate changes. r17 keeps the
 power grid and the landing points of r10 and r11.
 
 In a mirrored instance each ``VDD`` strap lies east of its ``VSS`` strap
@@ -614,14 +651,33 @@ to fail on a model without the arcs of ``dfi_cs[7]``, and on a model whose
 smaller hold edge of ``req_valid[0]`` is lowered by 5 ps, which a comparison
 of the larger edge alone would pass.
 
-On r16, the layout of release 1.1, ``make check-models`` at commit 680d517
-fails with 145 faults, all at the hold time of a request input, against 8 on
-r11. The derated model asks up to 7.44 ps less hold than flat timing at
-SS_aged, 6.89 ps less at TT and 6.05 ps less at FF (31 edges at FF), the
-unsafe direction, and up to 6.23 ps more. Every setup and clock-to-output
-edge stays within 2 ps. These edges were not traced to their cells as the
-r11 edges below were. When you time the block's hold by its models, keep
-8 ps of hold margin at the request inputs (``req_valid`` and ``req_desc``).
+On r17, the layout of release 1.1, ``make check-models`` fails with 115
+faults, all at the hold time of a request input, against 145 on r16 and 8 on
+r11. The derated model asks up to 7.46 ps less hold than flat timing at
+SS_aged, 6.41 ps less at TT and 6.04 ps less at FF (25, 31 and 28 edges over
+2 ps), the unsafe direction, and up to 7.14 ps more. Every setup and
+clock-to-output edge stays within 2 ps. The unsafe edges come from full
+adders: FAx1 has an arc from its CON output to its SN output, flat timing
+follows it, and the layout tool's model writer times no path through it.
+The fastest rising path of ``req_desc[250]`` enters channel 3's adder
+``u_ch3._26086_`` at B and leaves by CON and then SN; ``make
+report-port-hold`` times that edge's hold at 168.47 ps flat and 159.78 ps
+with the CON to SN arcs of the 664 FAx1 cells left out, and the model gives
+161.01 ps. ``make report-models-adders`` times every port flat again without
+those arcs, and then no hold edge at any corner lies more than 0.04 ps under
+flat timing::
+
+    unsafe hold report: as timed, SS_aged: 25 of 714 hold edges over 2 ps under flat timing; the most, +7.46 ps, at req_desc[250] rise
+    unsafe hold report: as timed, TT: 31 of 714 hold edges over 2 ps under flat timing; the most, +6.41 ps, at req_desc[253] rise
+    unsafe hold report: as timed, FF: 28 of 714 hold edges over 2 ps under flat timing; the most, +6.04 ps, at req_desc[253] rise
+    unsafe hold report: adders' internal arcs left out, SS_aged: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.00 ps, at dfi_init_complete[0] fall
+    unsafe hold report: adders' internal arcs left out, TT: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.04 ps, at req_desc[121] fall
+    unsafe hold report: adders' internal arcs left out, FF: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.01 ps, at req_desc[31] fall
+
+When you time the block's hold by its models, keep 8 ps of hold margin at
+the request inputs (``req_valid`` and ``req_desc``); a top that times the
+block flat needs none. The figures are those of the runs at commit 2a9f2de
+on r17's views (record of r17).
 The rest of this section describes the check on r11.
 
 The table gives, for every corner, figure and edge, the range of the derated
