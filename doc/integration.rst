@@ -535,28 +535,33 @@ of the request and tag ports, and requires the files' generation to stop on
 a reasons table without its last entry, since every written case setting and
 exception must match exactly one entry and every entry must match.
 
-On the final database of r16, ``make views`` at commit 680d517 ran the check
-without ``SIGNOFF_REPORT``. Each hand-off file read the same worst slack and
-the same slack at every port as the project's constraints at its corner
-(slack in ps; the sign-off column is from s9's slack check):
+On the final database of r17, ``make views`` at commit 0727b2e ran the check
+without ``SIGNOFF_REPORT`` and passed, and ``make check-handoff-sdc
+SIGNOFF_REPORT=build/signoff/full/report.json`` then ran it again with the
+report of run s10 on the same layout. Each hand-off file read the same worst
+slack and the same slack at every port as the project's constraints at its
+corner (slack in ps; the sign-off column is s10's):
 
 ====== ======= ====== ======== ======= ========
 Mode   Corner  Check  Hand-off Project Sign-off
 ====== ======= ====== ======== ======= ========
-func   SS_aged setup  +43.6    +43.6   +45.5
-func   SS_aged hold   +22.0    +22.0   +22.6
-func   FF      setup  +338.0   +338.0  +338.6
-func   FF      hold   +10.2    +10.2   +9.6
-shift  SS_aged setup  +685.1   +685.1  +695.3
-shift  SS_aged hold   +22.0    +22.0   +22.6
-shift  FF      setup  +977.4   +977.4  +981.5
-shift  FF      hold   +10.2    +10.2   +9.6
+func   SS_aged setup  +36.0    +36.0   +59.5
+func   SS_aged hold   +18.5    +18.5   +19.0
+func   FF      setup  +345.5   +345.5  +346.6
+func   FF      hold   +10.1    +10.1   +9.5
+shift  SS_aged setup  +681.0   +681.0  +689.6
+shift  SS_aged hold   +18.5    +18.5   +19.0
+shift  FF      setup  +975.6   +975.6  +979.2
+shift  FF      hold   +10.1    +10.1   +9.5
 ====== ======= ====== ======== ======= ========
 
-The sign-off column's setup figures are s9's worst slack of each mode and
-corner; its hold figures are the worst of each mode at the corner. The
-target was not run with ``SIGNOFF_REPORT`` naming s9's report, so its 10 ps
-comparison with sign-off was not made on r16.
+The comparison with sign-off failed on one line, ``FAIL: func SS_aged worst
+setup slack is -23.5 ps from sign-off's``, over its 10 ps tolerance. The
+layout tool's timer reads +55.2 ps for the same mode and corner on s10's own
+parasitics (``make report-paths``), so about 19 ps of the difference come
+from the views' SPEF, whose extraction differs from sign-off's, and about
+4 ps from the timers. It lies in the safe direction: timed on the views, the
+block shows less setup slack than sign-off found.
 
 The rest of this section describes the check on r11, with the files of
 release 1.0.
