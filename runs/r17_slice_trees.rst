@@ -131,10 +131,14 @@ hold, FF (ps)                                    +11.1           +9.6           
 standard-cell area (um2, goal at most 17,500)    17,787          16,482          16,441
 standard cells placed                            139,762         120,962         120,578
 core_clk tree cells                              2,788           1,686           1,586
-insertion SS_aged, min, mean, max (spread)       436.1 mean      373.4, 393.7,   329.2, 353.7,
+core_clk insertion SS_aged, min, mean, max       436.1 mean      373.4, 393.7,   329.2, 353.7,
                                                  (43.5)          414.4 (41.0)    381.1 (51.9)
-insertion FF, min, mean, max                     251.0 mean      211.0, 227.8,   191.1, 203.9,
+core_clk insertion FF, min, mean, max            251.0 mean      211.0, 227.8,   191.1, 203.9,
                                                  (28.5)          241.4 (30.4)    222.8 (31.7)
+ring_clk insertion SS_aged, min, mean, max       217.0, 219.6,   199.7, 201.3,   220.7, 222.3,
+                                                 221.8 (4.8)     202.7 (3.0)     225.3 (4.6)
+ring_clk insertion FF, min, mean, max            119.8, 122.5,   111.8, 112.9,   119.5, 120.6,
+                                                 125.5 (5.8)     114.1 (2.3)     121.5 (2.0)
 slowest clock edge, SS_aged (ps, limit 60)       not taken       58.8            58.8
 ===============================================  ==============  ==============  ==============
 
