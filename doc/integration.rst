@@ -3,9 +3,12 @@ Swale-DMC integration notes
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
 Its outline was frozen with the RTL (run r08). The layout described here is
-that of run r17, built from RTL 3782b0b by flow 67ee99e and measured by the
-whole sign-off run s10, which recorded its figures: the layout of release
-1.1 (README, Release 1.1). It gates the SRAM clock pins and the idle units,
+that of run r17, built from RTL 3782b0b by flow 67ee99e: the layout of
+release 1.1 (commit be7c6f3, tag ``v1.1``; README, Release 1.1). It was
+measured by the whole sign-off run s10, which recorded its figures, and its
+release run rel6 rebuilt it from a clean checkout, found every recorded
+figure again, ended in SIGNOFF PASS and wrote the views that these notes
+describe. It gates the SRAM clock pins and the idle units,
 places without kept repair buffers and rebuilds the ``core_clk`` tree, on the
 outline, ports and function of release 1.0 (commit 6bfa7e0, layout r11).
 Figures marked r11, s5 or rel1 are those of release 1.0 and are kept where
@@ -146,13 +149,13 @@ Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port register
                               min, mean, max   early arrival       mean arrival
                               (ps)             (ps)                (ps)
 ============ ========= ====== ================ =================== ===================
-``core_clk`` SS_aged   14,787 329.2, 353.7,    279.0               327.2 (s10)
+``core_clk`` SS_aged   14,787 329.2, 353.7,    279.0               327.2 (s10, rel6)
                               381.1
-``core_clk`` FF        14,787 191.1, 203.9,    163.5               190.0 (s10)
+``core_clk`` FF        14,787 191.1, 203.9,    163.5               190.0 (s10, rel6)
                               222.8
-``ring_clk`` SS_aged   189    220.7, 222.3,    191.2               206.4 (s10)
+``ring_clk`` SS_aged   189    220.7, 222.3,    191.2               206.4 (s10, rel6)
                               225.3
-``ring_clk`` FF        189    119.5, 120.6,    104.6               113.3 (s10)
+``ring_clk`` FF        189    119.5, 120.6,    104.6               113.3 (s10, rel6)
                               121.5
 ============ ========= ====== ================ =================== ===================
 
@@ -164,8 +167,9 @@ mean was 436.1 ps at SS_aged and 251.0 ps at FF, over 14,778 pins, and on
 r16, the earlier candidate of release 1.1, 393.7 ps and 227.8 ps. The
 ``ring_clk`` tree of r17 is built with the slice trees' cells and clusters,
 and arrives about 21 ps later at SS_aged than on r16 (201.3 ps mean). The mean
-arrival at the port registers comes from sign-off's clock check in run s10,
-which measured a skew of 17.4 ps over them at the worst corner.
+arrival at the port registers comes from sign-off's clock check in runs s10
+and rel6, which both measured a skew of 17.4 ps over them at the worst
+corner.
 
 Release 1.1 rebuilt the ``core_clk`` tree: a BUFx24 trunk and branches on
 M6 and M7, one tree a slice of BUFx4 to BUFx12f, and clock gates that drive
@@ -562,6 +566,11 @@ parasitics (``make report-paths``), so about 19 ps of the difference come
 from the views' SPEF, whose extraction differs from sign-off's, and about
 4 ps from the timers. It lies in the safe direction: timed on the views, the
 block shows less setup slack than sign-off found.
+
+In the release run rel6 at commit be7c6f3, ``make views`` rebuilt the views of
+r17 from a clean checkout and ran the check without ``SIGNOFF_REPORT``: it
+passed and read the same hand-off and project slack as the table above at
+every mode, corner and check. The release views are those of rel6.
 
 The rest of this section describes the check on r11, with the files of
 release 1.0.

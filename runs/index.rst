@@ -182,7 +182,7 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 120,962
      - 16,482
    * - r17
-     - GDS, whole sign-off run s10 passed all but a stale pending row; candidate for release 1.1
+     - GDS, signed off (release run rel6, release 1.1); whole sign-off run s10 recorded its figures
      - 3782b0b, 67ee99e
      - +36.0 (ECO passed it on)
      - 0
@@ -213,7 +213,10 @@ sign-off command refuses ``--release`` together with ``--record``; an earlier st
 during routing when the hand-off constraints check failed on r16 in another
 build, and 680d517 mended it. s10 is the whole sign-off run on r17, which
 recorded its figures and failed only on the pending row of the logic's
-power, which r17 meets.
+power, which r17 meets. The release run rel6 on r17, from a clean checkout
+of be7c6f3 with an empty build folder, rebuilt r17, ended in SIGNOFF PASS
+with every recorded figure found again and wrote the views and the GDS: it
+built release 1.1 (commit be7c6f3).
 
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
@@ -227,4 +230,5 @@ and on the RTL with the SRAM and unit clock gates) and
 ``r15_power_recovery.rst`` (r15 and r16, the runs s6 to s9 and the first
 release run rel5, with the power split of release 1.0 and r16) and
 ``r17_slice_trees.rst`` (trials t0 to t5 of the slice trees on r16's
-placement, r17 and s10, and the models' hold at the request inputs).
+placement, r17, s10 and the release run rel6, and the models' hold at the
+request inputs).

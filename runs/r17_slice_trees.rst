@@ -148,6 +148,39 @@ the others in 8 to 11. Setup and hold at every corner passed in s10. The
 slowest clock edge is still the SRAM read gate of channel 0's queue, which
 drives its pin alone.
 
+Release run rel6
+----------------
+
+rel6 is the release run of release 1.1 (commit be7c6f3, tag ``v1.1``). It
+cloned the repository into a clean folder, checked out be7c6f3, put the
+locked limits beside it, and with an empty build folder ran ``make signoff
+SIGNOFF_FLAGS=--release``, then ``make views`` and ``make gds`` in the same
+build, at eight threads and four sign-off jobs: 125 minutes in all, of which
+the flow took 30, the sign-off command and the own checks 91 and the views
+4. The flow rebuilt r17 from synthesis on, and the record check found every
+figure of ``runs/signoff.csv``, written by s10, again: power 36.806 mW, the
+logic's share 17.19 mW, cell area 16,441 um², setup +59.5 ps and hold
++9.5 ps. Its lines::
+
+    PASS  slack        36 of 36 items passed, 1783 s
+    PASS  power        4 of 4 items passed, 2535 s
+    PASS  gatesim      22 of 22 items passed, 3580 s
+    PASS  drc          3 of 3 items passed, 4316 s
+    PASS  mutants      2 of 2 items passed, 4982 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS swale_dmc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own checks: 9 run, 0 failed
+    clock slew check: SS_aged passed, 20543 clock pins within 60.0 ps, worst 58.8 ps at u_ch0.u_queue.u_sram.u_read_gate.u_cell/GCLK
+    hand-off constraints check: PASS, 4 sessions without a warning, worst slack within 1.0 ps and 5376 port slacks within 25 ps of the project's constraints, sign-off's figures not given
+    M7 abstract check: PASS, 26 M7 bands clear, M7 obstructed between them, M1 to M6 obstructed over the 294.624 x 149.58 um die
+
+The mutants check drew as in s8 to s10: 26 of 30 caught with one proved
+equivalent, and 17 of 20 in control logic, with the same seven survivors.
+The testbench's eleven runs took 39.1 s in Verilator (the sum of the runs'
+wall times), against 41.0 s in s10. ``make gds`` found the GDS that the
+sign-off build had merged and exited 0.
+
 The models' hold at the request inputs
 --------------------------------------
 
