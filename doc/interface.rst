@@ -160,7 +160,8 @@ waited longer than its age limit, the channel issues no column command in the
 other direction and none to the other rank until that request has issued. If
 that request is a row miss, the channel also issues no command for any other
 request to its bank address, on either rank. The wait counts from the cycle in
-which the request became the oldest of its channel. The age limit is the
+which the request became the oldest of its channel. The hold takes effect at
+most five cycles after the wait passes the limit. The age limit is the
 ``AGE_LIMIT`` register shifted right by the request's priority field, so
 priority 3 waits an eighth as long.
 
@@ -318,11 +319,11 @@ block synchronizes both, then:
    ``dfi_init_start`` on all four channels with ``dfi_frequency`` and
    ``dfi_freq_fsp`` of the target, waits for ``dfi_init_complete`` to fall on
    all four, and has the clock controller change ``core_clk`` (see Clock
-   change); once ``fsw_clk_ack`` and ``dfi_init_complete`` are high on all four,
-   it drops ``dfi_init_start`` and ``fsw_clk_req`` together, and waits for
-   ``fsw_clk_ack`` to fall; the new timings take effect at most four cycles
-   after the later of ``fsw_clk_ack`` rising and ``dfi_init_complete`` rising
-   on the last channel;
+   change). Once ``fsw_clk_ack`` and ``dfi_init_complete`` are high on all
+   four, it lowers ``fsw_clk_req``, ``dfi_init_start`` falls two cycles later,
+   and the block waits for ``fsw_clk_ack`` to fall. The new timings take
+   effect at most four cycles after the later of ``fsw_clk_ack`` rising and
+   ``dfi_init_complete`` rising on the last channel;
 6. for each channel and rank, loads the stored delay codes into the PHY, or
    retrains where the trained-delay SRAM holds no valid result (see Training);
 7. reopens intake and raises ``fsw_ack``, with ``fsw_error`` low.
@@ -388,7 +389,7 @@ step 5:
    it leaves the period unchanged.
 3. The block synchronizes ``fsw_clk_ack`` in two stages. Once it is high and
    ``dfi_init_complete`` is high on all four channels, the block lowers
-   ``fsw_clk_req`` and drops ``dfi_init_start``.
+   ``fsw_clk_req``, and ``dfi_init_start`` falls two cycles later.
 4. The controller lowers ``fsw_clk_ack`` after ``fsw_clk_req`` has fallen. The
    block goes on to step 6 only after it has seen ``fsw_clk_ack`` low.
 
@@ -402,12 +403,12 @@ rely on this and waits for ``fsw_clk_ack`` as well.
 
 When the PHY wait limit runs out in the handshake before ``fsw_clk_req`` has
 risen, the block drops ``dfi_init_start`` at once. If ``fsw_clk_req`` is high,
-the block keeps it and ``dfi_init_start`` high until ``fsw_clk_ack`` rises and
-then drops both, so that a change the controller has begun still falls inside
-the DFI handshake. The block ends the switch once ``fsw_clk_req`` and
-``fsw_clk_ack`` are both low. ``core_clk`` then runs at the target's period if
-the controller saw ``fsw_clk_req`` in that switch, and at the old one
-otherwise.
+the block keeps it and ``dfi_init_start`` high until ``fsw_clk_ack`` rises, so
+that a change the controller has begun still falls inside the DFI handshake.
+It then lowers ``fsw_clk_req``, and ``dfi_init_start`` falls two cycles
+later. The block ends the switch once ``fsw_clk_req`` and ``fsw_clk_ack`` are
+both low. ``core_clk`` then runs at the target's period if the controller saw
+``fsw_clk_req`` in that switch, and at the old one otherwise.
 
 The PHY wait limit bit of ``ERROR`` is set when the limit runs out, so it can
 be read while the block still waits for ``fsw_clk_ack``. ``STATUS`` shows the
@@ -453,9 +454,9 @@ Resets
 Each reset input is synchronized in its own domain, and acts on a clock edge
 for both assertion and release. The clocks must run during reset. A reset
 takes effect at most five rising edges after the input falls, and ends at
-most four cycles after it rises. The outputs that a core reset drops first
-(below) change on the fourth rising edge, and every other register on the
-fifth.
+most four cycles after it rises. Counted from the first rising edge that
+samples the input low, the outputs that a core reset drops first (below)
+change at the third edge, and every other register at the fifth.
 
 A core reset alone:
 
@@ -481,10 +482,16 @@ and ``STATUS``, and not on ``fsw_ack``. A start that fails leaves
 again. An ``fsw_req`` that arrives during the start sequence waits for its
 end.
 
-A ring reset alone clears the ring node. A register access in flight to the
-core completes there, and its response is dropped. The node takes a flit in
-the first ``ring_clk`` cycle after the reset ends. The ring master and every
-node share ``ring_rst_n``, so no flit is in flight across a ring reset.
+A ring reset alone clears the ring node, except for a register access in
+flight to the core. The node keeps that access until the core has answered
+it, drops the answer, and launches no new access before then. The first
+access after a ring reset therefore waits until the core has finished the
+dropped one, which for an access that a switch holds happens only when the
+switch releases that SRAM. The bound of the Register ring section then runs
+from that release. Counted as for a core reset, the node holds
+``ring_out_valid`` low from the third ``ring_clk`` edge. It takes a flit from
+the first ``ring_clk`` cycle after ``ring_rst_n`` rises. The ring master and
+every node share ``ring_rst_n``, so no flit is in flight across a ring reset.
 
 Register ring
 -------------
