@@ -260,19 +260,27 @@ interval counters keep running through the switch, and the new ``tREFIpb`` is
 loaded when the new timings take effect. The interval cut short by the switch
 counts as one refresh owed, and so does the one cut short by the handshake of
 the start sequence. Refresh runs only while the ``CONTROL`` register's
-refresh bit is set. Note that refresh is not required to keep ranks apart: a
-REFpb to rank 0 and one to rank 1 may follow each other.
+refresh bit is set. Clearing the refresh bit drops every owed refresh, and a
+REFpb already chosen can still leave up to three cycles after the block has
+taken the write, which with a slow ``core_clk`` can be after the write's
+response. Setting the bit starts a new interval with none owed. Note that
+refresh is not required to keep ranks apart: a REFpb to rank 0 and one to
+rank 1 may follow each other.
 
-A REFpb to either rank needs its bank address closed in the shared bank state
-(see Scheduling). If the address is open on either rank, the channel first
-sends PREpb to the rank that holds it, so a REFpb to rank 1 can be preceded by
-a PREpb to rank 0.
+Once the channel has chosen the bank address of a due refresh, it sends no
+command for requests to that address, on either rank, until the REFpb. It
+chooses a due refresh once no queued request needs that address, or when the
+eighth is postponed. A REFpb to either rank needs its bank address closed in
+the shared bank state (see Scheduling). If the address is open on either
+rank, the channel first sends PREpb to the rank that holds it, so a REFpb to
+rank 1 can be preceded by a PREpb to rank 0.
 
 That span is the mode-register writes (at most 36 MRW pairs) and the
-handshake, clock change included, which the PHY wait limit bounds. Set
-``REF_PULL_IN`` to at least the PHY wait limit divided by ``tREFIpb`` of the
-old set point, rounded up, and the PHY wait limit low enough that this fits in
-four bits.
+handshake, clock change included, which the PHY wait limit bounds. The flush
+pulls in ``REF_PULL_IN`` of the set point in use. Set it for each set point to
+at least the longest span of a switch from it (its MRW pairs, and the PHY wait
+limit of any target at the longer of the two periods), in nanoseconds,
+divided by ``tREFIpb`` in nanoseconds, rounded up.
 
 Timing table
 ------------
@@ -294,10 +302,28 @@ Word Fields (bits)
 7    reserved
 ==== ================================================================================
 
-The PHY wait limit bounds, in cycles, the wait for ``dfi_init_complete`` before
-the drain, the handshake of step 5 from the rise of ``dfi_init_start`` until
-the block drops it (the clock change included), and each wait for
-``phy_probe_done``. When it runs out the switch fails.
+The PHY wait limit bounds the wait for ``dfi_init_complete`` before the
+drain, the handshake of step 5 (the clock change included) and each wait for
+``phy_probe_done``. Every wait of a switch uses the target's PHY wait limit,
+counted in cycles of the clock that runs. When a wait runs out, the switch
+fails (see Frequency switch). The table gives each wait at the ports in
+rising edges of ``core_clk``. An output counts at the edge at which it
+changes, and an input at the edge that samples it.
+
+================ ======================= ================================ ==================================
+Wait             Counted from the edge   Last edge at which it counts     When the limit runs out
+================ ======================= ================================ ==================================
+before the drain that first samples      limit + 13, for                  ``fsw_ack`` rises with
+                 ``fsw_req`` high        ``dfi_init_complete`` high on    ``fsw_error`` at edge limit + 15
+                                         all four channels
+handshake        at which                limit - 2, for                   ``dfi_init_start`` falls at edge
+                 ``dfi_init_start``      ``dfi_init_complete`` high on    limit + 1, or later if
+                 rises                   the last channel, and limit - 3  ``fsw_clk_req`` is high (see Clock
+                                         for ``fsw_clk_ack``              change)
+probe            at which                limit, for ``phy_probe_done``    the channel's training fails
+                 ``phy_probe_req``
+                 rises
+================ ======================= ================================ ==================================
 
 Frequency switch
 ----------------
