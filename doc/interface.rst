@@ -178,9 +178,10 @@ DFI commands
 A command occupies one ``core_clk`` cycle and raises ``dfi_cs`` of its rank.
 ``dfi_address[6:0]`` is the CA word of the rising CK edge and
 ``dfi_address[13:7]`` that of the falling edge. ACT and MRW take two
-consecutive cycles to the same rank, and every timing of an ACT or MRW counts
-from its second cycle (ACT-2, MRW-2). With ``dfi_cs`` low, ``dfi_address`` is
-undefined and must be ignored.
+consecutive cycles to the same rank (ACT-1 and ACT-2, MRW-1 and MRW-2). A
+timing that starts at an ACT or MRW counts from its second cycle, and one
+that ends at an ACT or MRW ends at its first cycle. With ``dfi_cs`` low,
+``dfi_address`` is undefined and must be ignored.
 
 ========= ===================== ===================================================
 Command   Code                  Fields
@@ -198,11 +199,12 @@ MRW-2     a[4:0] = 10100        a[12:5] operand
 
 Fields and bits not named are 0.
 
-``dfi_wck_en`` rises with the first column command after WCK has stopped and
-falls after 16 cycles without a column command on that channel.
-``dfi_wck_toggle`` is 2'b11 (fast toggle) in the first two cycles of
-``dfi_wck_en``, 2'b10 (toggle) for the rest of it, and 2'b00 (static low)
-while ``dfi_wck_en`` is low.
+``dfi_wck_en`` rises with the first column command after WCK has stopped,
+and is low from the 17th cycle after the last column command on that
+channel. A column command in that cycle keeps it high, with
+``dfi_wck_toggle`` at 2'b10. ``dfi_wck_toggle`` is 2'b11 (fast toggle) in the
+first two cycles of ``dfi_wck_en``, 2'b10 (toggle) for the rest of it, and
+2'b00 (static low) while ``dfi_wck_en`` is low.
 
 DRAM timing
 -----------
@@ -363,7 +365,8 @@ MRW to MR16 with operand ``{5'b0, current FSP, 1'b0, target FSP}`` (bits 3:2
 FSP-OP, bits 1:0 FSP-WR, each a 2-bit FSP number), then every MR-image word of
 the target and rank whose valid bit is set, in address order, then an MRW to
 MR16 with operand ``{5'b0, target FSP, 1'b0, target FSP}``. The target FSP is
-the one not in use. After a core reset FSP0 is in use.
+the one not in use. After a core reset FSP0 is in use. An MR-image word must
+not address MR16, which the block writes itself.
 
 Outcomes of a switch, which the block reports with ``fsw_ack``:
 
@@ -490,9 +493,10 @@ A core reset alone:
   other output changes, so that no port shows a half-reset value;
 - holds ``dfi_reset_n`` low on every channel, forgets the DRAM state and every
   queued request, and returns no tag for requests accepted before it;
-- lowers ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req``, and clears every
-  register; the controller still raises and lowers ``fsw_clk_ack`` for a
-  change it has begun, and the next switch waits for it to be low;
+- lowers ``fsw_ack``, ``fsw_error`` and ``fsw_clk_req``, clears every
+  register and keeps the contents of every SRAM; the controller still raises
+  and lowers ``fsw_clk_ack`` for a change it has begun, and the next switch
+  waits for it to be low;
 - makes the ring node answer every register access with an error response,
   until at most four ``ring_clk`` cycles after the core reset ends.
 
@@ -503,10 +507,11 @@ it, waits ``tINIT`` cycles, runs steps 4 to 7 of a switch to that set point
 (with FSP0 in use), and sets ``STATUS.started``. The clock must already run at
 that set point's period, so step 5 raises no ``fsw_clk_req`` and waits for no
 ``fsw_clk_ack``. Failures are reported as for a switch, in ``ERROR``
-and ``STATUS``, and not on ``fsw_ack``. A start that fails leaves
-``STATUS.started`` at 0 and intake closed, and a further start write runs it
-again. An ``fsw_req`` that arrives during the start sequence waits for its
-end.
+and ``STATUS``, and not on ``fsw_ack``. A start that fails before its
+handshake has completed leaves ``STATUS.started`` at 0 and intake closed. If
+the start had raised ``dfi_reset_n``, ``dfi_reset_n`` falls at once. A further
+start write runs it again. An ``fsw_req`` that arrives during the start
+sequence waits for its end.
 
 A ring reset alone clears the ring node, except for a register access in
 flight to the core. The node keeps that access until the core has answered
@@ -572,7 +577,9 @@ released (see Registers).
 Registers
 ---------
 
-Addresses are word addresses. Reserved bits read 0 and ignore writes.
+Addresses are word addresses. Reserved bits read 0 and ignore writes. A
+write to a read-only register is answered with the written data and changes
+nothing.
 
 ======= ============== ==== ==========================================================
 Address Name           Type Fields
@@ -594,18 +601,22 @@ Address Name           Type Fields
                             (21); request refused for parity or reserved bits (25:22)
 0x06    SRAM_ADDR      RW   word address (7:0), memory (10:8), channel (12:11)
 0x07    SRAM_WDATA     RW   writing it writes the word at SRAM_ADDR, with its parity
-                            bit computed, and increments the word address
+                            bit computed, and increments the word address. It reads
+                            the last value written (30:0), 0 after reset
 0x08    SRAM_RDATA     RO   reading it reads the word at SRAM_ADDR: data (30:0), parity
                             error on this read (31), and increments the word address
 ======= ============== ==== ==========================================================
 
 The memory field of ``SRAM_ADDR`` selects 0 the trained-delay SRAM, 1 the
 MR-image SRAM, 2 the sweep log, 3 the timing table (channel ignored) and 4 the
-descriptor SRAM. Data narrower than 31 bits is taken from the low bits of
-``SRAM_WDATA``. A ring access to the trained-delay SRAM, the MR-image SRAM, the
-sweep log or the timing table waits while the block uses that SRAM, which may
-take until the end of a switch. An access to the descriptor SRAM never waits
-for the queue, as described below.
+descriptor SRAM. An access to ``SRAM_WDATA`` or ``SRAM_RDATA`` with codes 5
+to 7 is answered with the error bit and leaves ``SRAM_ADDR`` as it was. A
+word address beyond a memory's size selects the word given by its low bits.
+Data narrower than 31 bits is taken from the low bits of ``SRAM_WDATA``. A
+ring access to the trained-delay SRAM, the MR-image SRAM, the sweep log or the
+timing table waits while the block uses that SRAM, which may take until the
+end of a switch. An access to the descriptor SRAM never waits for the queue,
+as described below.
 
 The sequencer and the training engine always take an SRAM ahead of a waiting
 ring access, so ring traffic never delays a switch, a start sequence or
@@ -671,5 +682,6 @@ MR image         a switch, before the clock change  see Frequency switch
 timing table     a switch, before the drain         see Frequency switch
 trained delays   a switch, after the clock change   see Frequency switch
 sweep log        centring after a sweep             see Frequency switch
-any, over ring   ``SRAM_RDATA``                     bit 31 of the read data
+any, over ring   ``SRAM_RDATA``                     bit 31 of the read data, and no
+                                                    ``ERROR`` bit
 ================ ================================== ===================================
