@@ -83,7 +83,6 @@ module dmc_picker #(
   logic         age_write;
   logic         age_rank;
   logic [3:0]   age_bank;
-  logic         age_miss;
 
   // registered flags
   logic [D-1:0] ready_q;
@@ -104,11 +103,13 @@ module dmc_picker #(
     end
   end
 
-  // Ready flags for the next cycle's grant. Past the age limit a row miss also
-  // holds back every other entry of its bank, because the other rank's entries
-  // share the bank machine and could otherwise keep reopening it. Column
-  // commands to the other rank are held too, since each one restarts the
-  // rank-to-rank gap that the oldest entry waits for.
+  // Ready flags for the next cycle's grant. Past the age limit the oldest
+  // entry holds every command of the other entries to its bank address, on
+  // both ranks, row hit or row miss alike. Otherwise another entry's PREpb
+  // can close its row while it waits for tRCD, and with tRCD above tRAS the
+  // two would reopen the bank in turn without end. Column commands in the
+  // other direction or to the other rank are held as well, since each one
+  // restarts a turnaround or rank-to-rank gap that the oldest entry waits for.
   logic [D-1:0] ready_next;
   logic [D-1:0] cas_next;
   logic [D-1:0] act_next;
@@ -128,9 +129,8 @@ module dmc_picker #(
       bank      = entry_bank[4*i +: 4];
       open      = bank_open[bank];
       hit       = open && (bank_rank[bank] == entry_rank[i]) && entry_row_match[i];
-      age_block = age_on && ((entry_write[i] != age_write) || (entry_rank[i] != age_rank)
-                          || (age_miss && (bank == age_bank)));
-      age_hold  = age_on && age_miss && (bank == age_bank) && !oldest_q[i];
+      age_block = age_on && ((entry_write[i] != age_write) || (entry_rank[i] != age_rank));
+      age_hold  = age_on && (bank == age_bank) && !oldest_q[i];
       cas_legal = hit && bank_cas[bank] && chan_cas_ok[{entry_write[i], entry_rank[i], bank[3:2]}] && !age_block;
       pre_legal = !hit && bank_pre[bank];
       act_legal = bank_act[bank] && chan_act_ok[entry_rank[i]];
@@ -200,8 +200,7 @@ module dmc_picker #(
     end
   end
 
-  assign limit    = {1'b0, cfg_age_limit} >> oldest_priority;
-  assign age_miss = !(|(oldest_q & cas_q));
+  assign limit = {1'b0, cfg_age_limit} >> oldest_priority;
 
   // Count the oldest entry's wait from the cycle it became the oldest. A
   // change of the oldest entry clears the count, and the limit stays passed
