@@ -32,6 +32,7 @@ const
   READY_COUNTS_REGISTER: true;
   HOLD_OTHER_RANK: true;
   HOLD_ALL_OF_BANK: true;
+  HOLD_BANK_OF_HIT: true;
 
 type
   entry_t: 0..ENTRIES - 1;
@@ -42,7 +43,7 @@ type
   timer_t: 0..TIMER_MAX;
 
   -- elapsed cycles, each saturating at the largest limit it is compared with
-  since_rcd_ras_t: 0..T_RAS;
+  since_rcd_ras_t: 0..(T_RCD > T_RAS ? T_RCD : T_RAS);
   since_rp_t: 0..T_RP;
   since_rtp_t: 0..T_RTP;
   since_wr_t: 0..T_WR;
@@ -249,7 +250,7 @@ begin
   for r: rank_t do
     for b: bank_t do
       alias d: dram[r][b] do
-      if d.since_act < T_RAS then d.since_act := d.since_act + 1; endif;
+      if d.since_act < T_RCD | d.since_act < T_RAS then d.since_act := d.since_act + 1; endif;
       if d.since_pre < T_RP then d.since_pre := d.since_pre + 1; endif;
       if d.since_rd < T_RTP then d.since_rd := d.since_rd + 1; endif;
       if d.since_wr < T_WR then d.since_wr := d.since_wr + 1; endif;
@@ -294,7 +295,7 @@ begin
     for b: bank_t do
       dram[r][b].open := false;
       undefine dram[r][b].row;
-      dram[r][b].since_act := T_RAS;
+      dram[r][b].since_act := T_RCD > T_RAS ? T_RCD : T_RAS;
       dram[r][b].since_pre := T_RP;
       dram[r][b].since_rd := T_RTP;
       dram[r][b].since_wr := T_WR;
@@ -375,7 +376,8 @@ procedure cycle(offered: boolean; incoming: request_r);
                 (entry[e].req.write != entry[oldest].req.write |
                  HOLD_OTHER_RANK & entry[e].req.rank != entry[oldest].req.rank) |
               (HOLD_ALL_OF_BANK | entry[e].kind = K_CAS) &
-                entry[oldest].kind != K_CAS & entry[e].req.bank = entry[oldest].req.bank;
+                (HOLD_BANK_OF_HIT | entry[oldest].kind != K_CAS) &
+                entry[e].req.bank = entry[oldest].req.bank;
             if blocked then
               candidate[e] := false;
             endif;
