@@ -157,20 +157,28 @@ Order is kept only where it matters:
 
 Row hits first can starve a request. When the oldest request of a channel has
 waited longer than its age limit, the channel issues no column command in the
-other direction and none to the other rank until that request has issued. If
-that request is a row miss, the channel also issues no command for any other
-request to its bank address, on either rank. The wait counts from the cycle in
-which the request became the oldest of its channel. The hold takes effect at
-most five cycles after the wait passes the limit. The age limit is the
+other direction and none to the other rank until that request has issued. It
+also issues no command for any other request to that request's bank address,
+on either rank, whether that request is a row hit or a row miss. The wait
+counts from the cycle in which the request became the oldest of its channel.
+The hold takes effect at most six cycles after the wait passes the limit. The
+age limit is the
 ``AGE_LIMIT`` register shifted right by the request's priority field, so
 priority 3 waits an eighth as long.
 
 The rank rule is needed because every column command to one rank restarts the
 rank-to-rank gap (``tRRD_RANK`` or ``tWWD_RANK``) of the other. Row hits to
 rank 0 granted every ``tCCD_S`` would otherwise keep a row-hit read to rank 1
-waiting for as long as they arrive. With the rule, the oldest request issues
-at the latest when the constraints that held it at its age limit have run
-out, and no new command can renew them.
+waiting for as long as they arrive. The bank rule is needed for a row hit
+too, because a table may hold a ``tRCD`` longer than ``tRAS``. Another
+request's PREpb to that bank address would otherwise be legal while the
+oldest request waits for ``tRCD``, and each one would cost it a new ACT and a
+new ``tRCD``. With these rules no new command can renew the constraints that
+held the oldest request at its age limit. A column command of another row
+hit in the same direction and to the same rank is not held, and can still
+start one column gap just before those constraints run out, so the oldest
+request issues at the latest one ``tCCD_L`` and one ``tCCD_S`` (each grown as
+after a BL32 command) after they have run out.
 
 DFI commands
 ------------

@@ -175,9 +175,9 @@ configuration. Two ranks together with row misses within a rank are covered
 by neither.
 
 The model applies the age limit in the grant cycle, from the oldest entry's
-current direction, rank, bank and row-hit flag. The RTL registers these and
-applies the hold through the ready flags, so its hold takes effect a few
-cycles after the limit has passed. The model does not cover that lag. The
+current direction, rank and bank. The RTL registers these and applies the
+hold through the ready flags, so its hold takes effect up to six cycles after
+the limit has passed. The model does not cover that lag. The
 testbench's scoreboard allows 6 cycles past the limit before it counts a held
 command as a miss.
 
@@ -186,19 +186,20 @@ Results
 
 Both models pass with every decision below in place, the picker in both
 configurations. Figures are from one ``make model`` run on four threads (the
-default), which took 10 minutes 24 seconds with its 17 cases.
+default), which took 9 minutes 36 seconds with its 18 cases.
 
 =============== ========== ============ ========
 Model           States     Rules fired  Run time
 =============== ========== ============ ========
 fsw             450,877    1,919,868    7 s
-picker          3,572,489  32,152,401   120 s
-picker_one_rank 4,006,128  36,055,152   118 s
+picker          3,511,397  31,602,573   113 s
+picker_one_rank 3,982,816  35,845,344   114 s
 =============== ========== ============ ========
 
-The two picker cases added with ranks took 106 s
-(``picker_age_direction_only``, 1,400,856 states) and 59 s
-(``picker_age_bank_cas_only``, 864,688 states) on one thread in that run.
+The three picker cases of the age limit took 82 s
+(``picker_age_direction_only``, 1,190,505 states), 53 s
+(``picker_age_bank_cas_only``, 864,688 states) and 26 s
+(``picker_age_bank_of_miss_only``, 542,360 states) on one thread in that run.
 
 Decisions
 ---------
@@ -346,13 +347,10 @@ case drops the rank term, offers reads only and doubles the bound to 24
 cycles, and still fails. In the trace, RD rk0 B0 R0 is offered in cycle 0,
 RD rk1 B0 R0 in cycle 3 and further reads to rank 0 in cycles 8, 14, 19 and
 26. The read to rank 1 is past its age limit when its row is first opened,
-with ACT in cycle 13. After each of its ACTs (cycles 13, 20 and 27) a read to
-rank 0 on bank 1 is granted two cycles later and restarts ``tRRD_RANK``, and
-the PRE for the younger read to rank 0 on bank 0 then closes the row again
-(cycles 17 and 24), because a row hit does not hold its bank. Run on four
-threads, the same case can end in another trace, in which eight reads to
-rank 0 on one bank are granted every second cycle while the row of the read
-to rank 1 stays open. The rule was first found in simulation. The testbench's ``latency``
+with ACT in cycle 13. Reads to rank 0 on bank 1 are then granted every
+second cycle from cycle 15 to 29, each restarting ``tRRD_RANK``, while the
+row of the read to rank 1 stays open. The rule was first found in
+simulation. The testbench's ``latency``
 run sends 400 row hits to rank 0 and one read to rank 1 and bounds that
 read's wait, but does not replay this trace.
 
@@ -375,6 +373,18 @@ other entry of the bank that needs a PRE or an ACT is ready only when the
 oldest entry is, and the older entry wins. The one-rank configuration run
 with the weaker hold reached the same 4,006,128 states.
 
+**The bank held for a row hit too** (``picker_age_bank_of_miss_only``). Once
+the oldest entry's ACT has made it a row hit, another entry's PRE to its
+bank address is legal while it waits for ``tRCD``, and with ``tRCD`` above
+``tRAS`` the two reopen the bank in turn without end. The picker therefore
+holds every other entry of the oldest entry's bank address whether that
+entry is a row hit or a row miss. The case holds the bank for a row miss
+alone, with ``tRCD`` 3 and ``tRAS`` 1, and fails. In the trace, RD rk0 B0 R0
+is offered in cycle 0 and RD rk1 B0 R0 in cycle 3. ACT rk0 B0 is granted in
+cycles 3, 9 and 14 and PRE rk0 B0 in cycles 6 and 11, and the check fails in
+cycle 16. The testbench's ``order`` run checks the rule on the RTL with
+``tRCD`` 40 and two reads to rows of one rank at one bank address.
+
 **Age counter.** The counter starts at allocation, and the age limit applies
-to the oldest valid entry. That entry's registered row-hit flag decides
-whether the other entries of its bank address are held.
+to the oldest valid entry. The other entries of its bank address are held
+whatever that entry's row state.
