@@ -27,8 +27,8 @@ Testbench runs are named as in the specification, section Verification.
        the open row never gets its PRE.
      - high
      - An age limit in ``AGE_LIMIT``, shortened by priority. Past it the
-       picker grants no column command in the other direction, and none to
-       the oldest entry's bank if that entry is a miss, until it issues.
+       picker grants no column command in the other direction, and no
+       command to the oldest entry's bank address, until it issues.
      - run ``mixed``, with a bound on every request's latency
    * - R2
      - A BL32 write to column 2 and a BL16 read to column 3 compare unequal,
