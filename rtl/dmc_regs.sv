@@ -83,7 +83,6 @@ module dmc_regs #(
   logic        req_sync;
   logic        take;
   logic        waiting;
-  logic        aborted;
   logic        sram_access;
   logic        sram_memory_valid;
   logic [1:0]  channel;
@@ -201,18 +200,22 @@ module dmc_regs #(
       answer       = 1'b1;
       answer_error = sram_access;
     end else if (finish_sram) begin
-      answer       = !aborted && req_sync;
+      answer       = 1'b1;
       answer_data  = {target_rerr, target_rdata};
       answer_error = target_refused;
     end
   end
 
-  // The acknowledge follows the request during a core reset, so that an
-  // access in flight gets the error response that is loaded here.
+  // During a core reset the acknowledge follows the request, and the error
+  // response is loaded while no acknowledge is up. An answer already
+  // acknowledged stays until the request falls, because the ring node may be
+  // capturing it.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       ring_ack_valid <= req_sync;
-      ring_rsp_error <= 1'b1;
+      if (!ring_ack_valid) begin
+        ring_rsp_error <= 1'b1;
+      end
     end else if (answer) begin
       ring_ack_valid <= 1'b1;
       ring_rsp_error <= answer_error;
@@ -221,7 +224,7 @@ module dmc_regs #(
     end
   end
 
-  assign rsp_load = rst || answer;
+  assign rsp_load = (rst && !ring_ack_valid) || answer;
 
   dmc_icg u_rsp_gate (
     .clk         (clk),
@@ -239,17 +242,14 @@ module dmc_regs #(
   end
 
   // run an SRAM access
-  // A request that a ring reset drops still completes here, without an answer.
   always_ff @(posedge unit_clk) begin
     if (rst) begin
       waiting    <= 1'b0;
-      aborted    <= 1'b0;
       acc_req    <= 4'h0;
       tt_acc_req <= 1'b0;
       acc_write  <= 1'b0;
     end else if (take && sram_access && sram_memory_valid) begin
       waiting    <= 1'b1;
-      aborted    <= 1'b0;
       acc_write  <= ring_req_write;
       tt_acc_req <= (memory == 3'd3);
       for (int ch = 0; ch < 4; ch++) begin
@@ -259,8 +259,6 @@ module dmc_regs #(
       waiting    <= 1'b0;
       acc_req    <= 4'h0;
       tt_acc_req <= 1'b0;
-    end else if (waiting && !req_sync) begin
-      aborted <= 1'b1;
     end
   end
 

@@ -52,11 +52,15 @@ module dmc_ring_node (
 
   // access held in the node
   logic        busy;
+  logic        answer_due;
+  logic        hold_request;
   logic        hold_write;
   logic        hold_spare;
   logic [7:0]  hold_addr;
   logic [31:0] hold_wdata;
   logic        launch;
+  logic        launch_load;
+  logic        retire;
   logic        complete;
   logic [31:0] complete_data;
   logic [47:0] complete_flit;
@@ -110,17 +114,20 @@ module dmc_ring_node (
   assign error_flit   = {1'b1, in_kind[0], 4'd0, 1'b1, in_spare, in_addr, 32'd0};
 
   // launch once the core has dropped its last acknowledge
-  assign launch        = busy && !req_valid && !ack_sync;
-  assign complete      = req_valid && ack_sync;
+  assign launch        = busy && !node_reset && !req_valid && !ack_sync;
+  assign retire        = req_valid && ack_sync;
+  assign complete      = answer_due && ack_sync;
   assign complete_data = rsp_error ? 32'd0 : (hold_write ? hold_wdata : rsp_rdata);
   assign complete_flit = {1'b1, hold_write, 4'd0, rsp_error, hold_spare, hold_addr, complete_data};
 
-  // A ring reset drops the request. An access that the core has taken
-  // still completes there, and the core sends no acknowledge for it.
+  // A ring reset drops the held access, but its request stays up until the
+  // core acknowledges it, and that answer is discarded. The core then sees
+  // every handshake whole, and the next access waits for the acknowledge to
+  // fall like any other.
   always_ff @(posedge clk) begin
     if (node_reset) begin
-      busy      <= 1'b0;
-      req_valid <= 1'b0;
+      busy       <= 1'b0;
+      answer_due <= 1'b0;
     end else begin
       if (local_accept) begin
         busy <= 1'b1;
@@ -128,10 +135,26 @@ module dmc_ring_node (
         busy <= 1'b0;
       end
       if (launch) begin
-        req_valid <= 1'b1;
+        answer_due <= 1'b1;
       end else if (complete) begin
-        req_valid <= 1'b0;
+        answer_due <= 1'b0;
       end
+    end
+  end
+
+  // While the core is in reset too, the request is raised and held, since
+  // the registers then follow it with their acknowledge. It leaves a power-up
+  // from a known level this way, and still falls only on an acknowledge.
+  // Clearing it instead would break the handshake after a core reset, when
+  // the node still sees the reset for up to two ring cycles while the registers
+  // already take requests.
+  assign hold_request = node_reset && core_rst_sync;
+
+  always_ff @(posedge clk) begin
+    if (hold_request || launch) begin
+      req_valid <= 1'b1;
+    end else if (retire) begin
+      req_valid <= 1'b0;
     end
   end
 
@@ -150,17 +173,21 @@ module dmc_ring_node (
     hold_wdata <= ring_in_data[31:0];
   end
 
-  // hold the fields to the core until the next launch
+  // Hold the fields to the core until the next launch. A request raised in
+  // a reset reads ID, which changes nothing if the core has just left its
+  // reset and takes it.
+  assign launch_load = launch || (hold_request && !req_valid);
+
   dmc_icg u_launch_gate (
     .clk         (clk),
-    .enable      (launch),
+    .enable      (launch_load),
     .test_enable (test_mode),
     .gated_clk   (launch_clk)
   );
 
   always_ff @(posedge launch_clk) begin
-    req_write  <= hold_write;
-    req_addr   <= hold_addr[3:0];
+    req_write  <= hold_write && !node_reset;
+    req_addr   <= node_reset ? 4'd0 : hold_addr[3:0];
     req_wdata  <= hold_wdata[30:0];
   end
 
