@@ -121,10 +121,11 @@ module dmc_regs #(
 
   // Stop the block's clock outside a ring access. The request synchronizer
   // stays on the free-running clock, so that a request is seen. The gate also
-  // opens for the reset, until the acknowledge has fallen, while an SRAM
-  // access is in flight, and for every error and injection pulse from the
-  // other units.
-  assign unit_enable = rst || req_sync || ring_ack_valid || waiting || (|error_set) || (|inject_done);
+  // opens for the reset, until the acknowledge has fallen, and for every
+  // error and injection pulse from the other units. An SRAM access in flight
+  // needs no term of its own, because the ring node holds its request until
+  // the acknowledge.
+  assign unit_enable = rst || req_sync || ring_ack_valid || (|error_set) || (|inject_done);
 
   dmc_icg u_unit_gate (
     .clk         (clk),
