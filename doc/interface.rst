@@ -506,7 +506,9 @@ A core reset alone:
   and lowers ``fsw_clk_ack`` for a change it has begun, and the next switch
   waits for it to be low;
 - makes the ring node answer every register access with an error response,
-  until at most four ``ring_clk`` cycles after the core reset ends.
+  until at most four ``ring_clk`` cycles after the core reset ends, except an
+  access that the core answered before the reset took effect, which keeps
+  that answer.
 
 After release every channel is quiesced and intake stays closed until the
 start sequence, written to ``CONTROL`` over the ring, has finished: the block reads the chosen set
@@ -525,9 +527,9 @@ A ring reset alone clears the ring node, except for a register access in
 flight to the core. The node keeps that access until the core has answered
 it, drops the answer, and launches no new access before then. The first
 access after a ring reset therefore waits until the core has finished the
-dropped one, which for an access that a switch holds happens only when the
-switch releases that SRAM. The bound of the Register ring section then runs
-from that release. Counted as for a core reset, the node holds
+dropped one, and is answered within twice the bound of the Register ring
+section. A dropped access that a switch holds finishes only when the switch
+releases that SRAM, and the bound then runs from that release. Counted as for a core reset, the node holds
 ``ring_out_valid`` low from the third ``ring_clk`` edge. It takes a flit from
 the first ``ring_clk`` cycle after ``ring_rst_n`` rises. The ring master and
 every node share ``ring_rst_n``, so no flit is in flight across a ring reset.
@@ -555,9 +557,13 @@ leaves one ``ring_clk`` cycle after it arrives. A response leaves in the first
 cycle with no flit to forward. A write response carries the written data.
 
 Only one access to this node may be outstanding. A request that arrives while
-one is outstanding, an unknown address, or any access during a core reset is
-answered with the error bit set and data 0. A response has hop count 0 and
-the request's address and spare bit.
+one is outstanding, an unknown address, an access that arrives during a core
+reset, and an access that the core has not answered when a core reset takes
+effect are answered with the error bit set and data 0. A response has hop
+count 0 and the request's address and spare bit.
+
+``ring_clk`` may run slower than 200 MHz, and any of its cycles may be
+stretched, as long as neither phase is shorter than at 200 MHz.
 
 An access crosses into ``core_clk`` and back through two-flop synchronizers.
 Counted from the ``ring_clk`` edge at which this node takes the request to the

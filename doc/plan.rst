@@ -722,8 +722,8 @@ registers must still settle. The ring node is not gated.
        ``busy``, ``busy_q``, ``acc_armed`` low
    * - register block
      - ``u_regs.u_unit_gate``
-     - ``rst``, ``req_sync``, ``ring_ack_valid``, ``waiting``, any bit of
-       ``error_set`` or ``inject_done``
+     - ``rst``, ``req_sync``, ``ring_ack_valid``, any bit of ``error_set``
+       or ``inject_done``
 
 Each term comes from a register and holds the gate open as follows.
 
@@ -771,10 +771,6 @@ Each term comes from a register and holds the gate open as follows.
    * - ``ring_ack_valid``
      - the register block's acknowledge to the ring node
      - until the acknowledge has fallen after the request
-   * - ``waiting``
-     - the register block's SRAM access in flight
-     - until the access completes, also when a ring reset has dropped its
-       request and no answer is sent
    * - ``error_set``, ``inject_done``
      - one-cycle outputs of the channels and the sequencer, 26 ``ERROR`` bits
        and 17 ``PARITY_INJECT`` clears
@@ -1050,9 +1046,13 @@ latency     uncontended row misses, row hits, BL32 and auto-precharge hits,  ``F
                                                                              oldest request within the age
                                                                              bound
 core_reset  the core reset alone at random phases in mid-traffic, an         port checkers, refusal until
-            access in the first cycle after it ends                          the start sequence ends
-ring_reset  the ring reset alone at random phases in mid-traffic, an         port checkers, the first flit
-            access in the first ring cycle after it ends                     after release taken
+            access in the first cycle after it ends, and a core reset        the start sequence ends, an
+            while ``ring_clk`` is stretched after a STATUS read has          answered read kept
+            reached the core
+ring_reset  16 ring resets at ``core_clk`` 6.25 ns during a write in         port checkers, the first flit
+            flight, each followed by a read of ``ID`` in the first ring      after release taken, each read
+            cycle after release, then the ring reset alone at random         given its own answer
+            phases in mid-traffic
 switch      switches under traffic with a period change and refresh          protocol held across the
             postponed to the limit, then back-to-back switches, each         change, tMRD before
             channel in turn with the longest MRW sequence                    ``dfi_init_start``
@@ -1061,9 +1061,11 @@ switch_fail each failure before and after the clock change, each followed    ``f
 parity      injection into every SRAM and at the request port, refused       specified outcomes, each
             requests among back-to-back reads                                refused tag in the first free
                                                                              tag slot
-order       overlapping BL16 and BL32 reads and writes in both orders,       acceptance order where required
-            then on every channel an older write in each queue entry
-            with overlapping younger reads in all the others
+order       overlapping BL16 and BL32 reads and writes in both orders,       acceptance order where required,
+            then on every channel an older write in each queue entry         the oldest read's row kept open
+            with overlapping younger reads in all the others, then with      past its age limit
+            ``tRCD`` 40 and ``tRAS`` 1 two reads to rows of one bank
+            address
 mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
             behind hits, two-rank traffic
 =========== ================================================================ ===============================
@@ -1084,9 +1086,7 @@ starts the block, which opens every unit gate for ring accesses and for a
 start. ``core_reset`` resets every gated unit in mid-traffic, ``switch`` and
 ``switch_fail`` take the sequencer, the MR writers and the training engines
 through their steps, and ``parity`` and ``switch_fail`` set ``ERROR`` bits and
-clear ``PARITY_INJECT`` bits through the register block's gate. No run resets
-the ring while the register block waits for an SRAM, which is the only case
-in which ``waiting`` alone holds that gate open.
+clear ``PARITY_INJECT`` bits through the register block's gate.
 
 The frequency-switch handshake and the picker's state pipeline are also
 model-checked in two small Murphi models (``make model``), described in their
