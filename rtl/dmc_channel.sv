@@ -358,6 +358,7 @@ module dmc_channel #(
     .dram_ready       (dfi_reset_n),
     .refresh_interval (refresh_interval),
     .refresh_pull_in  (refresh_pull_in),
+    .row_cycle        (load_rc),
     .swapped          (swapped),
     .allowed          (refresh_allowed),
     .hold             (refresh_hold),

@@ -9,6 +9,7 @@ module dmc_refresh (
   input  logic        dram_ready,
   input  logic [12:0] refresh_interval,
   input  logic [3:0]  refresh_pull_in,
+  input  logic [6:0]  row_cycle,
   input  logic        swapped,
 
   // channel state
@@ -41,11 +42,11 @@ module dmc_refresh (
   logic [12:0]       interval_count;
   logic              tick;
   logic signed [5:0] due [2];
-  logic [3:0]        next_bank [2];
+  logic signed [6:0] due_next [2];
   logic [1:0]        sent;
+  logic [3:0]        pair;
+  logic [1:0]        done;
   logic              committed;
-  logic              target_rank;
-  logic [3:0]        target_bank;
   logic              flushing;
   logic              running;
   logic [1:0]        want;
@@ -66,38 +67,60 @@ module dmc_refresh (
     end
   end
 
+  // Owe nothing before the swap that ends the start sequence. The DRAM holds
+  // no data yet, and the start holds refresh through the mode-register
+  // writes and a handshake that only the PHY wait limit bounds, which can
+  // span more than eight intervals at a slow set point.
+  logic fresh;
+
+  always_ff @(posedge clk) begin
+    if (rst || !dram_ready) begin
+      fresh <= 1'b1;
+    end else if (!hold || swapped) begin
+      fresh <= 1'b0;
+    end
+  end
+
   // count due refreshes per rank; the interval cut short by a swap counts as owed
   assign sent[0] = grant && request_ref && !request_rank;
   assign sent[1] = grant && request_ref && request_rank;
 
   for (genvar r = 0; r < 2; r++) begin : g_due
-    logic signed [6:0] due_sum;
-
-    assign due_sum = 7'(due[r]) + 7'(tick) + 7'(running && swapped) - 7'(sent[r]);
+    assign due_next[r] = 7'(due[r]) + 7'(tick) + 7'(running && swapped) - 7'(sent[r]);
 
     always_ff @(posedge clk) begin
-      if (rst || !running) begin
+      if (rst || !running || (fresh && !swapped)) begin
         due[r] <= '0;
-      end else if (due_sum > 7'sd31) begin
+      end else if (due_next[r] > 7'sd31) begin
         due[r] <= 6'sd31;
       end else begin
-        due[r] <= 6'(due_sum);
+        due[r] <= 6'(due_next[r]);
       end
     end
   end
 
-  // Refresh the banks of a rank in a fixed order, so that each bank is
-  // refreshed once in every sixteen intervals whatever the traffic. Rank 1
-  // starts half a turn after rank 0, because both ranks share one bank machine
-  // per bank and its tRFCpb can exceed tREFIpb. Ranks that refreshed the same
-  // bank in turn would each wait out the other's tRFCpb.
-  for (genvar r = 0; r < 2; r++) begin : g_order
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        next_bank[r] <= 4'(8 * r);
-      end else if (sent[r]) begin
-        next_bank[r] <= next_bank[r] + 4'd1;
-      end
+  // Refresh the ranks in pairs, rank 0 bank p with rank 1 bank p+8, so that
+  // each rank walks its sixteen banks in a fixed order. Both ranks share one
+  // bank machine per bank, and its tRFCpb can exceed tREFIpb. A pair ends
+  // only when both ranks have refreshed, so the two refreshes of a bank
+  // machine stay eight pairs apart and neither rank can hold the other back.
+  logic [3:0] bank_of [2];
+  logic [1:0] pending;
+  logic       pair_end;
+
+  assign bank_of[0] = pair;
+  assign bank_of[1] = pair ^ 4'd8;
+  assign pair_end   = (sent[0] && done[1]) || (sent[1] && done[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair <= '0;
+      done <= '0;
+    end else if (pair_end) begin
+      pair <= pair + 4'd1;
+      done <= '0;
+    end else begin
+      done <= done | sent;
     end
   end
 
@@ -120,58 +143,75 @@ module dmc_refresh (
     end
   end
 
-  // Send a due refresh while its bank has no queued entry, and postpone it
-  // while requests wait there, until the postponement limit nears.
-  logic [1:0] ready;
-  logic [1:0] start_rank;
-  logic       rank_choice;
+  // Start a pair while a refresh is due and neither of its banks has a
+  // queued entry, and postpone it while one has, until a rank owes eight.
+  // Both ranks of a postponed pair then owe eight and must refresh within one
+  // interval. Such a pair starts tRC early and holds its refreshes until the
+  // eighth falls due, so that a row opened just before its banks are blocked
+  // has closed by then.
+  logic [1:0] forced;
+  logic       lead;
+  logic       queued;
   logic       start;
+  logic       early;
 
-  // Commit a refresh that is not yet urgent only once its rank and bank
-  // timers allow it. The unit holds one target at a time, and a target left
-  // waiting on tPBR2PBR or on tRFCpb of the bank machine that both ranks share
-  // would keep the other rank from refreshing in the meantime.
+  assign lead = (interval_count >= 13'd2) && (interval_count <= 13'(row_cycle) + 13'd3);
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      want[r]       = running && (due[r] > floor);
-      urgent[r]     = want[r] && (due[r] >= 6'sd8);
-      ready[r]      = chan_ref_ok[r] && (bank_open[next_bank[r]] || bank_act_ok[next_bank[r]]);
-      start_rank[r] = want[r] && (urgent[r]
-                   || (ready[r] && (queue_empty || flushing || !bank_queued[next_bank[r]])));
+      want[r]   = running && (due_next[r] > 7'(floor));
+      forced[r] = want[r] && (due_next[r] >= 7'sd8);
+      urgent[r] = forced[r] || (want[r] && (due_next[r] == 7'sd7) && lead);
     end
   end
 
-  // prefer the urgent rank, then the ready one
-  assign rank_choice = start_rank[1] && (!start_rank[0] || (urgent[1] && !urgent[0])
-                    || ((urgent[1] == urgent[0]) && ready[1] && !ready[0]));
+  assign queued = (bank_queued[bank_of[0]] && !done[0]) || (bank_queued[bank_of[1]] && !done[1]);
 
-  // A committed refresh still completes under the hold; only new ones wait.
-  assign start       = !committed && allowed && !hold && start_rank[rank_choice];
+  // A committed pair still completes under the hold; only new ones wait.
+  assign start = !committed && allowed && !hold && (|want)
+              && ((|urgent) || queue_empty || flushing || !queued);
 
   always_ff @(posedge clk) begin
     if (rst || !running) begin
-      committed   <= 1'b0;
-      target_rank <= 1'b0;
-      target_bank <= '0;
-    end else if (start) begin
-      committed   <= 1'b1;
-      target_rank <= rank_choice;
-      target_bank <= next_bank[rank_choice];
-    end else if (grant && request_ref) begin
       committed <= 1'b0;
+      early     <= 1'b0;
+    end else if (start) begin
+      committed <= 1'b1;
+      early     <= !(|forced) && queued && !queue_empty && !flushing;
+    end else begin
+      if (pair_end) begin
+        committed <= 1'b0;
+      end
+      if (|forced) begin
+        early <= 1'b0;
+      end
     end
   end
 
-  // close the target bank first if it is open in either rank
-  logic target_open;
-  logic target_rank_open;
-  logic pre_ready;
-  logic ref_ready;
+  // close the pair's banks, then refresh them, precharges first
+  logic [1:0] to_close;
+  logic [1:0] ready;
+  logic       pick;
 
-  assign target_open      = bank_open[target_bank];
-  assign target_rank_open = bank_rank[target_bank];
-  assign pre_ready        = target_open && !bank_busy[target_bank] && bank_pre_ok[target_bank] && chan_pre_ok[target_rank_open];
-  assign ref_ready        = !target_open && bank_act_ok[target_bank] && chan_ref_ok[target_rank];
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic pre_ready;
+      logic ref_ready;
+      pending[r]  = committed && !done[r];
+      to_close[r] = bank_open[bank_of[r]];
+      pre_ready   = to_close[r] && !bank_busy[bank_of[r]] && bank_pre_ok[bank_of[r]]
+                 && chan_pre_ok[bank_rank[bank_of[r]]];
+      ref_ready   = !to_close[r] && bank_act_ok[bank_of[r]] && chan_ref_ok[r] && !early;
+      ready[r]    = pending[r] && (pre_ready || ref_ready);
+    end
+  end
+
+  assign pick = ready[1] && (!ready[0] || (to_close[1] && !to_close[0]));
+
+  // The slot after a grant cannot take a special command. Keep the request
+  // up through it while the other bank has a command ready, so that no entry
+  // takes the slot and renews that command's rank timers.
+  logic picked;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,18 +220,21 @@ module dmc_refresh (
       request_ref  <= 1'b0;
       request_rank <= 1'b0;
       request_bank <= '0;
+      picked       <= 1'b0;
     end else begin
-      request      <= committed && allowed && !grant && (pre_ready || ref_ready);
-      request_pre  <= target_open;
-      request_ref  <= !target_open;
-      request_rank <= target_open ? target_rank_open : target_rank;
-      request_bank <= target_bank;
+      request      <= running && allowed && (grant ? ready[!picked] : (|ready));
+      request_pre  <= to_close[pick];
+      request_ref  <= !to_close[pick];
+      request_rank <= to_close[pick] ? bank_rank[bank_of[pick]] : pick;
+      request_bank <= bank_of[pick];
+      picked       <= pick;
     end
   end
 
   always_comb begin
     refresh_block = '0;
-    refresh_block[target_bank] = committed;
+    refresh_block[bank_of[0]] = pending[0];
+    refresh_block[bank_of[1]] = pending[1];
   end
 
   assign busy = committed;
