@@ -77,7 +77,8 @@
       "+test=parity",
       "+test=order",
       "+test=mixed +seed=1",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=refresh"
     ]
   },
   "spec": "doc/plan.rst",
