@@ -262,35 +262,49 @@ Refresh is per bank. Every ``tREFIpb`` cycles one REFpb falls due on each
 rank, and each of the 16 banks of a rank is refreshed once in every 16 such
 intervals. The channel may postpone up to 8 due refreshes of a rank while
 requests are waiting, and must send the oldest postponed one before a ninth
-falls due. A frequency switch first sends every postponed refresh and then
-pulls in ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of
-the switch, except from the precharge-all until the new timings take effect,
-when no command other than MRW is sent. The pull-in must cover that span. The
-interval counters keep running through the switch, and the new ``tREFIpb`` is
-loaded when the new timings take effect. The interval cut short by the switch
-counts as one refresh owed, and so does the one cut short by the handshake of
-the start sequence. Refresh runs only while the ``CONTROL`` register's
-refresh bit is set. Clearing the refresh bit drops every owed refresh, and a
-REFpb already chosen can still leave up to three cycles after the block has
-taken the write, which with a slow ``core_clk`` can be after the write's
-response. Setting the bit starts a new interval with none owed. Note that
-refresh is not required to keep ranks apart: a REFpb to rank 0 and one to
-rank 1 may follow each other.
+falls due. Refresh falls due from the timing swap of the start sequence,
+which counts as one refresh owed. Refresh runs only while the ``CONTROL``
+register's refresh bit is set. Clearing the refresh bit drops every owed
+refresh, and a REFpb already chosen can still leave up to three cycles after
+the block has taken the write, which with a slow ``core_clk`` can be after
+the write's response. Setting the bit starts a new interval with none owed.
 
-Once the channel has chosen the bank address of a due refresh, it sends no
-command for requests to that address, on either rank, until the REFpb. It
-chooses a due refresh once no queued request needs that address, or when the
-eighth is postponed. A REFpb to either rank needs its bank address closed in
-the shared bank state (see Scheduling). If the address is open on either
-rank, the channel first sends PREpb to the rank that holds it, so a REFpb to
-rank 1 can be preceded by a PREpb to rank 0.
+The channel refreshes the two ranks in pairs. Rank 0 bank p goes with rank 1
+bank p + 8 (modulo 16), then p + 1 with p + 9, and so on, and the next pair
+starts only when both REFpbs of a pair have left. A REFpb to rank 0 and one
+to rank 1 may therefore follow each other. Once the channel has chosen a
+pair, it sends no command for requests to either of its bank addresses, on
+either rank, until that address's REFpb. It chooses a pair once a refresh is
+due and no queued request needs either address, or when a rank owes eight.
+While requests still need its addresses, a pair whose ranks owe seven is
+chosen up to ``tRC`` + 3 cycles before the eighth falls due, so that its
+banks can close in time, and its REFpbs then wait until the eighth falls
+due. A REFpb to either rank
+needs its bank address closed in the shared bank state (see Scheduling). If
+the address is open on either rank, the channel first sends PREpb to the rank
+that holds it, so a REFpb to rank 1 can be preceded by a PREpb to rank 0.
 
-That span is the mode-register writes (at most 36 MRW pairs) and the
-handshake, clock change included, which the PHY wait limit bounds. The flush
-pulls in ``REF_PULL_IN`` of the set point in use. Set it for each set point to
-at least the longest span of a switch from it (its MRW pairs, and the PHY wait
-limit of any target at the longer of the two periods), in nanoseconds,
-divided by ``tREFIpb`` in nanoseconds, rounded up.
+Under any traffic the channel keeps both ranks within the postponement limit
+when ``tREFIpb`` is at least ``tRFCpb`` / 8 and at least
+max(``tPBR2PBR`` + 1, X + 4) + max(``tRRD``, ``tFAW`` - 3 ``tRRD`` - 3, 2),
+in cycles of the set point, where X is the largest of ``tRAS`` + ``tRPpb`` +
+1, ``tRC``, ``tWR`` + ``tRPpb`` and ``tRTP`` + ``tRPpb``. On an idle channel
+max(``tPBR2PBR``, 5) is enough. The doubled rate of a hot LPDDR5X, with
+``tREFIpb`` below ``tRFCpb``, meets this bound at typical timings from
+1.25 to 6.25 ns.
+
+A frequency switch first sends every postponed refresh and then pulls in
+``REF_PULL_IN`` more. Refresh goes on as usual through the rest of the
+switch, except from the precharge-all until the new timings take effect, when
+no command other than MRW is sent. The pull-in must cover that span, which is
+the mode-register writes (at most 36 MRW pairs) and the handshake, clock
+change included, which the PHY wait limit bounds. The interval counters keep
+running through the switch, and the new ``tREFIpb`` is loaded when the new
+timings take effect. The interval cut short by the switch counts as one
+refresh owed. The flush pulls in ``REF_PULL_IN`` of the set point in use. Set
+it for each set point to at least the longest span of a switch from it (its
+MRW pairs, and the PHY wait limit of any target at the longer of the two
+periods), in nanoseconds, divided by ``tREFIpb`` in nanoseconds, rounded up.
 
 Timing table
 ------------

@@ -119,7 +119,8 @@ Unit                 Instances Contents
                                tRC, tWR, tRTP, tRFCpb), 16 per channel
 ``dmc_chan_timing``  4         tFAW window, tRRD, tCCD, turnarounds, rank-to-rank gaps,
                                tMRW, tMRD, tPBR2PBR, active and shadow timings
-``dmc_refresh``      4         per-bank refresh, postponement credit, pull-in
+``dmc_refresh``      4         per-bank refresh in rank pairs, postponement credit,
+                               pull-in
 ``dmc_picker``       4         ready and row-hit flags, oldest-ready grant, age limit
 ``dmc_command``      4         DFI encoding, MR writes from the MR-image SRAM, WCK
                                enable, tag return
@@ -1068,6 +1069,10 @@ order       overlapping BL16 and BL32 reads and writes in both orders,       acc
             address
 mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
             behind hits, two-rank traffic
+refresh     a start at ``core_clk`` 6.25 ns with the doubled refresh rate    at most 8 refreshes owed on
+            (``tREFIpb`` 19 below ``tRFCpb`` 23), idle, then full traffic    each rank in every phase
+            over every bank of both ranks, then the refresh bit cleared
+            and set under traffic
 =========== ================================================================ ===============================
 
 In ``switch_fail`` the clock controller also leaves one ``fsw_clk_req``
@@ -1080,7 +1085,7 @@ cycle early and one whose refreshes fall overdue after a recovery from a
 handshake time-out, and the ``switch_fail`` run must fail on a copy of the
 RTL whose PHY wait limit is four cycles longer.
 
-The clock gates of release 1.1 change no port, so the eleven runs hold them
+The clock gates of release 1.1 change no port, so the testbench holds them
 to the behaviour of release 1.0. Every run writes the SRAMs over the ring and
 starts the block, which opens every unit gate for ring accesses and for a
 start. ``core_reset`` resets every gated unit in mid-traffic, ``switch`` and
