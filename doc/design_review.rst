@@ -232,9 +232,9 @@ Testbench runs are named as in the specification, section Verification.
      - high
      - A second four-phase handshake. ``fsw_clk_req`` rises once every PHY
        has dropped ``dfi_init_complete``, and ``fsw_clk_ack``, synchronized
-       in two stages, rises when the new clock is stable. ``dfi_init_start``
-       and ``fsw_clk_req`` fall together after the answer, and a PHY time-out
-       holds both until an open request is answered.
+       in two stages, rises when the new clock is stable. ``fsw_clk_req``
+       falls after the answer and ``dfi_init_start`` two cycles later, and a
+       PHY time-out holds both until an open request is answered.
      - runs ``switch`` and ``switch_fail``, with a clock controller that sees
        only the ``fsw_*`` ports and a check that the period changes only
        inside the DFI handshake; fsw model cases

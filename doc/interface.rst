@@ -295,8 +295,9 @@ max(``tPBR2PBR``, 5) is enough. The doubled rate of a hot LPDDR5X, with
 
 A frequency switch first sends every postponed refresh and then pulls in
 ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of the
-switch, except from the precharge-all until the new timings take effect, when
-no command other than MRW is sent. The pull-in must cover that span, which is
+switch, except from the end of that flush until the new timings take effect.
+In that span the channel sends no command other than the precharge-all and
+MRW. The pull-in must cover that span, which is
 the mode-register writes (at most 36 MRW pairs) and the handshake, clock
 change included, which the PHY wait limit bounds. The interval counters keep
 running through the switch, and the new ``tREFIpb`` is loaded when the new
@@ -534,7 +535,9 @@ that set point's period, so step 5 raises no ``fsw_clk_req`` and waits for no
 and ``STATUS``, and not on ``fsw_ack``. A start that fails before its
 handshake has completed leaves ``STATUS.started`` at 0 and intake closed. If
 the start had raised ``dfi_reset_n``, ``dfi_reset_n`` falls at once. A further
-start write runs it again. An ``fsw_req`` that arrives during the start
+start write runs it again. A training failure in a start sets
+``STATUS.started``, closes only the channel that failed, and is recovered by
+``fsw_req``, as after a switch. An ``fsw_req`` that arrives during the start
 sequence waits for its end.
 
 A ring reset alone clears the ring node, except for a register access in

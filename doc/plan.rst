@@ -336,11 +336,11 @@ to the bank machines stays inside each slice. The longest hop of the strobe,
 from the column to the middle of an outer slice, is 12 + 49 + 24.5 = 85.5 um
 and runs north of the SRAM walls.
 
-Refresh goes on through the switch, except from the rise of
-``dfi_init_start`` until the new timings take effect, and the interval
-counters keep running. Before the precharge-all the channel is REF_PULL_IN
-refreshes ahead, and it may then postpone 8 more before one falls overdue, so
-the handshake may last up to REF_PULL_IN + 8 intervals of the old set point.
+Refresh goes on through the switch, except from the end of the flush until
+the new timings take effect, and the interval counters keep running. At the
+end of the flush the channel is REF_PULL_IN refreshes ahead, and it may then
+postpone 8 more before one falls overdue, so the span may last up to
+REF_PULL_IN + 8 intervals, counted in cycles of the clock that runs.
 The PHY wait limit bounds the handshake, and you size REF_PULL_IN from it, as
 the interface document's section Refresh says.
 
