@@ -11,7 +11,13 @@ THREADS := 8
 # the row and site grid with room for the buffers that a larger core adds.
 CORE_WIDTH := 290.520
 CORE_HEIGHT := 145.260
-PLACE_DENSITY := 0.60
+
+# Global placement density
+# At 0.60 the repaired RTL of r18 packed channel 3's picker and queue to 150%
+# of what detailed routing can fill, and 1,364 router violations stayed
+# there. At 0.55 each slice's logic spreads over more rows, the peak falls
+# to 131%, and the layout routes clean (record of r18).
+PLACE_DENSITY := 0.55
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
