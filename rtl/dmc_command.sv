@@ -31,6 +31,8 @@ module dmc_command (
   // quiesce
   input  logic        ctl_quiesce,
   output logic        ctl_quiet,
+  output logic        ctl_flushed,
+  input  logic        ctl_hold,
   input  logic        queue_empty,
   input  logic        flush_done,
   input  logic        refresh_busy,
@@ -109,6 +111,12 @@ module dmc_command (
   logic [7:0] mr_operand;
 
   // A channel is quiet from reset; it begins a flush on a rising ctl_quiesce only.
+  // It stays in DRAIN, refreshing up to the pull-in, until every channel has
+  // flushed and the sequencer raises ctl_hold.
+  logic flush_end;
+
+  assign flush_end = (quiesce_state == DRAIN) && queue_empty && flush_done && ctl_hold;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       quiesce_state <= QUIET;
@@ -120,7 +128,7 @@ module dmc_command (
           quiesce_state <= DRAIN;
         end
         DRAIN: begin
-          if (queue_empty && flush_done) begin
+          if (flush_end) begin
             quiesce_state <= HOLD;
           end
         end
@@ -154,7 +162,8 @@ module dmc_command (
     end
   end
 
-  // Hold refresh from the end of the flush until the new timings are in use.
+  // Hold refresh from the end of the flush on every channel until the new
+  // timings are in use.
   // The precharge-all, the mode-register writes and the PHY handshake fall
   // inside the hold, so no refresh timer runs across the clock change. The
   // swap at the start sequence comes before the DRAM leaves reset and does not
@@ -166,7 +175,7 @@ module dmc_command (
       bus_hold <= 1'b1;
     end else if (!ctl_quiesce || (swapped && dfi_reset_n)) begin
       bus_hold <= 1'b0;
-    end else if ((quiesce_state == DRAIN) && queue_empty && flush_done) begin
+    end else if (flush_end) begin
       bus_hold <= 1'b1;
     end
   end
@@ -178,10 +187,13 @@ module dmc_command (
     if (rst) begin
       preab_request <= 1'b0;
       ctl_quiet     <= 1'b1;
+      ctl_flushed   <= 1'b1;
     end else begin
       preab_request <= ctl_quiesce && !grant
                     && (((quiesce_state == PREAB0) && chan_pre_ok[0]) || ((quiesce_state == PREAB1) && chan_pre_ok[1]));
       ctl_quiet     <= ctl_quiesce && (quiesce_state == QUIET);
+      ctl_flushed   <= ctl_quiesce && (quiesce_state != RUN)
+                    && ((quiesce_state != DRAIN) || (queue_empty && flush_done));
     end
   end
 

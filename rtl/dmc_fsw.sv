@@ -20,6 +20,7 @@ module dmc_fsw (
   // channel status
   input  logic [3:0]   st_queue_empty,
   input  logic [3:0]   ctl_quiet,
+  input  logic [3:0]   ctl_flushed,
   input  logic [3:0]   ctl_mrw_done,
   input  logic [3:0]   ctl_mrw_error,
   input  logic [3:0]   ctl_init_complete,
@@ -30,6 +31,7 @@ module dmc_fsw (
   // channel control, one registered copy per channel
   output logic [3:0]   ctl_intake_open,
   output logic [3:0]   ctl_quiesce,
+  output logic [3:0]   ctl_hold,
   output logic [3:0]   ctl_mrw_start,
   output logic [3:0]   ctl_mrw_commit,
   output logic [11:0]  ctl_point,
@@ -730,6 +732,7 @@ module dmc_fsw (
     if (rst) begin
       ctl_intake_open    <= 4'h0;
       ctl_quiesce        <= 4'hf;
+      ctl_hold           <= 4'h0;
       ctl_mrw_start      <= 4'h0;
       ctl_mrw_commit     <= 4'h0;
       ctl_point          <= 12'd0;
@@ -746,6 +749,7 @@ module dmc_fsw (
       for (int ch = 0; ch < 4; ch++) begin
         ctl_intake_open[ch]          <= intake_open[ch];
         ctl_quiesce[ch]              <= quiesce;
+        ctl_hold[ch]                 <= (state == QUIESCE) && (ctl_flushed == 4'hf);
         ctl_mrw_start[ch]            <= (state == MRW_START);
         ctl_mrw_commit[ch]           <= (state == MRW_COMMIT);
         ctl_point[3*ch +: 3]         <= target;

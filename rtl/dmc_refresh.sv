@@ -125,8 +125,10 @@ module dmc_refresh (
   end
 
   // Flush for a frequency switch: send every postponed refresh and pull in
-  // more, once the queue has drained. A refresh that falls due afterwards is
-  // owed until the hold ends.
+  // more, once the queue has drained. The flush is done once the pull-in is
+  // reached, and refresh keeps to it until the hold, which waits for the
+  // other channels' flushes. A refresh that falls due under the hold is owed
+  // until the hold ends.
   logic signed [5:0] floor;
 
   assign floor = flushing ? -6'(refresh_pull_in) : 6'sd0;
@@ -135,10 +137,9 @@ module dmc_refresh (
     if (rst || !flush) begin
       flushing   <= 1'b0;
       flush_done <= 1'b0;
-    end else if (!flushing && !flush_done && queue_empty) begin
+    end else if (!flushing && queue_empty) begin
       flushing <= 1'b1;
     end else if (flushing && !committed && !(|want)) begin
-      flushing   <= 1'b0;
       flush_done <= 1'b1;
     end
   end

@@ -76,6 +76,8 @@ module swale_dmc #(
   logic [3:0]   ctl_intake_open;
   logic [3:0]   ctl_quiesce;
   logic [3:0]   ctl_quiet;
+  logic [3:0]   ctl_flushed;
+  logic [3:0]   ctl_hold;
   logic [3:0]   ctl_mrw_start;
   logic [3:0]   ctl_mrw_commit;
   logic [11:0]  ctl_point;
@@ -215,6 +217,8 @@ module swale_dmc #(
     .ctl_intake_open    (ctl_intake_open[0]),
     .ctl_quiesce        (ctl_quiesce[0]),
     .ctl_quiet          (ctl_quiet[0]),
+    .ctl_flushed        (ctl_flushed[0]),
+    .ctl_hold           (ctl_hold[0]),
     .ctl_mrw_start      (ctl_mrw_start[0]),
     .ctl_mrw_commit     (ctl_mrw_commit[0]),
     .ctl_point          (ctl_point[2:0]),
@@ -294,6 +298,8 @@ module swale_dmc #(
     .ctl_intake_open    (ctl_intake_open[1]),
     .ctl_quiesce        (ctl_quiesce[1]),
     .ctl_quiet          (ctl_quiet[1]),
+    .ctl_flushed        (ctl_flushed[1]),
+    .ctl_hold           (ctl_hold[1]),
     .ctl_mrw_start      (ctl_mrw_start[1]),
     .ctl_mrw_commit     (ctl_mrw_commit[1]),
     .ctl_point          (ctl_point[5:3]),
@@ -373,6 +379,8 @@ module swale_dmc #(
     .ctl_intake_open    (ctl_intake_open[2]),
     .ctl_quiesce        (ctl_quiesce[2]),
     .ctl_quiet          (ctl_quiet[2]),
+    .ctl_flushed        (ctl_flushed[2]),
+    .ctl_hold           (ctl_hold[2]),
     .ctl_mrw_start      (ctl_mrw_start[2]),
     .ctl_mrw_commit     (ctl_mrw_commit[2]),
     .ctl_point          (ctl_point[8:6]),
@@ -452,6 +460,8 @@ module swale_dmc #(
     .ctl_intake_open    (ctl_intake_open[3]),
     .ctl_quiesce        (ctl_quiesce[3]),
     .ctl_quiet          (ctl_quiet[3]),
+    .ctl_flushed        (ctl_flushed[3]),
+    .ctl_hold           (ctl_hold[3]),
     .ctl_mrw_start      (ctl_mrw_start[3]),
     .ctl_mrw_commit     (ctl_mrw_commit[3]),
     .ctl_point          (ctl_point[11:9]),
@@ -515,6 +525,7 @@ module swale_dmc #(
     .start_point        (start_point),
     .st_queue_empty     (st_queue_empty),
     .ctl_quiet          (ctl_quiet),
+    .ctl_flushed        (ctl_flushed),
     .ctl_mrw_done       (ctl_mrw_done),
     .ctl_mrw_error      (ctl_mrw_error),
     .ctl_init_complete  (ctl_init_complete),
@@ -523,6 +534,7 @@ module swale_dmc #(
     .train_fault        (err_train | err_log_parity),
     .ctl_intake_open    (ctl_intake_open),
     .ctl_quiesce        (ctl_quiesce),
+    .ctl_hold           (ctl_hold),
     .ctl_mrw_start      (ctl_mrw_start),
     .ctl_mrw_commit     (ctl_mrw_commit),
     .ctl_point          (ctl_point),
