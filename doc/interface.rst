@@ -270,28 +270,28 @@ the block has taken the write, which with a slow ``core_clk`` can be after
 the write's response. Setting the bit starts a new interval with none owed.
 
 The channel refreshes the two ranks in pairs. Rank 0 bank p goes with rank 1
-bank p + 8 (modulo 16), then p + 1 with p + 9, and so on, and the next pair
-starts only when both REFpbs of a pair have left. A REFpb to rank 0 and one
-to rank 1 may therefore follow each other. Once the channel has chosen a
-pair, it sends no command for requests to either of its bank addresses, on
-either rank, until that address's REFpb. It chooses a pair once a refresh is
-due and no queued request needs either address, or when a rank owes eight.
-While requests still need its addresses, a pair whose ranks owe seven is
-chosen up to ``tRC`` + 3 cycles before the eighth falls due, so that its
-banks can close in time, and its REFpbs then wait until the eighth falls
-due. A REFpb to either rank
-needs its bank address closed in the shared bank state (see Scheduling). If
-the address is open on either rank, the channel first sends PREpb to the rank
-that holds it, so a REFpb to rank 1 can be preceded by a PREpb to rank 0.
+bank p + 8 (modulo 16), where bank p is 4 x bank group + bank, then p + 1 with
+p + 9, and so on, and the next pair starts only when both REFpbs of a pair
+have left. A REFpb to rank 0 and one to rank 1 may therefore follow each
+other. Once the channel has chosen a pair, it sends no command for requests to
+either of its bank addresses, on either rank, until that address's REFpb. It
+chooses a pair once a refresh is due and no queued request needs either
+address, or when a rank owes eight. While requests still need its addresses, a
+pair whose ranks owe seven is chosen up to ``tRC`` + 3 cycles before the
+eighth falls due, so that its banks can close in time, and its REFpbs then
+wait until the eighth falls due. A REFpb to either rank needs its bank address
+closed in the shared bank state (see Scheduling). If the address is open on
+either rank, the channel first sends PREpb to the rank that holds it, so a
+REFpb to rank 1 can be preceded by a PREpb to rank 0.
 
 Under any traffic the channel keeps both ranks within the postponement limit
 when ``tREFIpb`` is at least ``tRFCpb`` / 8 and at least
 max(``tPBR2PBR`` + 1, X + 4) + max(``tRRD``, ``tFAW`` - 3 ``tRRD`` - 3, 2),
 in cycles of the set point, where X is the largest of ``tRAS`` + ``tRPpb`` +
-1, ``tRC``, ``tWR`` + ``tRPpb`` and ``tRTP`` + ``tRPpb``. On an idle channel
-max(``tPBR2PBR``, 5) is enough. The doubled rate of a hot LPDDR5X, with
-``tREFIpb`` below ``tRFCpb``, meets this bound at typical timings from
-1.25 to 6.25 ns.
+1, ``tRC``, ``tWR`` + ``tRPpb`` and ``tRTP`` + ``tRPpb``. On an idle channel,
+``tRFCpb`` / 8 and max(``tPBR2PBR``, 5) are enough. The doubled rate of a
+hot LPDDR5X, with ``tREFIpb`` below ``tRFCpb``, meets this bound at typical
+timings from 1.25 to 6.25 ns.
 
 A frequency switch first sends every postponed refresh and then pulls in
 ``REF_PULL_IN`` more. Refresh goes on as usual through the rest of the
@@ -633,21 +633,22 @@ Address Name           Type Fields
 0x06    SRAM_ADDR      RW   word address (7:0), memory (10:8), channel (12:11)
 0x07    SRAM_WDATA     RW   writing it writes the word at SRAM_ADDR, with its parity
                             bit computed, and increments the word address. It reads
-                            the last value written (30:0), 0 after reset
+                            the last value written (30:0), also by a write answered
+                            with the error bit, 0 after reset
 0x08    SRAM_RDATA     RO   reading it reads the word at SRAM_ADDR: data (30:0), parity
                             error on this read (31), and increments the word address
 ======= ============== ==== ==========================================================
 
 The memory field of ``SRAM_ADDR`` selects 0 the trained-delay SRAM, 1 the
 MR-image SRAM, 2 the sweep log, 3 the timing table (channel ignored) and 4 the
-descriptor SRAM. An access to ``SRAM_WDATA`` or ``SRAM_RDATA`` with codes 5
-to 7 is answered with the error bit and leaves ``SRAM_ADDR`` as it was. A
-word address beyond a memory's size selects the word given by its low bits.
-Data narrower than 31 bits is taken from the low bits of ``SRAM_WDATA``. A
-ring access to the trained-delay SRAM, the MR-image SRAM, the sweep log or the
-timing table waits while the block uses that SRAM, which may take until the
-end of a switch. An access to the descriptor SRAM never waits for the queue,
-as described below.
+descriptor SRAM. A write to ``SRAM_WDATA`` or a read of ``SRAM_RDATA`` with
+codes 5 to 7 is answered with the error bit and leaves ``SRAM_ADDR`` as it
+was. A word address beyond a memory's size selects the word given by its low
+bits. Data narrower than 31 bits is taken from the low bits of ``SRAM_WDATA``.
+A ring access to the trained-delay SRAM, the MR-image SRAM, the sweep log or
+the timing table waits while the block uses that SRAM, which may take until
+the end of a switch. An access to the descriptor SRAM never waits for the
+queue, as described below.
 
 The sequencer and the training engine always take an SRAM ahead of a waiting
 ring access, so ring traffic never delays a switch, a start sequence or
@@ -662,22 +663,22 @@ waits while the sequencer runs, and is taken once ``fsw_req`` has fallen.
 The descriptor SRAM holds the stored copy of each queued request, one word per
 queue entry, so the queue uses words 0 to ``QUEUE_DEPTH`` - 1 and never writes
 words ``QUEUE_DEPTH`` to 31. A ring write is taken only while the channel's
-queue is empty, that is, no request is queued or waiting for its tag. While the
-queue holds a request, the write is answered at once with the error bit set
-and data 0, and it has no effect: the word, ``SRAM_ADDR`` and an armed
-``PARITY_INJECT`` bit stay as they were, and ``ERROR`` does not record it. You
-can repeat the write once the channel has drained. A ring read is taken whether
-the queue is empty or not. It waits for the read port at most one ``core_clk``
-cycle, because the channel reads the port for the tag of a column command and
-never issues column commands in two consecutive cycles.
+queue is empty, that is, no request is queued or waiting for its tag. While
+the queue holds a request, the write is answered at once with the error bit
+set and data 0, and only ``SRAM_WDATA`` changes: the word, ``SRAM_ADDR`` and
+an armed ``PARITY_INJECT`` bit stay as they were, and ``ERROR`` does not
+record it. You can repeat the write once the channel has drained. A ring read
+is taken whether the queue is empty or not. It waits for the read port at most
+one ``core_clk`` cycle, because the channel reads the port for the tag of a
+column command and never issues column commands in two consecutive cycles.
 
 ================ ==================================== =================================
 Access           Queue of the channel                 Response
 ================ ==================================== =================================
 write            empty, and no descriptor is stored   written, ``SRAM_ADDR`` steps
                  in the same cycle
-write            holds a request, or a descriptor is  error bit, data 0, no effect
-                 stored in the same cycle
+write            holds a request, or a descriptor is  error bit, data 0, only
+                 stored in the same cycle             ``SRAM_WDATA`` changes
 read             any                                  read data, ``SRAM_ADDR`` steps
 ================ ==================================== =================================
 
