@@ -53,10 +53,12 @@ Testbench runs are named as in the specification, section Verification.
        each interval.
      - medium
      - Postponed refreshes and REF_PULL_IN more are sent before the
-       precharge-all. The counters keep running, the interval cut short counts
-       as owed, and the new interval loads at ``dfi_init_complete``.
+       precharge-all, and refresh is held only once every channel has
+       flushed. The counters keep running, the interval cut short counts as
+       owed, and the new interval loads at ``dfi_init_complete``.
      - run ``switch``, with refresh postponed to the limit and back-to-back
-       switches, checked in nanoseconds
+       switches, checked in nanoseconds; run ``refresh``, a switch at the
+       doubled rate with one channel loaded and three idle
    * - R5
      - Reads to rank 0 and rank 1 two cycles apart meet tCCD_S but leave no
        time to hand the data bus over.
@@ -200,7 +202,8 @@ Testbench runs are named as in the specification, section Verification.
        tRFCpb running across the clock change.
      - medium
      - No command but MRW from the precharge-all until the new timings take
-       effect. REF_PULL_IN covers the span.
+       effect. REF_PULL_IN, sized by the interface document's rule, covers
+       the span.
      - fsw model case ``fsw_refresh_after_quiet``, runs ``switch`` and
        ``switch_fail`` under the protocol checker
    * - M4

@@ -294,18 +294,26 @@ hot LPDDR5X, with ``tREFIpb`` below ``tRFCpb``, meets this bound at typical
 timings from 1.25 to 6.25 ns.
 
 A frequency switch first sends every postponed refresh and then pulls in
-``REF_PULL_IN`` more. Refresh goes on as usual through the rest of the
-switch, except from the end of that flush until the new timings take effect.
-In that span the channel sends no command other than the precharge-all and
-MRW. The pull-in must cover that span, which is
-the mode-register writes (at most 36 MRW pairs) and the handshake, clock
-change included, which the PHY wait limit bounds. The interval counters keep
-running through the switch, and the new ``tREFIpb`` is loaded when the new
-timings take effect. The interval cut short by the switch counts as one
-refresh owed. The flush pulls in ``REF_PULL_IN`` of the set point in use. Set
-it for each set point to at least the longest span of a switch from it (its
-MRW pairs, and the PHY wait limit of any target at the longer of the two
-periods), in nanoseconds, divided by ``tREFIpb`` in nanoseconds, rounded up.
+``REF_PULL_IN`` more, of the set point in use. A channel that has done so
+keeps refreshing up to ``REF_PULL_IN`` ahead until every channel has. From
+then until the new timings take effect, a channel completes a pair it has
+chosen and sends no command other than the precharge-all and MRW. The
+interval counters keep running through the switch, and the new ``tREFIpb``
+is loaded when the new timings take effect. The interval cut short by the
+switch counts as one refresh owed.
+
+That span lasts at most ``tPBR2PBR`` + 2 ``tRFCpb`` + ``tRPab`` + ``tMRD`` +
+36 max(``tMRW`` + 2, 5) + 100 cycles of the set point in use, for the last
+pair, the precharge-all, the check of the MR images and up to 36 MRW pairs,
+and then the target's PHY wait limit + 4 cycles at the longer of the two
+periods, for the handshake. A rank then owes at most the number of intervals
+in the span, rounded up, plus 2, minus ``REF_PULL_IN``. Set ``REF_PULL_IN``
+for each set point to at least the longest span of a switch from it, in
+nanoseconds, divided by ``tREFIpb`` in nanoseconds, rounded up, minus 6, so
+that no rank owes more than 8. At the doubled rate with typical timings and a
+PHY wait limit of 138 cycles, this is at most 15 for set points of 3.75 ns and
+faster. From a set point of 6.25 ns it is 15 with a PHY wait limit of at most
+47 cycles at every target.
 
 Timing table
 ------------
@@ -361,8 +369,9 @@ block synchronizes both, then:
    each channel's shadow copy;
 2. closes intake on all four channels (``req_ready`` falls) and waits until
    every queue is empty and every command has left;
-3. sends every postponed refresh and ``REF_PULL_IN`` more, waits until every
-   bank and channel timer has expired, and sends PREab to each rank;
+3. sends every postponed refresh and ``REF_PULL_IN`` more, keeps that many
+   ahead until all four channels are, waits until every bank and channel
+   timer has expired, and sends PREab to each rank;
 4. reads and checks every MR-image word of the target on all four channels,
    then writes mode registers into the inactive FSP and switches FSP-OP (see
    below);

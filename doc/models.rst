@@ -84,7 +84,9 @@ refreshes and their deadline are not checked. Waits are not timed, so
 ``tINIT``, ``tRPab``, the PHY wait limit, the length of a switch and a bank
 timer left running across the clock change are not checked either. The
 register ring, the SRAM access port and parity injection are left out, and
-an SRAM read is modelled only by its parity outcome.
+an SRAM read is modelled only by its parity outcome. A channel's flush, hold
+and precharge-all are one step, so ``ctl_flushed`` and ``ctl_hold``, which
+start the hold on every channel together, are not modelled.
 
 Picker model
 ------------
@@ -253,10 +255,11 @@ mode-register writer, the PHY and training own the bus until then, and
 because a refresh sent between them would leave ``tRFCpb`` running across the
 clock change. The ``REF_PULL_IN`` refreshes sent in the flush cover it.
 The RTL keeps the part of this rule that the model checks, no refresh from
-the flush until the new timings take effect, and resumes refresh at the swap
-rather than at the fall of ``ctl_quiesce``, because training can take many
-refresh intervals. The model does not time refresh, so this choice rests on
-the testbench's refresh checks across a switch.
+``ctl_hold``, which the sequencer raises once every channel has flushed, until
+the new timings take effect. It resumes refresh at the swap rather than at
+the fall of ``ctl_quiesce``, because training can take many refresh
+intervals. The model does not time refresh, so this choice rests on the
+testbench's refresh checks across a switch.
 
 **Quiesced from reset** (``fsw_start_quiesce``). ``ctl_quiesce`` and
 ``ctl_quiet`` reset high, so the start sequence finds every channel quiet and

@@ -295,8 +295,12 @@ with registered status, as below.
      - lowers ``req_ready``, drains its queue and reports ``st_queue_empty``
    * - 2
      - raises ``ctl_quiesce``
-     - sends every postponed refresh and REF_PULL_IN more, waits for every
-       timer, sends PREab to both ranks, waits tRPab and raises ``ctl_quiet``
+     - sends every postponed refresh and REF_PULL_IN more, raises
+       ``ctl_flushed`` and keeps refreshing REF_PULL_IN ahead
+   * - 2a
+     - raises ``ctl_hold`` once ``ctl_flushed`` is high on all four channels
+     - holds refresh, completes a pair under way, waits for every timer,
+       sends PREab to both ranks, waits tRPab and raises ``ctl_quiet``
    * - 3
      - pulses ``ctl_mrw_start``
      - writes MR16, the valid MR-image words and MR16 again for each rank, and
@@ -336,13 +340,16 @@ to the bank machines stays inside each slice. The longest hop of the strobe,
 from the column to the middle of an outer slice, is 12 + 49 + 24.5 = 85.5 um
 and runs north of the SRAM walls.
 
-Refresh goes on through the switch, except from the end of the flush until
-the new timings take effect, and the interval counters keep running. At the
-end of the flush the channel is REF_PULL_IN refreshes ahead, and it may then
-postpone 8 more before one falls overdue, so the span may last up to
-REF_PULL_IN + 8 intervals, counted in cycles of the clock that runs.
-The PHY wait limit bounds the handshake, and you size REF_PULL_IN from it, as
-the interface document's section Refresh says.
+Refresh goes on through the switch, except from ``ctl_hold`` until the new
+timings take effect, and the interval counters keep running. The sequencer
+raises ``ctl_hold`` only once every channel has flushed, so a channel that
+ends its flush early keeps refreshing and no channel's hold waits for another
+channel's flush. When the hold begins each rank is REF_PULL_IN refreshes
+ahead, or one less if one has just fallen due, and it may then owe 8 before
+one falls overdue. With the interval cut short at the swap, the span may
+last up to REF_PULL_IN + 6 intervals, counted in cycles of the clock that
+runs. The PHY wait limit bounds the handshake, and you size REF_PULL_IN from
+the span, as the interface document's section Refresh says.
 
 Failures
 ~~~~~~~~
@@ -1070,9 +1077,11 @@ order       overlapping BL16 and BL32 reads and writes in both orders,       acc
 mixed       mixed reads and writes, a write behind a read stream, a miss     bound on every latency
             behind hits, two-rank traffic
 refresh     a start at ``core_clk`` 6.25 ns with the doubled refresh rate    at most 8 refreshes owed on
-            (``tREFIpb`` 19 below ``tRFCpb`` 23), idle, then full traffic    each rank in every phase
-            over every bank of both ranks, then the refresh bit cleared
-            and set under traffic
+            at every set point (``tREFIpb`` 19 below ``tRFCpb`` 23) and      each rank in every phase and
+            every MR-image word valid, idle, then full traffic over every    through the switch
+            bank of both ranks, then the refresh bit cleared and set under
+            traffic, then one channel alone at full rate for 40 intervals
+            and a switch to 1.25 ns with REF_PULL_IN by the sizing rule
 =========== ================================================================ ===============================
 
 In ``switch_fail`` the clock controller also leaves one ``fsw_clk_req``
@@ -1165,8 +1174,8 @@ entries inverted (``bank_queued``)           may postpone up to 8 refreshes whil
                                              does not use the match.
 ``dmc_mrw``: the MR writer's busy flag       The flag only keeps refresh off during the
 stuck at 0 (``busy``)                        mode-register writes. The refresh hold of the
-                                             quiesce already spans them, from the end of the
-                                             flush until the new timings are in use, and it
+                                             quiesce already spans them, from ``ctl_hold``
+                                             until the new timings are in use, and it
                                              ends with a cancelled write in the same cycle.
 ``dmc_train``: the training flag cleared on  The flag is read only when training ends, and
 any pending start (``failed``)               every start clears it as training leaves IDLE. A
