@@ -1216,8 +1216,9 @@ gate's enable inverted (``rst``)             clock did in release 1.0. During a 
                                              it is read (at a start, a commit or a ring read).
 ============================================ ==================================================
 
-On the RTL with the four repairs after release 1.1 (commit 24cd536, and run
-s11 on r18) the check caught 27 of 30 drawn mutants and 17 of 20 in control
+On the RTL with the repairs after release 1.1 (commit 24cd536 and run s11
+on r18, and commit 5353d15 with the refresh hold repair and run s12 on r19,
+which drew the same result) the check caught 27 of 30 drawn mutants and 17 of 20 in control
 logic, and proved two more equivalent, among them the load condition of the
 register block's reset answer, an enable that only saves power. Six of the
 seven survivors above remain. The queue's bank match inverted now fails the
