@@ -13,6 +13,11 @@ places without kept repair buffers and rebuilds the ``core_clk`` tree, on the
 outline, ports and function of release 1.0 (commit 6bfa7e0, layout r11).
 Figures marked r11, s5 or rel1 are those of release 1.0 and are kept where
 r17 was not measured again.
+The delivered RTL (5353d15) repairs five faults of release 1.1 on the same
+outline and ports and is laid out as r19 by flow d32d992 (README, Repairs
+after release 1.1). Its timing models are compared with flat timing under
+Timing models against flat timing; the other figures here were not measured
+again on r19.
 The PHY abuts the south edge, the controller front end sits across a routing
 channel to the north, the register ring enters at the west edge, and the SoC
 clock controller, resets and test signals connect at the east edge. Each
@@ -665,33 +670,33 @@ to fail on a model without the arcs of ``dfi_cs[7]``, and on a model whose
 smaller hold edge of ``req_valid[0]`` is lowered by 5 ps, which a comparison
 of the larger edge alone would pass.
 
-On r17, the layout of release 1.1, ``make check-models`` fails with 115
-faults, all at the hold time of a request input, against 145 on r16 and 8 on
-r11. The derated model asks up to 7.46 ps less hold than flat timing at
-SS_aged, 6.41 ps less at TT and 6.04 ps less at FF (25, 31 and 28 edges over
-2 ps), the unsafe direction, and up to 7.14 ps more. Every setup and
-clock-to-output edge stays within 2 ps. The unsafe edges come from full
-adders: FAx1 has an arc from its CON output to its SN output, flat timing
-follows it, and the layout tool's model writer times no path through it.
-The fastest rising path of ``req_desc[250]`` enters channel 3's adder
-``u_ch3._26086_`` at B and leaves by CON and then SN; ``make
-report-port-hold`` times that edge's hold at 168.47 ps flat and 159.78 ps
-with the CON to SN arcs of the 664 FAx1 cells left out, and the model gives
-161.01 ps. ``make report-models-adders`` times every port flat again without
-those arcs, and then no hold edge at any corner lies more than 0.04 ps under
-flat timing::
+On r19, the layout of the delivered RTL, ``make check-models`` fails with
+15 faults, all at the hold time of a request input. The derated model asks
+up to 8.43 ps less hold than flat timing at SS_aged, 5.75 ps less at TT and
+4.66 ps less at FF (4 edges over 2 ps at each corner, at ``req_desc[54]``,
+``[118]``, ``[182]`` and ``[246]``, falling), the unsafe direction, and up
+to 6.95 ps more at ``req_valid[3]``. Every setup and clock-to-output edge
+stays within 2 ps. The unsafe edges come from full adders: FAx1 has an arc
+from its CON output to its SN output, flat timing follows it, and the layout
+tool's model writer times no path through it. ``make report-port-hold``
+times the falling edge of ``req_desc[54]`` at SS_aged at 157.65 ps flat and
+149.21 ps with the CON to SN arcs of r19's 643 FAx1 cells left out, and the
+derated model gives 149.22 ps. ``make report-models-adders`` times every
+port flat again without those arcs, and then no hold edge at any corner lies
+more than 0.01 ps under flat timing::
 
-    unsafe hold report: as timed, SS_aged: 25 of 714 hold edges over 2 ps under flat timing; the most, +7.46 ps, at req_desc[250] rise
-    unsafe hold report: as timed, TT: 31 of 714 hold edges over 2 ps under flat timing; the most, +6.41 ps, at req_desc[253] rise
-    unsafe hold report: as timed, FF: 28 of 714 hold edges over 2 ps under flat timing; the most, +6.04 ps, at req_desc[253] rise
-    unsafe hold report: adders' internal arcs left out, SS_aged: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.00 ps, at dfi_init_complete[0] fall
-    unsafe hold report: adders' internal arcs left out, TT: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.04 ps, at req_desc[121] fall
-    unsafe hold report: adders' internal arcs left out, FF: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.01 ps, at req_desc[31] fall
+    unsafe hold report: as timed, SS_aged: 4 of 714 hold edges over 2 ps under flat timing; the most, +8.43 ps, at req_desc[54] fall
+    unsafe hold report: as timed, TT: 4 of 714 hold edges over 2 ps under flat timing; the most, +5.75 ps, at req_desc[54] fall
+    unsafe hold report: as timed, FF: 4 of 714 hold edges over 2 ps under flat timing; the most, +4.66 ps, at req_desc[54] fall
+    unsafe hold report: adders' internal arcs left out, SS_aged: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.01 ps, at req_desc[19] rise
+    unsafe hold report: adders' internal arcs left out, TT: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.01 ps, at phy_probe_done[0] fall
+    unsafe hold report: adders' internal arcs left out, FF: 0 of 714 hold edges over 2 ps under flat timing; the most, +0.01 ps, at req_desc[75] fall
 
-When you time the block's hold by its models, keep 8 ps of hold margin at
+When you time the block's hold by its models, keep 9 ps of hold margin at
 the request inputs (``req_valid`` and ``req_desc``); a top that times the
-block flat needs none. The figures are those of the runs at commit 2a9f2de
-on r17's views (record of r17).
+block flat needs none. The figures are those of ``make check-models``,
+``make report-models-adders`` and ``make report-port-hold`` on r19's views,
+rebuilt at commit 975c93c (record of r19).
 The rest of this section describes the check on r11.
 
 The table gives, for every corner, figure and edge, the range of the derated
