@@ -201,6 +201,16 @@ record. Area is standard-cell area without the 3,647.9 um2 of macros.
      - 0
      - 121,048
      - 16,564
+   * - r19
+     - GDS; whole sign-off run s12 recorded its figures and met the logic's power goal
+     - 5353d15, d32d992
+     - +37.0 (ECO passed it on)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 120,993
+     - 16,528
 
 The RTL was frozen at commit d17e2ef, and the outline with it at run r08.
 Later RTL changes need a reason from a report, a review or a failing test.
@@ -211,7 +221,9 @@ clock pins and the idle units for the power report of release 1.0 (review
 table, Clock gates after release 1.0), and r14 to r17 are its layouts. The
 third, at 24cd536, repairs four faults of release 1.1 (a ring reset during an
 access, a core reset after an acknowledge, refresh on both ranks at the
-doubled rate, the age hold of a row hit), and r18 is its layout. Whole sign-off runs are recorded in
+doubled rate, the age hold of a row hit), and r18 is its layout. The latest,
+at 5353d15, starts the refresh hold of a frequency switch only once every
+channel has flushed, and r19 is its layout. Whole sign-off runs are recorded in
 ``runs/signoff.csv`` and described in the records: s1 on r08, s2 and s3 on
 r09, s4 on r10, and the release runs rel1 to rel4 on r11. s3, s4 and rel2 to
 rel4 ended in SIGNOFF PASS, and rel1 failed only its gate-level check, on a
@@ -230,7 +242,11 @@ power, which r17 meets. The release run rel6 on r17, from a clean checkout
 of be7c6f3 with an empty build folder, rebuilt r17, ended in SIGNOFF PASS
 with every recorded figure found again and wrote the views and the GDS: it
 built release 1.1 (commit be7c6f3). s11 is the whole sign-off run on r18,
-which recorded its figures.
+which recorded its figures. s12 is the whole sign-off run on r19, which
+recorded its figures and failed only on the pending row of the logic's
+power, which r19 meets. s13, the whole sign-off run on r19 rebuilt in an
+empty build folder at commit 975c93c, ended in SIGNOFF PASS with every
+recorded figure found again.
 
 Records: ``r01_queue_depth.rst`` (r01 and r02), ``r03_first_placement.rst``
 (r03 to r05), ``r06_first_layouts.rst`` (r06 to r09),
@@ -245,5 +261,6 @@ and on the RTL with the SRAM and unit clock gates) and
 release run rel5, with the power split of release 1.0 and r16) and
 ``r17_slice_trees.rst`` (trials t0 to t5 of the slice trees on r16's
 placement, r17, s10 and the release run rel6, and the models' hold at the
-request inputs) and ``r18_repairs.rst`` (the four repairs after release
-1.1 and their tests, r18 and s11).
+request inputs), ``r18_repairs.rst`` (the four repairs after release
+1.1 and their tests, r18 and s11) and ``r19_refresh_hold.rst`` (the
+refresh hold of a switch, its test, r19, s12 and s13).
