@@ -3,21 +3,17 @@ Swale-DMC integration notes
 
 Swale-DMC is a hard block that schedules commands for four LPDDR5X channels.
 Its outline was frozen with the RTL (run r08). The layout described here is
-that of run r17, built from RTL 3782b0b by flow 67ee99e: the layout of
-release 1.1 (commit be7c6f3, tag ``v1.1``; README, Release 1.1). It was
-measured by the whole sign-off run s10, which recorded its figures, and its
-release run rel6 rebuilt it from a clean checkout, found every recorded
-figure again, ended in SIGNOFF PASS and wrote the views that these notes
-describe. It gates the SRAM clock pins and the idle units,
-places without kept repair buffers and rebuilds the ``core_clk`` tree, on the
-outline, ports and function of release 1.0 (commit 6bfa7e0, layout r11).
-Figures marked r11, s5 or rel1 are those of release 1.0 and are kept where
-r17 was not measured again.
-The delivered RTL (5353d15) repairs five faults of release 1.1 on the same
-outline and ports and is laid out as r19 by flow d32d992 (README, Repairs
-after release 1.1). Its timing models are compared with flat timing under
-Timing models against flat timing; the other figures here were not measured
-again on r19.
+that of run r19, built from RTL 5353d15 by flow d32d992. It keeps the
+outline, ports, clocks and power grid of release 1.1 (commit be7c6f3, tag
+``v1.1``, layout r17; README, Release 1.1) and repairs five faults of its RTL
+(README, Repairs after release 1.1). The whole sign-off run s12 recorded
+r19's figures, and s13 rebuilt r19 in an empty build folder, found every
+recorded figure again and ended in SIGNOFF PASS. No release run was made on
+r19. The clock insertion, port timing, power, IR drop, hand-off constraints
+check and timing models below are r19's, from s13 and from the report
+targets run on r19 at commit 975c93c. Figures marked r17, s10 or rel6 are
+those of release 1.1, and figures marked r11, s5 or rel1 those of release
+1.0, given for comparison or where a check was described on that layout.
 The PHY abuts the south edge, the controller front end sits across a routing
 channel to the north, the register ring enters at the west edge, and the SoC
 clock controller, resets and test signals connect at the east edge. Each
@@ -154,48 +150,48 @@ Clock        Corner    Sinks  Late arrival,    Earliest pin,       Port register
                               min, mean, max   early arrival       mean arrival
                               (ps)             (ps)                (ps)
 ============ ========= ====== ================ =================== ===================
-``core_clk`` SS_aged   14,787 329.2, 353.7,    279.0               327.2 (s10, rel6)
-                              381.1
-``core_clk`` FF        14,787 191.1, 203.9,    163.5               190.0 (s10, rel6)
-                              222.8
-``ring_clk`` SS_aged   189    220.7, 222.3,    191.2               206.4 (s10, rel6)
-                              225.3
-``ring_clk`` FF        189    119.5, 120.6,    104.6               113.3 (s10, rel6)
-                              121.5
+``core_clk`` SS_aged   14,778 321.8, 355.6,    273.9               329.7 (s13)
+                              374.4
+``core_clk`` FF        14,778 180.7, 205.4,    155.0               191.8 (s13)
+                              221.7
+``ring_clk`` SS_aged   190    247.7, 250.7,    215.8               233.2 (s13)
+                              253.0
+``ring_clk`` FF        190    131.8, 133.5,    115.6               125.3 (s13)
+                              135.1
 ============ ========= ====== ================ =================== ===================
 
-The insertion delays are those of ``make report-clocks`` on r17
-(``finish/reports/clock_insertion_SS_aged.txt`` and ``_FF.txt``), over every
-register and SRAM clock pin, with the early derate on the earliest pin and
-the late derate on the others. On r11, the layout of release 1.0, the late
-mean was 436.1 ps at SS_aged and 251.0 ps at FF, over 14,778 pins, and on
-r16, the earlier candidate of release 1.1, 393.7 ps and 227.8 ps. The
-``ring_clk`` tree of r17 is built with the slice trees' cells and clusters,
-and arrives about 21 ps later at SS_aged than on r16 (201.3 ps mean). The mean
-arrival at the port registers comes from sign-off's clock check in runs s10
-and rel6, which both measured a skew of 17.4 ps over them at the worst
-corner.
+The insertion delays are those of ``make report-clocks`` on r19, rebuilt at
+commit 975c93c (``finish/reports/clock_insertion_SS_aged.txt`` and
+``_FF.txt``), over every register and SRAM clock pin, with the early derate
+on the earliest pin and the late derate on the others. On r17, the layout
+of release 1.1, the late mean was 353.7 ps at SS_aged and 203.9 ps at FF,
+and on r11, the layout of release 1.0, 436.1 ps and 251.0 ps. The
+``ring_clk`` tree of r19 arrives about 28 ps later at SS_aged than r17's
+(222.3 ps mean). The mean arrival at the port registers comes from
+sign-off's clock check in run s13, which measured a skew of 18.5 ps over
+them at the worst corner.
 
 Release 1.1 rebuilt the ``core_clk`` tree: a BUFx24 trunk and branches on
 M6 and M7, one tree a slice of BUFx4 to BUFx12f, and clock gates that drive
 their gated trees with no buffer. Its tree against release 1.0's, from ``make
 report-tree`` and ``make report-clocks`` on each final database (extracted
 wires; the r11 figures are those of the record of r13 and r14) and from the
-sign-off power check at the workload (runs rel4 and s10). Insertion is the
+sign-off power check at the workload (runs rel4, s10 and s13). r19, the
+layout of the delivered RTL, keeps the tree of release 1.1. Insertion is the
 rising arrival at the register and SRAM clock pins, early with the 0.95
 derate and late with 1.05, in ps; the spread is the late maximum less the
 late minimum.
 
-================================  ==============  ==============
-Figure                            r11 (1.0)       r17 (1.1)
-================================  ==============  ==============
-``core_clk`` tree cells           2,788           1,586
-``ring_clk`` tree cells           25              33
-clock gates                       205 ICGx3       174 ICGx5,
-                                                  62 ICGx8DC
-clock network power (mW)          6.16            4.76
-of it, clock buffers (mW)         6.10            4.64
-================================  ==============  ==============
+================================  ==============  ==============  ==============
+Figure                            r11 (1.0)       r17 (1.1)       r19
+================================  ==============  ==============  ==============
+``core_clk`` tree cells           2,788           1,586           1,670
+``ring_clk`` tree cells           25              33              25
+clock gates                       205 ICGx3       174 ICGx5,      176 ICGx5,
+                                                  62 ICGx8DC      60 ICGx8DC
+clock network power (mW)          6.16            4.76            4.91
+of it, clock buffers (mW)         6.10            4.64            not taken
+================================  ==============  ==============  ==============
 
 =====================  ========  ========  ========  ========  ========  ========
 Insertion (ps)         Corner    Early     Late      Late      Late      Spread
@@ -203,12 +199,16 @@ Insertion (ps)         Corner    Early     Late      Late      Late      Spread
 =====================  ========  ========  ========  ========  ========  ========
 core_clk, r11          SS_aged   352.6     409.7     436.1     453.2     43.5
 core_clk, r17          SS_aged   279.0     329.2     353.7     381.1     51.9
+core_clk, r19          SS_aged   273.9     321.8     355.6     374.4     52.6
 core_clk, r11          FF        205.0     236.5     251.0     265.0     28.5
 core_clk, r17          FF        163.5     191.1     203.9     222.8     31.7
+core_clk, r19          FF        155.0     180.7     205.4     221.7     41.0
 ring_clk, r11          SS_aged   187.2     217.0     219.6     221.8     4.8
 ring_clk, r17          SS_aged   191.2     220.7     222.3     225.3     4.6
+ring_clk, r19          SS_aged   215.8     247.7     250.7     253.0     5.3
 ring_clk, r11          FF        103.9     119.8     122.5     125.5     5.8
 ring_clk, r17          FF        104.6     119.5     120.6     121.5     2.0
+ring_clk, r19          FF        115.6     131.8     133.5     135.1     3.3
 =====================  ========  ========  ========  ========  ========  ========
 
 The budgets below are the specification's limits as the sign-off
@@ -237,9 +237,9 @@ bounded by a ``set_max_delay`` of 1,250 ps without clock latency, from the
 pin to the first synchronizer stage for the inputs and from the register to
 the pin for the outputs (see Clocks and resets at the boundary).
 
-The margins left at the ports are below, from ``make report-paths`` on r17,
+The margins left at the ports are below, from ``make report-paths`` on r19,
 which times the final database one corner and mode a session on the
-parasitics that run s10 extracted (``build/flow/paths``). They include the
+parasitics that run s13 extracted (``build/flow/paths``). They include the
 30 ps and 150 ps setup uncertainty, the 10 ps hold uncertainty and the 5% OCV
 derate. A hold margin is counted with an external delay of 0 ps. For an input
 it is how much earlier than the mean clock arrival your side could change the
@@ -251,22 +251,23 @@ and tag ports together.
 Port group                   Setup at SS_aged,        Hold at FF,
                              in / out (ps)            in / out (ps)
 ============================ ======================== ========================
-``dfi_*``, ``phy_*``         +438.7 / +333.6          +11.0 / +18.0
-``req_*``, ``tag_*``         +78.4 / +159.0           +16.9 / +25.3
-``ring_*``, ``ring_rst_n``   +1,055.5 / +2,253.8      +27.5 / +79.8
-``scan_*``                   +298.3 / +248.4          +16.4 / +28.4
-``fsw_*``                    +1,041.2 / +959.9        no hold check
+``dfi_*``, ``phy_*``         +417.9 / +292.9          +24.4 / +10.3
+``req_*``, ``tag_*``         +29.0 / +217.3           +22.1 / +9.5
+``ring_*``, ``ring_rst_n``   +1,053.3 / +2,213.4      +35.4 / +79.7
+``scan_*``                   +300.9 / +218.5          +26.5 / +16.3
+``fsw_*``                    +1,069.7 / +945.6        no hold check
 ============================ ======================== ========================
 
 The ring's setup figure for inputs is that of ``ring_rst_n`` into its
 synchronizer, which is bounded by the 1,250 ps ``set_max_delay``, and so are
 the ``fsw_*`` figures. The worst setup path of the whole block in the
-``func`` mode lies inside channel 3's picker (+55.2 ps). The worst port path
-runs from ``req_desc[106]`` to the intake's credit counter of channel 1
-(+78.4 ps), so an overrun of the 600 ps request budget on your side would
-show there first. On r11 the same kind of path, into channel 2, had
-+115.5 ps, and on r16 +32.8 ps. Run s10's own slack check gave +59.5 ps as
-the worst setup slack of the mode.
+``func`` mode is a port path: it runs from ``req_desc[32]`` to the intake's
+credit counter of channel 0 (+29.0 ps), so an overrun of the 600 ps request
+budget on your side would show there first. The worst register path lies
+inside channel 1's picker (+48.9 ps). On r17 the worst port path, into
+channel 1's credit counter, had +78.4 ps, and on r11, into channel 2's,
++115.5 ps. Run s13's own slack check gave +37.7 ps as the worst setup slack
+of the mode, on the same path from ``req_desc[32]``.
 
 Power and IR drop
 -----------------
@@ -275,28 +276,28 @@ The block draws its power at the workload below. The workload is the
 testbench run of back-to-back reads on all four ports, which also measures
 the throughput, simulated on the final netlist at 1.25 ns.
 
-=============================== ============= ============= =====================================
-Figure                          r17 (s10)     r11 (s5)      Note
-=============================== ============= ============= =====================================
-total at the workload           36.81 mW      78.64 mW      ``func`` mode, TT, 40,064 ns
-SRAM macros                     19.62 mW      59.12 mW      an estimate (see below)
-logic: total less macros        17.19 mW      19.52 mW      goal of release 1.1: at most 17.5 mW
-registers                       8.03 mW       8.81 mW
-clock network                   4.76 mW       6.16 mW
-combinational logic             4.39 mW       4.56 mW
-leakage, included above         2.48 mW       2.55 mW
-energy over the workload        1,475 nJ      3,151 nJ
-=============================== ============= ============= =====================================
+=============================== ============= ============= ============= =====================================
+Figure                          r19 (s13)     r17 (s10)     r11 (s5)      Note
+=============================== ============= ============= ============= =====================================
+total at the workload           36.96 mW      36.81 mW      78.64 mW      ``func`` mode, TT, 40,067 ns on r19
+SRAM macros                     19.61 mW      19.62 mW      59.12 mW      an estimate (see below)
+logic: total less macros        17.35 mW      17.19 mW      19.52 mW      goal of release 1.1: at most 17.5 mW
+registers                       7.99 mW       8.03 mW       8.81 mW
+clock network                   4.91 mW       4.76 mW       6.16 mW
+combinational logic             4.46 mW       4.39 mW       4.56 mW
+leakage, included above         2.48 mW       2.48 mW       2.55 mW
+energy over the workload        1,481 nJ      1,475 nJ      3,151 nJ
+=============================== ============= ============= ============= =====================================
 
 The activity comes from a simulation without cell delays, so glitch power is
 not counted. The macros' figure is an estimate. It adds the 11.6 mW that the
 specification assumes for them to what their typical-only Liberty views give
-at this activity (8.02 mW on r17, 47.52 mW on r11). Those views
-charge 1.345 pJ at every edge of a clock pin, enabled or not. On r17 each
-SRAM clock pin is gated by its access enable, so in the workload the four
-sweep-log macros see no edge, the other nine outside the descriptor queues
-16 to 96 edges, and each descriptor port 10,647 of 32,051 cycles
-(``make check-sram-clocks``). A compiled SRAM gates much of its own clock
+at this activity (8.01 mW on r19, 8.02 mW on r17, 47.52 mW on r11). Those
+views charge 1.345 pJ at every edge of a clock pin, enabled or not. Since
+release 1.1 each SRAM clock pin is gated by its access enable, so in the
+workload on r19 the four sweep-log macros see no edge, the other nine
+outside the descriptor queues 16 to 96 edges, and each descriptor port
+10,617 of 32,053 cycles (``make check-sram-clocks`` in s13). A compiled SRAM gates much of its own clock
 when disabled, so the saving that these views show is larger than a real
 macro's would be.
 
@@ -329,15 +330,17 @@ configuration gives them to the IR check as its only feed points. The check
 computes the static drop at the workload's power, with each supply held at
 its ideal voltage at those points.
 
-The check of run s10 on r17 gave, per rail::
+The check of run s13 on r19 gave, per rail::
 
-    PASS  drop/VDD  0.53514 % (at most 2), 3.75 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96.768)
-    PASS  drop/VSS  0.51443 % (at most 2), 3.6 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96)
+    PASS  drop/VDD  0.54414 % (at most 2), 3.81 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96.768)
+    PASS  drop/VSS  0.52457 % (at most 2), 3.67 mV at u_ch0.u_queue.u_sram.u_macro (7.092, 96)
 
+On r17, the layout of release 1.1, run s10 gave 0.54% (3.75 mV) on ``VDD``
+and 0.51% (3.6 mV) on ``VSS``.
 On r11, the layout of release 1.0, run rel1 gave 1.27% (8.9 mV) on ``VDD``
 and 1.21% (8.45 mV) on ``VSS``, both worst at ``u_ch0.u_queue.u_sram.u_macro``,
-whose assumed power the specification sets and no gate changes. r17 keeps the
-power grid and the landing points of r10 and r11.
+whose assumed power the specification sets and no gate changes. r17 and r19
+keep the power grid and the landing points of r10 and r11.
 
 In a mirrored instance each ``VDD`` strap lies east of its ``VSS`` strap
 instead of west of it, and the pairs are centred at x = 14.624 + 20k um from
@@ -380,16 +383,16 @@ change's PREpb and ACT between reads.
 ================================== ============ ====================== ==================
 Figure                             Value        Requirement            Source
 ================================== ============ ====================== ==================
-bus utilization at the workload    96.6%        at least 85%           run s4, testbench
+bus utilization at the workload    96.2%        at least 85%           run s13, testbench
                                                                        run ``workload``
-idle latency to the first command  4 cycles     at most 8              run s4, testbench
+idle latency to the first command  4 cycles     at most 8              run s13, testbench
                                                                        run ``latency``
-longest request latency in the     676 cycles   none                   run s4, testbench
+longest request latency in the     724 cycles   none                   run s13, testbench
 mixed runs                                                             runs ``mixed``
 ================================== ============ ====================== ==================
 
-Run s4 simulated RTL 340ae3f, the RTL of r11, and run s5 did not include the
-testbench.
+Run s13 simulated RTL 5353d15, the RTL of r19. On the RTL of release 1.0
+(340ae3f, run s4) the three figures were 96.6%, 4 cycles and 676 cycles.
 
 The workload rotates over the bank groups and walks each row, which is the
 pattern that a shallow queue serves best. ``make report-throughput`` runs the
@@ -544,33 +547,35 @@ of the request and tag ports, and requires the files' generation to stop on
 a reasons table without its last entry, since every written case setting and
 exception must match exactly one entry and every entry must match.
 
-On the final database of r17, ``make views`` at commit 0727b2e ran the check
-without ``SIGNOFF_REPORT`` and passed, and ``make check-handoff-sdc
-SIGNOFF_REPORT=build/signoff/full/report.json`` then ran it again with the
-report of run s10 on the same layout. Each hand-off file read the same worst
-slack and the same slack at every port as the project's constraints at its
-corner (slack in ps; the sign-off column is s10's):
+On the final database of r19, rebuilt at commit 975c93c, ``make views`` ran
+the check without ``SIGNOFF_REPORT`` and passed, and ``make
+check-handoff-sdc SIGNOFF_REPORT=build/signoff/full/report.json`` then ran it
+again with the report of run s13 on the same layout. Each hand-off file read
+the same worst slack and the same slack at every port as the project's
+constraints at its corner (slack in ps; the sign-off column is s13's):
 
 ====== ======= ====== ======== ======= ========
 Mode   Corner  Check  Hand-off Project Sign-off
 ====== ======= ====== ======== ======= ========
-func   SS_aged setup  +36.0    +36.0   +59.5
-func   SS_aged hold   +18.5    +18.5   +19.0
-func   FF      setup  +345.5   +345.5  +346.6
+func   SS_aged setup  +37.0    +37.0   +37.7
+func   SS_aged hold   +20.7    +20.7   +21.2
+func   FF      setup  +327.2   +327.2  +327.8
 func   FF      hold   +10.1    +10.1   +9.5
-shift  SS_aged setup  +681.0   +681.0  +689.6
-shift  SS_aged hold   +18.5    +18.5   +19.0
-shift  FF      setup  +975.6   +975.6  +979.2
+shift  SS_aged setup  +592.7   +592.7  +603.2
+shift  SS_aged hold   +20.7    +20.7   +21.2
+shift  FF      setup  +932.8   +932.8  +937.4
 shift  FF      hold   +10.1    +10.1   +9.5
 ====== ======= ====== ======== ======= ========
 
-The comparison with sign-off failed on one line, ``FAIL: func SS_aged worst
-setup slack is -23.5 ps from sign-off's``, over its 10 ps tolerance. The
-layout tool's timer reads +55.2 ps for the same mode and corner on s10's own
-parasitics (``make report-paths``), so about 19 ps of the difference come
-from the views' SPEF, whose extraction differs from sign-off's, and about
-4 ps from the timers. It lies in the safe direction: timed on the views, the
-block shows less setup slack than sign-off found.
+The comparison with sign-off failed on one line, ``FAIL: shift SS_aged worst
+setup slack is -10.5 ps from sign-off's``, over its 10 ps tolerance. The
+worst path is the same in both, from ``u_ring.req_addr[3]`` to
+``u_regs.ring_rsp_rdata[0]``, and the layout tool's timer reads +603.1 ps for
+it on s13's own parasitics (``make report-paths``), so the difference comes
+from the views' SPEF, whose extraction differs from sign-off's. It lies in
+the safe direction: timed on the views, the block shows less setup slack
+than sign-off found. On r17 the same comparison failed on ``func`` at
+SS_aged, by 23.5 ps in the same direction (run s10).
 
 In the release run rel6 at commit be7c6f3, ``make views`` rebuilt the views of
 r17 from a clean checkout and ran the check without ``SIGNOFF_REPORT``: it
