@@ -739,15 +739,17 @@ test-bench-cases: $(AGED_LIBS)
 	@echo "test-bench-cases: 2 command streams, the PHY wait limit's watcher and the silent clock controller's checks failed as they must"
 
 # Workload throughput with rotating and scattered addresses, at the built
-# queue depth and at 32, in Verilator outside the sign-off bench. The deeper
-# case runs on a copy of the top in the build folder, so the RTL stays as built.
+# queue depth and at 32, and with tREFIpb of 488 ns (the bench's own), 244 ns
+# and 122 ns, in Verilator outside the sign-off bench. The deeper case runs on
+# a copy of the top and the shorter intervals on a copy of the testbench, both
+# in the build folder, so the RTL and the bench stay as built.
 THROUGHPUT_DIR := build/throughput
 THROUGHPUT_JOBS := 3
 .PHONY: report-throughput
 report-throughput:
 	rm -rf $(THROUGHPUT_DIR) && mkdir -p $(THROUGHPUT_DIR)
 	python3 scripts/throughput.py design.json $(SIGNOFF_CONFIG) $(THROUGHPUT_DIR) --depths 24 32 --patterns rotating scattered \
-	    --jobs $(THROUGHPUT_JOBS) | tee $(THROUGHPUT_DIR)/report.txt
+	    --refi-ns 488 244 122 --jobs $(THROUGHPUT_JOBS) | tee $(THROUGHPUT_DIR)/report.txt
 
 # Sign-off of the whole block: the build to GDS, the whole command and every
 # own check, outside CI. A run of this size needs four cores to fit in
