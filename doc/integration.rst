@@ -400,32 +400,50 @@ same workload with scattered addresses as well (``+pattern=scattered``), in
 which every read draws its rank, bank group, bank and 18-bit row uniformly
 from the testbench's own generator with a fixed seed. It runs each pattern at
 a depth of 24 and of 32, the deeper queue on a copy of the top in the build
-folder, and reads the depth back from the ``ID`` register. Latency is counted
-in ``core_clk`` cycles from acceptance to the tag, over the 20,000 measured
-cycles. The table below comes from make report-throughput at commit cdfac98.
+folder, and reads the depth back from the ``ID`` register. It runs each case
+with ``tREFIpb`` of 488 ns, the testbench's own, and of 244 ns and 122 ns,
+the shorter intervals on a copy of the testbench in the build folder. Latency
+is counted in ``core_clk`` cycles from acceptance to the tag, over the 20,000
+measured cycles. The table below comes from make report-throughput at commit
+92b8344, on RTL 5353d15.
 
-========== ===== =============== ============== ============ ===========
-Pattern    Depth Bus utilization ACTs per       Mean latency Max latency
-                                 column command (cycles)     (cycles)
-========== ===== =============== ============== ============ ===========
-rotating   24    96.6%           0.017          50.7         195
-scattered  24    42.6%           1.000          113.5        915
-rotating   32    96.8%           0.017          67.1         208
-scattered  32    45.5%           1.001          141.6        887
-========== ===== =============== ============== ============ ===========
+======= ========== ===== =============== ============== ============ ===========
+tREFIpb Pattern    Depth Bus utilization ACTs per       Mean latency Max latency
+(ns)                                     column command (cycles)     (cycles)
+======= ========== ===== =============== ============== ============ ===========
+488     rotating   24    96.2%           0.017          50.9         230
+488     scattered  24    42.5%           1.002          113.8        693
+488     rotating   32    96.4%           0.017          67.4         249
+488     scattered  32    44.7%           1.003          144.3        1020
+244     rotating   24    86.2%           0.022          56.7         237
+244     scattered  24    39.8%           1.007          121.5        743
+244     rotating   32    87.0%           0.023          74.6         253
+244     scattered  32    41.9%           1.009          153.6        955
+122     rotating   24    68.3%           0.031          71.3         231
+122     scattered  24    34.7%           1.022          139.3        911
+122     rotating   32    72.0%           0.031          89.7         252
+122     scattered  32    36.8%           1.027          174.8        1061
+======= ========== ===== =============== ============== ============ ===========
 
 With scattered addresses every read is a row miss and needs its own PREpb and
-ACT, so the ratio is 1 and no read hits an open row. Four ACTs fit in one tFAW of 16 cycles, so no more than half of
-the cycles can carry a BL16 burst. The rotating workload hits the open row in
-98.3% of its reads at either depth. The queue of 32 raises the utilization by
-2.9 points on scattered traffic and by 0.2 points on the rotating workload,
-and it raises the mean latency by 25% and 32% respectively. The specification
-sets its 85% limit on its own workload alone (sections Throughput and
-Verification) and gives no limit for scattered traffic or for another depth,
-so the scattered figures characterize the block and are not a requirement.
-The scattered runs skip only that limit, and every other check of the
-testbench passed in all four runs. The report is not part of the sign-off
-bench.
+ACT, so there is about one ACT for every column command, a little more at the
+shorter intervals. Four ACTs fit in one tFAW of 16 cycles, so no more than
+half of the cycles can carry a BL16 burst. The rotating workload hits the
+open row in 98.3% of its reads at 488 ns at either depth. There, the queue of
+32 raises the utilization by 2.2 points on scattered traffic and by 0.2
+points on the rotating workload, and it raises the mean latency by 27% and
+32% respectively. At 122 ns, the doubled refresh rate, the rotating workload
+falls to 68.3% and 72.0%: a refresh pair that falls on the bank
+that the rotation walks holds that bank's requests in two bank groups until
+their REFpb (interface document, section Refresh), the queue fills with them,
+and the bus idles for about ``tRFCpb``. The specification sets its 85% limit
+on its own workload with ``tREFIpb`` of at least 244 ns (sections Throughput
+and Verification) and gives no limit for scattered traffic, for the doubled
+rate or for another depth, so those figures characterize the block and are
+not a requirement.
+The scattered runs skip only that limit, and the rotating runs at 122 ns
+missed only that limit; every other check of the testbench passed in all
+twelve runs. The report is not part of the sign-off bench.
 
 Hand-off views
 --------------

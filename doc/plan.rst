@@ -273,8 +273,19 @@ would leave every third cycle and the bus would be busy 2 cycles in 3, or
 runs out, and reads leave every second cycle. What remains is lost to refresh
 and to the change of bank at the end of each row, whose PRE and ACT use the
 free command slot between reads when the queue sees them early enough. The
-estimate is 94%. The specification requires 85%, which allows 15% of the
-20,000 measured cycles, or 3,000 cycles per channel, for these losses.
+estimate is 94%. The specification requires 85% with ``tREFIpb`` of at least
+244 ns, which allows 15% of the 20,000 measured cycles, or 3,000 cycles per
+channel, for these losses. The workload run measures it at ``tREFIpb`` 488 ns
+(390 cycles), and ``make report-throughput`` also at 244 ns and 122 ns.
+
+No throughput is required at the doubled rate (122 ns), where the workload
+reaches about 68% at the built queue depth of 24 and 72% at 32. When a
+refresh pair falls on the bank that the rotation is walking, the pairing rule
+(interface document, section Refresh) holds that bank's requests in two of the
+four bank groups until their REFpb. The queue fills with them and the data bus
+idles for about ``tRFCpb`` each time. ``make report-throughput`` at commit
+92b8344 measured 96.2%, 86.2% and 68.3% at 488, 244 and 122 ns at a depth of
+24, and 96.4%, 87.0% and 72.0% at 32.
 
 Frequency switch
 ----------------
@@ -1046,8 +1057,8 @@ and the ordering rules.
 Run         Traffic                                                          Result
 =========== ================================================================ ===============================
 workload    back-to-back 32-byte reads on every port, rotating over the      ``FIGURE bus_util_pct``, at
-            bank groups and walking each row, per-bank refresh on, 2,000     least 85, also the power
-            cycles of warm-up and 20,000 measured                            workload
+            bank groups and walking each row, per-bank refresh at            least 85, also the power
+            ``tREFIpb`` 488 ns, 2,000 cycles of warm-up and 20,000 measured  workload
 latency     uncontended row misses, row hits, BL32 and auto-precharge hits,  ``FIGURE idle_latency_cycles``,
             writes, one row on both ranks in turn, a read to one rank        at most 8, first command from
             behind a stream of row hits to the other                         the shared bank state, the

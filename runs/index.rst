@@ -263,4 +263,6 @@ release run rel5, with the power split of release 1.0 and r16) and
 placement, r17, s10 and the release run rel6, and the models' hold at the
 request inputs), ``r18_repairs.rst`` (the four repairs after release
 1.1 and their tests, r18 and s11) and ``r19_refresh_hold.rst`` (the
-refresh hold of a switch, its test, r19, s12 and s13).
+refresh hold of a switch, its test, r19, s12 and s13). ``throughput_refresh.rst``
+records a simulation run, not a run of the flow: the workload's throughput at
+three refresh intervals.
